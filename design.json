@@ -1,0 +1,47 @@
+{
+  "top": "tuloma_fft",
+  "files": [
+    "rtl/tuloma_icg.sv",
+    "rtl/tuloma_sync.sv",
+    "rtl/tuloma_reset_sync.sv",
+    "rtl/tuloma_sram.sv",
+    "rtl/tuloma_twiddle_rom.sv",
+    "rtl/tuloma_butterfly.sv",
+    "rtl/tuloma_cmul.sv",
+    "rtl/tuloma_transpose.sv",
+    "rtl/tuloma_sequencer.sv",
+    "rtl/tuloma_bank_array.sv",
+    "rtl/tuloma_engine.sv",
+    "rtl/tuloma_desc_port.sv",
+    "rtl/tuloma_queue.sv",
+    "rtl/tuloma_scheduler.sv",
+    "rtl/tuloma_fetch.sv",
+    "rtl/tuloma_result.sv",
+    "rtl/tuloma_timebase.sv",
+    "rtl/tuloma_config.sv",
+    "rtl/tuloma_ring_node.sv",
+    "rtl/tuloma_fft.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "tuloma_fft_tb",
+    "files": ["tb/fakeram_256x128.v", "tb/tuloma_model_pkg.sv", "tb/tuloma_fft_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tuloma_model_pkg.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tuloma_fft.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
