@@ -1,0 +1,760 @@
+========================
+Tuloma-FFT specification
+========================
+
+Tuloma-FFT is the FFT engine of one receive antenna of the modem. It takes
+window descriptors from the symbol timing unit, orders them by deadline with
+control windows first, fetches each window from the modem's sample buffer into
+one of two SRAM slots, transforms it in place with a radix-4 unit and streams
+the bins, with a block exponent, to the resource demapper. It is hardened in
+ASAP7 as one flat block, ``tuloma_fft``, at 1.0 GHz at the SS corner (0.63 V,
+100 C). The modem stacks four instances in a column, one per antenna. The ports,
+the descriptor and result formats and the register ring are given in the
+Tuloma-FFT interface.
+
+Data flow
+=========
+
+A descriptor names a window of N = 2^m samples (m = 7 to 12, 128 to 4,096
+points) in the sample buffer, together with its carrier, deadline, control flag
+and a Q1.15 complex coefficient. Valid descriptors enter a deadline queue. A
+free slot takes the first queue entry that no slot holds yet, and the fetch unit
+reads the window over the 128-bit fetch port, realigns it to word boundaries and
+writes one word per cycle into the slot. One slot loads while the other
+computes.
+
+The compute engine runs the transform in place on the slot's four banks, four
+samples per cycle. The inner stages multiply by twiddles. The last stage
+multiplies every output by the descriptor's coefficient and sends it to the
+result port instead of writing it back. A control window can suspend a data
+transform at a stage boundary and compute ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Unit
+     - Function
+     - Modules
+   * - Descriptor port
+     - Port registers, size check, invalid count
+     - ``tuloma_desc_port``
+   * - Deadline queue
+     - ``QUEUE_DEPTH`` entries sorted on insertion, slot tags
+     - ``tuloma_queue``
+   * - Scheduler
+     - Slot states, load and compute starts, promotion, suspension, context
+       table
+     - ``tuloma_scheduler``
+   * - Fetch unit
+     - Word requests, drain, realignment, peak of the window
+     - ``tuloma_fetch``
+   * - Compute engine
+     - Bank array, sequencer, transpose buffer, radix-4 unit, four complex
+       multipliers, twiddle tables, peak of each stage
+     - ``tuloma_engine``, ``tuloma_bank_array``, ``tuloma_sram``,
+       ``tuloma_sequencer``, ``tuloma_transpose``, ``tuloma_butterfly``,
+       ``tuloma_cmul``, ``tuloma_twiddle_rom``
+   * - Result stage
+     - East-edge output registers
+     - ``tuloma_result``
+   * - Timebase
+     - One 20-bit register between the timebase pins
+     - ``tuloma_timebase``
+   * - Ring node
+     - Packet handling, read copy, write and copy crossings
+     - ``tuloma_ring_node``, ``tuloma_config``
+   * - Wrappers
+     - Clock gate, synchronizer, reset synchronizer
+     - ``tuloma_icg``, ``tuloma_sync``, ``tuloma_reset_sync``
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Drives
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Core logic and the core side of both crossings
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - Ring node and the ring side of both crossings
+
+The two clocks are asynchronous. There are two modes, ``func`` and ``shift``,
+and the constraints name each clock after its port. In ``func``
+``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks come from the
+tester at 100 MHz and ``scan_en`` and ``test_mode`` are 1. Clock uncertainty is
+30 ps for setup and 8 ps for hold.
+
+Resets
+------
+
+Each reset pin is active low and passes through its own ``tuloma_reset_sync``,
+two plain flops clocked in the domain with the pin on the first D input. Both
+edges of the reset are synchronized, and the domain reset ``rst`` (active high)
+is the inverted second flop. In ``test_mode`` the synchronizer is bypassed and
+``rst`` follows the pin. Every other flop uses ``rst`` as a synchronous reset.
+There is no asynchronous reset in the block, because the ASAP7 scan flops have
+none, and because an asynchronously asserted reset reaches the request and
+payload flops of a crossing at different times and can corrupt the crossing word
+and the core configuration.
+
+Edges are counted from the first clock edge that samples the new level of the
+pin. A pin change close to an edge can resolve one edge later.
+
+* The domain enters reset at the second edge that samples the pin low, after
+  which ``rst`` is high. Registers take their reset values at the third.
+* The reset ends at the second edge that samples the pin high, after which
+  ``rst`` is low. The third is the first edge of normal operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_n``
+     - 80 ``clk`` cycles
+     - A fetch request accepted at the last edge before the reset takes effect
+       can be answered 64 cycles later. The reset must outlast that latency,
+       the two synchronizer edges and the fetch pipeline behind the response
+       register (14 cycles are left for it), so that every response to a request made before the reset
+       arrives and is ignored during it. The 80 ns also span eight ``ring_clk``
+       cycles, so the ring side sees the core-in-reset level and the copy
+       handshake returns to idle before the core leaves reset.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - The node's packet registers and the write request clear at the first
+       edge in reset. The core drops its acknowledge a few ``clk`` cycles
+       later, and the ring side sees it low through its synchronizer two edges
+       after that. The write crossing is then idle when the reset ends, and
+       one edge is left as margin.
+
+The timebase register has no reset, because no logic may stand between the
+timebase pins and it. It keeps passing the timebase through a core reset.
+
+A core reset alone returns ``CONTROL`` and ``SCRATCH`` to their defaults, clears
+the three counters and ``STATUS``, empties the queue, frees both slots and the
+context table, and drops every queued, loading, computing and suspended window.
+``desc_ready``, ``fetch_req_valid`` and ``res_valid`` are low while the core is
+in reset, a fetch request waiting at the port is withdrawn, and fetch responses
+are ignored. A window whose result beats were being sent gets no further beats.
+The ring node keeps forwarding packets, its read copy is stale while the core
+is in reset, and writes follow the outcomes in the Register crossings section.
+
+A ring reset alone changes nothing in the core. The ring node drops the packets
+in its registers and ignores ``ring_in`` during the reset, and
+``ring_out_valid`` is low. Because the node is one link of the column's ring, a
+packet that passes through a node in reset is lost. A write already on the
+crossing is applied completely or not at all, and the read copy is stale until
+fresh copies arrive.
+
+Clock gating
+------------
+
+Every register group that holds its value under an enable is clocked through a
+``tuloma_icg``, which instantiates ``ICGx1_ASAP7_75t_L``. Its enable is the
+group's enable ORed with ``rst``, so that a synchronous reset is clocked into a
+gated group, and its test enable is ``scan_en``. Gated groups are 8 bits or
+wider. Registers that load every cycle take ``clk`` directly.
+
+Crossings
+---------
+
+The only crossings are between the ring node and the core. Single-bit requests,
+acknowledges and levels pass through ``tuloma_sync``, two flops per bit with no
+reset, clocked by the destination clock. Multi-bit data crosses as a bundle held
+stable while its request is high and captured on the synchronized request.
+
+Floorplan
+=========
+
+Utilization is the area of the standard cells (without fill, decap or tap
+cells) plus the macros, divided by the core area of the final layout. The
+outline is a rectangle with height 1.6 times its width at 53% utilization. Scan
+swap, repair and the clock tree add 20 to 35% to the synthesized cell area, and
+the outline is therefore sized from the projected final area::
+
+   macros           8 x 16.72 um x 84 um           = 11,236 um2
+   standard cells   about 7,200 um2 synthesized,   about 9,400 um2 final
+   core area        (11,236 + 9,400) / 0.53        = 38,936 um2
+   width            sqrt(38,936 / 1.6)             = 156 um
+   height           1.6 x 156                      = 250 um
+
+156 x 250 um is the first estimate. The outline is fixed at RTL freeze from the
+final area of the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Region
+     - Size
+     - Contents
+   * - North tier
+     - 106.9 x 84 um, north-east corner
+     - Slot 0 (macros 0 to 3), flush with the north and east core edges
+   * - South tier
+     - 106.9 x 84 um, south-east corner
+     - Slot 1 (macros 4 to 7), flush with the south and east core edges
+   * - Middle band
+     - 106.9 x 82 um between the tiers
+     - Compute path from west to east: transpose buffer centred between the
+       channels, radix-4 unit, multipliers and twiddle tables, result
+       registers against the east edge
+   * - West column
+     - 49 x 250 um, no macro
+     - Fetch and descriptor registers against the west edge at mid-height,
+       deadline queue in the north part, scheduler, context table and ring node
+       in the south part, timebase register
+
+The main sizes follow from the macro (16.72 x 84 um) and a 20 um channel::
+
+   tier width     4 x 16.72 + 2 x 20     = 106.9 um
+   tier height                              84 um
+   band height    250 - 2 x 84           =  82 um
+   column width   156 - 106.9            =  49 um
+
+From west to east each tier holds bank 0 mirrored about its vertical axis with
+its pins east, a 20 um channel, bank 1 unmirrored with its pins west, then banks
+2 and 3 placed the same way. Each channel holds the input registers and hold
+buffers of the two macros that face it. The 128-bit read and write buses run on
+M5 to M7 over the macros to the transpose buffer. Macro instances are found by
+master name and ordered by their index in
+``u_engine.u_banks.g_bank[4s+b].u_sram.u_macro`` (slot s, bank b).
+
+Pins are placed by interface. The clocks, resets, descriptor and fetch ports are
+on the west edge, with ``clk`` at its centre and the fetch and descriptor pins
+around mid-height. The result and test ports are on the east edge. The timebase
+and ring pins are inside the west column's x range, inputs on the north edge and
+outputs on the south edge, and each north pin has the same x and layer (M5 or
+M7) as its south twin. Stacked instances connect by abutment.
+
+Port registers are placed next to their pins, fetch port flops within 15 um. The
+fetch budget leaves 1,000 - 650 - 30 = 320 ps between pin and flop each way, of
+which about 250 ps is left for buffers and wire once setup or clock-to-output,
+5% OCV and the 40 ps clock window of the port registers are taken.
+``fetch_req_ready`` reaches the request registers through one multiplexer level.
+The descriptor port has 570 ps and the result port 520 ps from flop to pin.
+
+Chained ports need margin on both sides of an abutment, since an instance could
+pass alone with 620 ps (timebase) or 6 ns (ring) on its side and still fail next
+to another. The constraints therefore set 650 ps of input and output delay on
+the timebase ports and 5 ns on the ring ports, half the cycle each side.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Clock tree
+==========
+
+The ``clk`` pin is at the centre of the west edge. Its trunk runs east along the
+middle band on upper layers under a non-default rule and branches north and south
+into the tiers, their channels and the west column. The SRAM clock pins are
+sinks of the register tree, and any early offset given to them is documented in
+the clock tree script. ``ring_clk`` drives only the ring node in the south part
+of the column.
+
+The targets at SS are 350 ps or less of insertion delay and 80 ps or less of
+skew over all registers and macro clock pins. Every port register is clocked
+within 40 ps of the mean arrival over all registers, at every corner. Port
+budgets count from that mean arrival. This lets the chip balance four instances
+without tuning each one.
+
+Power grid
+==========
+
+Standard cell rows have M1 and M2 rails. An M5 and M6 mesh covers the block and
+straps the macros' horizontal M4 rails, and M8 and M9 straps carry the supply
+across the block. The power pins are the M9 straps, which run over the full
+height and join by abutment when instances are stacked. Static IR drop must be 3% of
+the supply or less on each rail, with each SRAM macro taken as 2 mW.
+
+Vt policy
+=========
+
+LVT is the base Vt. SLVT is used on critical paths and must stay at 25% of the
+cells or less. RVT is used where slack allows.
+
+Number formats
+==============
+
+Samples, coefficients and twiddles are 16-bit two's complement values, I and Q
+in separate components. The coefficient and twiddles are Q1.15, where a value v
+stands for v / 32768.
+
+Twiddles
+--------
+
+For u = 0 to 4095 the twiddle W^u = Wc(u) + j Ws(u) is::
+
+   Wc(u) = sat16(rha( 32768 * cos(2 * pi * u / 4096)))
+   Ws(u) = sat16(rha(-32768 * sin(2 * pi * u / 4096)))
+
+where rha rounds half away from zero and sat16 clamps to [-32768, 32767]. No
+exact tie occurs. The clamp changes 32768 to 32767 in the entries Wc(0) to
+Wc(3) and Ws(3069) of those that the tables hold. The three tables hold
+T1[t] = W^t, T2[t] = W^(2t) and T3[t] = W^(3t) for t = 0 to 1023. They are
+written into ``rtl/tuloma_twiddle_rom.sv`` by ``scripts/gen_twiddle.py`` and
+have registered outputs.
+
++1.0 is not a Q1.15 value (Wc(0) is 32767), and a multiply by W^0 would scale by
+1 - 2^-15 and round. W^0 is therefore applied as a bypass, and the shifted value
+passes unchanged.
+
+Data path
+---------
+
+Every butterfly output y_k passes through these steps in order:
+
+1. Butterfly, exact. The radix-4 sums lie in [-131072, 131070].
+2. Shift, an arithmetic right shift by the stage shift sh, which is
+   floor(y / 2^sh).
+3. Multiply. In the last stage every output is multiplied by the coefficient
+   C = cI + j cQ. In an inner stage y_0, and every y_k whose twiddle index t is
+   0, bypasses the multiplier, and the other outputs are multiplied by
+   W^(k t).
+4. Round half to even after a multiply.
+5. Saturate to 16 bits after a multiply.
+
+The complex product of (a + jb) and (c + jd) is computed exactly, and then
+rounded and saturated component by component::
+
+   pr  = a*c - b*d                 pi  = a*d + b*c        (33 bits signed)
+   q   = floor(p / 2^15)           rem = p - q * 2^15     (0 <= rem < 2^15)
+   if rem > 2^14 or (rem == 2^14 and q is odd):  q = q + 1
+   result = min(max(q, -32768), 32767)
+
+Saturation is needed because a shifted value times a twiddle can exceed 16
+bits. In stage 0 of a 4,096-point transform, the butterfly at r = 512 with
+inputs x0 = 32767 + j32767, x1 = -32768 + j32767, x2 = -32768 - j32768 and
+x3 = 32767 - j32768 gives y_1 = 131070 + j131070, which is 32767 + j32767 after
+a shift of 2. W^512 is 23170 - j23170, so pr = 1,518,422,780, which rounds to
+46,339 and saturates to 32767, and pi = 0.
+
+Stage shift
+-----------
+
+The shift of a stage is set from the peak of the stage's input, taken over the I
+and Q components of all N samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Stage
+     - Shift 2 when any component is outside
+     - Shift 1 when any component is outside
+   * - Radix-4
+     - [-16384, 16383]
+     - [-8192, 8191]
+   * - Radix-2
+     - (never)
+     - [-16384, 16383]
+
+Otherwise the shift is 0. The shifted butterfly output always fits 16 bits and
+the shift never saturates. Each radix-4 output component adds or subtracts four
+input components, and each radix-2 output two, which gives these extremes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 25 25 25
+
+   * - Stage
+     - Shift
+     - Input range
+     - Output before shift
+     - Output after shift
+   * - Radix-4
+     - 0
+     - [-8192, 8191]
+     - [-32768, 32766]
+     - [-32768, 32766]
+   * - Radix-4
+     - 1
+     - [-16384, 16383]
+     - [-65536, 65534]
+     - [-32768, 32767]
+   * - Radix-4
+     - 2
+     - [-32768, 32767]
+     - [-131072, 131070]
+     - [-32768, 32767]
+   * - Radix-2
+     - 0
+     - [-16384, 16383]
+     - [-32768, 32767]
+     - [-32768, 32767]
+   * - Radix-2
+     - 1
+     - [-32768, 32767]
+     - [-65536, 65535]
+     - [-32768, 32767]
+
+The fetch unit tracks stage 0's peak over the N samples of the realigned window,
+so samples of a partial first or last word outside the window do not count. The
+peak of every later stage is tracked over the values that the previous stage
+writes back, after saturation and including bypassed values. The shift of a
+stage is fixed at the boundary before it starts. ``res_exponent`` is the sum of
+all stage shifts, the last stage's included, and is at most 12 (for 4,096
+points).
+
+Transform
+=========
+
+The transform is a forward FFT (W_N = exp(-j 2 pi / N)) by decimation in
+frequency, in place. Index n has m bits. S = floor(m/2) radix-4 stages work on
+the base-4 digits of n from the top down, and one radix-2 stage on bit 0
+follows when m is odd::
+
+   for s in 0 .. S-1:                         radix-4 stage s
+       p = m - 2 - 2s,  Q = 2^p,  M = 4Q
+       for every base that is a multiple of M, and r = 0 .. Q-1:
+           x_q = a[base + r + q Q]            q = 0 .. 3
+           y_k = butterfly(x)                 k = 0 .. 3
+           a[base + r + k Q] = out(y_k, k, t = r * 4096 / M)
+   if m is odd:                               radix-2 stage, last
+       for i = 0 .. N/2-1:
+           x0 = a[2i],  x1 = a[2i+1]
+           a[2i] = out(x0 + x1),  a[2i+1] = out(x0 - x1)
+
+The radix-4 butterfly, with r and i for the I and Q components, is::
+
+   y0  = x0 + x1 + x2 + x3
+   y1r = x0r + x1i - x2r - x3i        y1i = x0i - x1r - x2i + x3r
+   y2  = x0 - x1 + x2 - x3
+   y3r = x0r - x1i - x2r + x3i        y3i = x0i + x1r - x2i - x3r
+
+y1 is x0 - j x1 - x2 + j x3 and y3 is x0 + j x1 - x2 - j x3. out() applies the
+data path steps above. The twiddle index t = r * 4096 / M lies in 0 to 1023.
+The last stage (p = 0, or the radix-2 stage) uses no twiddle, since all of its
+twiddles are W^0, and multiplies every output by C instead. Position n then
+holds bin k(n), and the bins leave in position order as given in the
+Tuloma-FFT interface, Result port.
+
+Bank mapping
+============
+
+Each slot has four banks of ``fakeram_256x128``. Slot s bank b is macro 4s + b.
+A sample is one 32-bit lane of a 128-bit word, and word w of a window (w = n >> 2,
+lane n & 3) is stored in::
+
+   bank = (sum of the base-4 digits of w) mod 4
+   row  = w >> 2
+
+The project's model of the macro replaces the word on a write, where the
+platform's model ORs it into the old word. Like the platform's model it drives
+X on ``rd_out`` after an edge without ``ce_in``, so read data is captured in the
+cycle after the read.
+
+The load port writes one word per cycle into the loading slot, window word j
+at row j >> 2 of bank(j). The compute port
+works in frames of four cycles, with one read cycle of all four banks and
+one write cycle of all four banks of the computing slot in each frame. The
+loading and computing slots always differ. A single-port bank therefore never
+sees two accesses in one cycle.
+
+A frame handles four member words. The member index is i = i0 + 2 i1, where i0
+and i1 are two word bits chosen by the stage kind. The frame counter f has m - 4
+bits and fills the remaining word bits from low to high, and frames run from 0
+to N/16 - 1 in increasing order. Word bit j is index bit j + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 18 12 40
+
+   * - Kind
+     - Stage
+     - Word bits (i0, i1)
+     - Bank offset
+     - Butterfly inputs in cycle c of the frame
+   * - A1
+     - radix-4, p >= 2, p even
+     - p-2, p-1
+     - i
+     - x_q = member q, lane c
+   * - A2
+     - radix-4, p >= 3, p odd
+     - p-2, p-1
+     - 2 i0 + i1
+     - x_q = member q, lane c
+   * - C
+     - radix-4, p = 1 (m odd)
+     - 0, 3
+     - i
+     - x_q = member 2 (c >> 1) + (q >> 1), lane 2 (q & 1) + (c & 1)
+   * - B
+     - radix-4, p = 0 (m even, last)
+     - 0, 1
+     - i
+     - x_q = member c, lane q
+   * - D
+     - radix-2 (m odd, last)
+     - 0, 1
+     - i
+     - member c gives x0, x1 from lanes 0, 1 and a second butterfly from lanes
+       2, 3
+
+The stages of each size are of these kinds, with p in parentheses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Points
+     - Stages
+     - Kinds in order
+   * - 128
+     - 4
+     - A2 (5), A2 (3), C (1), D
+   * - 256
+     - 4
+     - A1 (6), A1 (4), A1 (2), B (0)
+   * - 512
+     - 5
+     - A2 (7), A2 (5), A2 (3), C (1), D
+   * - 1,024
+     - 5
+     - A1 (8), A1 (6), A1 (4), A1 (2), B (0)
+   * - 2,048
+     - 6
+     - A2 (9), A2 (7), A2 (5), A2 (3), C (1), D
+   * - 4,096
+     - 6
+     - A1 (10), A1 (8), A1 (6), A1 (4), A1 (2), B (0)
+
+In kinds A1 and A2 the butterfly digit q is i, because index bits p and p+1 are
+word bits p-2 and p-1. In kind C the digit (index bits 2 and 1) is word bit 0
+and lane bit 1. Cycles 0 and 1 use members 0 and 1, cycles 2 and 3 use members
+2 and 3, and each cycle takes two lanes from each of its two members.
+Write-back uses the same words and lanes as the read.
+
+Each frame reads and writes its four members in four different banks, at every
+stage of every size. Setting the member bits, which are 0 in the frame's base
+word b, adds to the base-4 digit sum without a carry. A member bit at an
+even word bit is the low bit of a digit and adds 1, and one at an odd word bit
+is the high bit and adds 2. Member i therefore lies in bank
+(bank(b) + offset_i) mod 4 with the offsets from the table, and in every kind the
+four offsets are a permutation of 0 to 3. In A2 and C the member bits straddle
+two base-4 digits of w. For 128 points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Stage
+     - Frame
+     - Member words
+     - Banks
+   * - 0, A2, word bits 3 and 4
+     - 0
+     - 0, 8, 16, 24
+     - 0, 2, 1, 3
+   * - 0, A2, word bits 3 and 4
+     - 5
+     - 5, 13, 21, 29
+     - 2, 0, 3, 1
+   * - 1, A2, word bits 1 and 2
+     - 5
+     - 17, 19, 21, 23
+     - 2, 0, 3, 1
+   * - 2, C, word bits 0 and 3
+     - 5
+     - 18, 19, 26, 27
+     - 3, 0, 1, 2
+
+Stage timing
+============
+
+A stage takes N/16 frames of four cycles, N/4 cycles in all. The turnaround L is
+the pipeline depth from a frame's bank read to its bank write (or to its result
+beat in the last stage). The next stage starts reading only after the previous
+stage's last write and after its shift is set, so each stage costs N/4 + L
+cycles. From compute start to the last result beat of a 4,096-point transform::
+
+   6 x 1,024 + 6 L <= 6,400        so  L <= 42
+
+L is planned at 24 or less, which gives 6,288 cycles. The testbench reports the
+largest such time of any unsuspended 4,096-point transform as
+``compute4096_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Points
+     - Stages
+     - Cycles at L = 24
+   * - 128
+     - 4
+     - 224
+   * - 256
+     - 4
+     - 352
+   * - 512
+     - 5
+     - 760
+   * - 1,024
+     - 5
+     - 1,400
+   * - 2,048
+     - 6
+     - 3,216
+   * - 4,096
+     - 6
+     - 6,288
+
+Queue and scheduling
+====================
+
+The queue holds ``QUEUE_DEPTH`` entries and is sorted on insertion. Control
+entries come first, then entries in deadline order, and an entry with an equal
+key goes after those already queued. Deadlines are compared modulo 2^20::
+
+   a before b  when  ((a - b) mod 2^20) >= 2^19
+
+This order is valid while all queued deadlines lie within 2^19 ticks of each
+other. Each entry carries a slot tag (none, 0 or 1) that moves with it. A
+descriptor with an invalid size code never enters the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Slot state
+     - Meaning
+   * - FREE
+     - No window
+   * - LOADING
+     - The fetch unit is filling the slot
+   * - LOADED
+     - Window complete, waiting to compute
+   * - COMPUTING
+     - The compute engine runs this slot's transform
+   * - SUSPENDED
+     - Transform stopped at a stage boundary, context saved
+
+The scheduler applies these rules:
+
+* Load start. A FREE slot takes the first untagged entry, tags it and starts
+  loading. Slot 0 goes before slot 1. Loads are fetched in the order they
+  start, and every request of a load follows all requests of the load before
+  it.
+* Compute start. When no slot computes, a LOADED control window starts first, a
+  SUSPENDED transform resumes next, and a LOADED data window starts last. A
+  compute start, but not a resume, removes the entry tagged with that slot.
+* Control promotion. While an untagged control entry exists and no slot is
+  FREE, a slot that is LOADING or LOADED with a data window is dropped,
+  whatever the engine computes. If both slots qualify, the slot whose load
+  started later is dropped. The entry's tag is cleared and the entry stays in
+  the queue, and the slot then loads the control window.
+* Suspension. While one slot holds a LOADED control window and the other
+  computes a data transform that has not begun its last stage, the engine
+  suspends that transform at its next stage boundary. The boundary into the
+  last stage still counts, and once the last stage has begun the transform
+  runs to the end. A control transform is never suspended, and at most one
+  transform is suspended at a time.
+* Resume. When the control transform finishes, the suspended transform resumes
+  at its saved stage before anything else computes.
+* Done. At the last result beat of every window ``DONE_COUNT`` increments.
+  The window is late,
+  and ``LATE_COUNT`` increments, when ((timebase - deadline) mod 2^20) lies in
+  [1, 2^19), with the timebase register read in the cycle in which ``res_last``
+  is on the port.
+
+Control promotion and suspension take effect only while ``CONTROL.promote`` is
+1. Queue order and compute-start priority do not depend on it.
+
+The context table has one entry per slot. At a suspension the entry saves the
+next stage, that stage's shift (already set from the peak at the boundary), the
+exponent so far, the coefficient and the window fields (size, carrier, control
+flag and deadline). A resume restarts the engine with the saved stage, shift and
+exponent.
+
+When a load is dropped, the fetch unit counts every accepted request of that
+load whose response has not arrived. A request waiting at the port stays valid
+until it is accepted, and is then counted too. That many responses are
+discarded before the next load's data is used.
+
+A window's samples must stay unchanged in the sample buffer from the posting of
+its descriptor until its first result beat, even after its deadline has passed,
+because a dropped load is fetched again from the start. The testbench overwrites
+them right after the first result beat.
+
+Register crossings
+==================
+
+Configuration and status registers live in the core domain and reset with it.
+The ring node reaches them through two four-phase request and acknowledge
+handshakes, each with two-flop synchronizers in both directions. Both handshakes
+return to idle when either side is reset.
+
+Writes cross one at a time. The ring node launches a write when the crossing is
+idle, which means that the request is low and the synchronized acknowledge is
+low, and answers at once that the write was taken. It answers busy when the
+crossing is not idle, and that write is dropped. The address and data payload
+registers have no reset and hold from the launch until the acknowledge returns,
+so a ring reset that drops the request cannot change the word that the core
+sees. The core applies the write when it sees the synchronized request and then
+raises the acknowledge. A write to a read-only or unused address crosses like
+any other and changes nothing.
+
+The core copies ``CONTROL``, ``SCRATCH``, ``STATUS`` and the three counters to
+the ring domain continuously. It holds a snapshot while its copy request is
+high, the ring side captures the snapshot on the synchronized request, and the
+core takes a new snapshot after each completed handshake. Reads are answered at
+once from the ring-side copy and never stall the ring.
+
+The copy is stale after any of these events:
+
+* a ring reset, until two captures have completed after the reset ends,
+* a taken write, until its acknowledge has returned and two captures have
+  completed after that,
+* a core reset, from the time the ring side sees its synchronized
+  core-in-reset level until two captures have completed after the level falls.
+
+Two captures are needed because the first may carry a snapshot that the core
+took before the event. A read while the copy is stale gets the not-ready
+response given in the Tuloma-FFT interface, Register ring. The core-in-reset
+level reaches the ring side two or three ``ring_clk`` edges after the core enters
+reset, and a read executed before then returns the last copy as valid.
+
+A write that overlaps a reset has one of these outcomes:
+
+* Ring reset. The write is applied completely or not at all, depending on
+  whether the core saw the request before it fell. A write packet that arrives
+  during the ring reset is ignored and gets no response.
+* Core reset. A write that the core applied before or during its reset is lost,
+  because the reset returns the register to its default. A write whose request
+  is still held when the core leaves reset is applied after the reset ends. This
+  covers a write taken while the core is in reset, and a write applied just
+  before the reset whose acknowledge the ring side had not yet seen.
+
+Test
+====
+
+Every functional flop is a scan flop, except the two flops of each reset
+synchronizer. There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+and no chain mixes clock domains. Fifteen core chains are balanced so that the
+longest is at most 10% longer than the shortest, and one chain holds the
+``ring_clk`` flops. Flops are swapped to scan flops after the floorplan and
+stitched by location after the first global placement. Until stitching the scan
+outputs are tied low in the RTL. Clock gates take ``scan_en`` as their test
+enable to let gated registers shift. A scan shift simulation runs a pattern through
+every chain and reports each chain's length.
+
+Size
+====
+
+The block is planned at about 50,000 placed cells, within the limit of 100,000.
+``QUEUE_DEPTH`` starts at 16 and can be set anywhere from 8 to 24 to come
+nearest to that figure, without changing throughput. Its value is to be set at
+trial synthesis.
