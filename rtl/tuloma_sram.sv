@@ -1,0 +1,84 @@
+module tuloma_sram (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         access,
+  input  logic         write,
+  input  logic [7:0]   row,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic         chip_enable;
+  logic         write_enable;
+  logic [7:0]   address;
+  logic [127:0] data_in;
+  logic [127:0] data_out;
+  logic         read_done;
+  logic         address_clock;
+  logic         data_clock;
+  logic         capture_clock;
+
+  // macro pin registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chip_enable <= 1'b0;
+      read_done <= 1'b0;
+    end
+    else begin
+      chip_enable <= access;
+      read_done <= chip_enable & ~write_enable;
+    end
+  end
+
+  tuloma_icg u_address_gate (
+    .clk(clk),
+    .enable(access | rst),
+    .test_enable(scan_en),
+    .gated_clk(address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    if (rst) begin
+      write_enable <= 1'b0;
+      address <= 8'd0;
+    end
+    else begin
+      write_enable <= write;
+      address <= row;
+    end
+  end
+
+  tuloma_icg u_data_gate (
+    .clk(clk),
+    .enable((access & write) | rst),
+    .test_enable(scan_en),
+    .gated_clk(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    data_in <= write_data;
+  end
+
+  fakeram_256x128 u_macro (
+    .rd_out(data_out),
+    .addr_in(address),
+    .we_in(write_enable),
+    .wd_in(data_in),
+    .clk(clk),
+    .ce_in(chip_enable)
+  );
+
+  // read data is valid only in the cycle after the read
+  tuloma_icg u_capture_gate (
+    .clk(clk),
+    .enable(read_done | rst),
+    .test_enable(scan_en),
+    .gated_clk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    read_data <= data_out;
+  end
+
+endmodule
