@@ -1,0 +1,41 @@
+set top      $::env(DESIGN_TOP)
+set out_dir  $::env(SYNTH_DIR)
+set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries at SS, LVT first as the base Vt, then SLVT and RVT, the macro last
+set libs {}
+foreach vt {LVT SLVT RVT} {
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]]
+  }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# flops without a scan twin, latches, scan flops (swapped in after the floorplan) and the kit's weak cells
+set_dont_use {
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# registers stay one to one with the RTL, in the same polarity, for the register-level checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort high -stages $out_dir/stages
+report_results
+report_cell_usage
+report_design_area
+report_checks -path_count 20 -format end
+report_checks -path_count 3
+
+write_netlist $out_dir/synth.v

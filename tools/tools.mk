@@ -1,0 +1,52 @@
+# synthesis
+SYNTH_TOOL = gatesyn
+define run_synth
+	DESIGN_TOP=$(DESIGN_NAME) SYNTH_DIR=$(abspath $(BUILD)) SYNTH_SDC=$(SDC_FUNC) \
+	RTL_FILES="$(RTL_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+endef
+
+# place and route
+# $(1) is the stage script, $(2) its log
+PNR_TOOL = laypnr
+define run_pnr
+	FLOW_DIR=$(abspath flow) STAGE_DIR=$(abspath $(BUILD)) SDC_FUNC=$(SDC_FUNC) \
+	laypnr -threads $(PNR_THREADS) -exit $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+	$(call check_pnr_log,$(LOGS)/$(2).log)
+endef
+
+# A constraint whose object is missing only warns in the timer, so the log is searched for those warnings.
+define check_pnr_log
+	@if grep -E '\[WARNING STA-0(366|367|368|369|370|371|372|373|374)\]|not found\.$$' $(1); then \
+	  echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# simulation
+SIM_TOOL = poppy
+
+# equivalence
+# The placed netlist is proved against the RTL with scan held off. The scan outputs leave the reference, and a copy
+# of the netlist without them is compared.
+EQUIV_TOOL = eqcheck
+define run_equiv
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(DESIGN_NAME) --lib $(EQUIV_CELLS) --lib $(EQUIV_MACRO) \
+	  --remove-port scan_out --threads $(SYNTH_THREADS) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(LOGS)/5_equiv_ref.log 2>&1 || { tail -20 $(LOGS)/5_equiv_ref.log; exit 1; }
+	python3 tools/strip_ports.py scan_out $(BUILD)/3_place.v $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+	python3 tools/equiv_job.py $(DESIGN_NAME) "$(EQUIV_LIBS)" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(abspath $(LOGS))/5_equiv.log 2>&1 \
+	  || { tail -30 $(abspath $(LOGS))/5_equiv.log; exit 1; }
+	tail -3 $(LOGS)/5_equiv.log
+endef
+
+# versions
+tool_versions:
+	@gatesyn --version | head -1
+	@laypnr -version | head -1
+	@poppy --version | head -1
+	@eqcheck --version | head -1
+
+tool_names:
+	@echo $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
