@@ -4,3 +4,107 @@ design = "design.json"
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tuloma_fft.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tuloma_fft.shift.sdc"]
+
+# ports the specification leaves to the project
+[[timing.port]]
+name = ["scan_in[15]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out[15]"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drivers and loads, north and south from the abutting instance
+[[timing.port]]
+name = ["timebase_in*", "ring_in_*"]
+driver = "SDFHx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["timebase_out*", "ring_out_*"]
+load_ff = 0.5
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[files]
+synth = "build/tuloma_fft/synth.v"
+def = "build/tuloma_fft/6_final.def"
+gds = "build/tuloma_fft/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and passes a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes each domain reset straight from its pin while the chains shift"
+
+# ring and core handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.write_request", "u_config.write_ack"]
+reason = "four-phase request and acknowledge of a ring write"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.copy_request", "u_ring_node.copy_ack"]
+reason = "four-phase request and acknowledge of the configuration and status copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.reset_level"]
+reason = "core-in-reset level that marks the ring copy stale"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_address", "u_ring_node.write_data"]
+reason = "write payload, held from launch until the acknowledge returns and applied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.copy_bundle"]
+reason = "configuration and status snapshot, held from launch until the acknowledge returns and captured on the synchronized request"
+
+[power]
+mode = "func"
+sources.VDD = [["M9", 10.76, 25.4], ["M9", 53.96, 25.4], ["M9", 97.16, 25.4], ["M9", 140.36, 25.4], ["M9", 10.76, 76.3], ["M9", 53.96, 76.3], ["M9", 97.16, 76.3], ["M9", 140.36, 76.3], ["M9", 10.76, 127.2], ["M9", 53.96, 127.2], ["M9", 97.16, 127.2], ["M9", 140.36, 127.2], ["M9", 10.76, 178.0], ["M9", 53.96, 178.0], ["M9", 97.16, 178.0], ["M9", 140.36, 178.0], ["M9", 10.76, 228.9], ["M9", 53.96, 228.9], ["M9", 97.16, 228.9], ["M9", 140.36, 228.9]]
+sources.VSS = [["M9", 7.56, 25.4], ["M9", 50.76, 25.4], ["M9", 93.96, 25.4], ["M9", 137.16, 25.4], ["M9", 7.56, 76.3], ["M9", 50.76, 76.3], ["M9", 93.96, 76.3], ["M9", 137.16, 76.3], ["M9", 7.56, 127.2], ["M9", 50.76, 127.2], ["M9", 93.96, 127.2], ["M9", 137.16, 127.2], ["M9", 7.56, 178.0], ["M9", 50.76, 178.0], ["M9", 93.96, 178.0], ["M9", 137.16, 178.0], ["M9", 7.56, 228.9], ["M9", 50.76, 228.9], ["M9", 93.96, 228.9], ["M9", 137.16, 228.9]]

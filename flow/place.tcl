@@ -1,0 +1,129 @@
+source $::env(FLOW_DIR)/kit.tcl
+
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# port registers
+# A port register is the flop that a port net reaches through buffers and inverters. The fetch and descriptor
+# registers are fenced against the west edge at mid-height, because the fetch port leaves little time between pin
+# and flop, and the result registers against the east edge in the band between the tiers.
+proc port_registers {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![llength [lmap pattern $patterns {expr {[string match $pattern [$bterm getName]] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    set seen [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+          if {[[$iterm getMTerm] getName] in {D QN} && $inst ni $found} {
+            lappend found $inst
+          }
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+          if {$next ne "NULL" && $next ni $seen} {
+            lappend nets $next
+            lappend seen $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each fence spans its ports' pins with a margin and reaches in from the core edge, and only its registers may
+# stand inside.
+proc fence {name patterns edge} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set insts [port_registers $patterns]
+  set low {}
+  set high {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend low [$box yMin]
+        lappend high [$box yMax]
+      }
+    }
+  }
+  set margin [ord::microns_to_dbu $::env(PORT_FENCE_MARGIN)]
+  set width [ord::microns_to_dbu $::env(PORT_FENCE_WIDTH)]
+  set y_min [expr {[tcl::mathfunc::min {*}$low] - $margin}]
+  set y_max [expr {[tcl::mathfunc::max {*}$high] + $margin}]
+  if {$edge eq "west"} {
+    set x_min [$core xMin]
+    set x_max [expr {[$core xMin] + $width}]
+  } else {
+    set x_min [expr {[$core xMax] - $width}]
+    set x_max [$core xMax]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x_min $y_min $x_max $y_max
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "fence $name: [llength $insts] registers in [ord::dbu_to_microns [expr {$x_max - $x_min}]] x [ord::dbu_to_microns [expr {$y_max - $y_min}]] um"
+}
+
+fence west_ports {desc_* fetch_*} west
+fence east_ports {res_*} east
+
+# first placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# placement with the chains
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair ahead of the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# checks
+# every endpoint and port must be constrained, every register clocked and no loop left
+set gaps $::env(STAGE_DIR)/3_place_constraint_gaps.rpt
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -generated_clocks -loops > $gaps
+if {[file size $gaps]} {
+  error "constraint gaps, listed in $gaps"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $::env(STAGE_DIR)/3_place.odb
+write_def $::env(STAGE_DIR)/3_place.def
+write_verilog $::env(STAGE_DIR)/3_place.v

@@ -1,0 +1,349 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set failures 0
+set checks 0
+
+proc check {condition message} {
+  incr ::checks
+  if {![uplevel 1 [list expr $condition]]} {
+    incr ::failures
+    puts "FAIL $message"
+  }
+}
+
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set row_height 270
+set site_width 54
+
+# outline
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+check {abs($core_width - $::env(CORE_WIDTH)) <= 0.06 && abs($core_height - $::env(CORE_HEIGHT)) <= 0.27} \
+  "core is $core_width x $core_height um, settings give $::env(CORE_WIDTH) x $::env(CORE_HEIGHT)"
+check {abs($core_height / $core_width - 1.6) <= 0.01} "core height is [format %.3f [expr {$core_height / $core_width}]] times its width"
+
+# utilization
+set cell_area 0
+set macro_area 0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+check {$utilization <= $::env(UTILIZATION_TARGET)} [format "utilization %.1f%% is over %s%%" $utilization $::env(UTILIZATION_TARGET)]
+
+# macros
+set banks {}
+foreach inst $macros {
+  if {[regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    dict set banks $index $inst
+  }
+}
+check {[dict size $banks] == 8 && [llength $macros] == 8} "found [llength $macros] macros, [dict size $banks] of them banks"
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
+dict for {index inst} $banks {
+  set box [$inst getBBox]
+  set name "bank $index"
+  set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  check {[$inst getOrient] eq $want} "$name is [$inst getOrient], expected $want"
+  check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is [$inst getPlacementStatus], not fixed"
+  check {([$box yMin] - [$core yMin]) % $row_height == 0} "$name is off the row grid"
+  check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
+    "$name lies outside the core"
+  if {$index < 4} {
+    check {[$core yMax] - [$box yMax] < $row_height} "$name is not flush with the north core edge"
+  } else {
+    check {[$box yMin] == [$core yMin]} "$name is not flush with the south core edge"
+  }
+  if {$index % 4 == 3} {
+    check {[$core xMax] - [$box xMax] < $site_width} "$name is not flush with the east core edge"
+  }
+  if {$index % 2 == 1} {
+    set pair [[dict get $banks [expr {$index - 1}]] getBBox]
+    check {abs([$box xMin] - [$pair xMax] - $channel) <= $site_width} "channel before $name is [um [expr {[$box xMin] - [$pair xMax]}]] um"
+  }
+  if {$index % 4 == 2} {
+    set left [[dict get $banks [expr {$index - 1}]] getBBox]
+    check {[$box xMin] == [$left xMax]} "$name does not abut bank [expr {$index - 1}]"
+  }
+  foreach other $macros {
+    if {$other ne $inst} {
+      set obox [$other getBBox]
+      check {[$obox xMin] >= [$box xMax] || [$obox xMax] <= [$box xMin] || [$obox yMin] >= [$box yMax] || [$obox yMax] <= [$box yMin]} \
+        "$name overlaps [$other getName]"
+    }
+  }
+}
+
+# keep-outs
+set intruders 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set mbox [$macro getBBox]
+    if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
+        [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+check {$intruders == 0} "$intruders cells inside a macro halo"
+set taps [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] TAPCELL*]]
+check {$taps > 0} "no tap cells"
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      check 0 "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+}
+
+# pins
+set tier_west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+proc pin_shape {bterm} {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $box
+}
+proc side {box} {
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  return inside
+}
+set sides {
+  west {clk ring_clk rst_n ring_rst_n desc_* fetch_*}
+  east {res_* scan_* test_mode}
+  north {timebase_in* ring_in_*}
+  south {timebase_out* ring_out_*}
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![llength [$bterm getBPins]]} {
+    check 0 "$name has no pin"
+    continue
+  }
+  lassign [pin_shape $bterm] layer x y box
+  set edge [side $box]
+  set want ""
+  dict for {wanted patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set want $wanted
+      }
+    }
+  }
+  check {$edge eq $want} "$name is on the $edge edge, expected $want"
+  if {$edge in {north south}} {
+    check {$layer in {M5 M7}} "$name is on $layer"
+    check {$x < $tier_west} "$name lies outside the west column"
+  }
+  if {$edge eq "north"} {
+    set twin [$block findBTerm [string map {_in _out} $name]]
+    if {$twin eq "NULL"} {
+      check 0 "$name has no south twin"
+    } else {
+      lassign [pin_shape $twin] twin_layer twin_x
+      check {$twin_layer eq $layer && $twin_x == $x} "$name and its twin differ: $layer at [um $x], $twin_layer at [um $twin_x]"
+    }
+  }
+}
+set clock_port [$block findBTerm clk]
+check {$clock_port ne "NULL" && [llength [$clock_port getBPins]]} "clk has no pin"
+lassign [pin_shape $clock_port] layer x y
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+check {abs($y - $middle) <= [ord::microns_to_dbu 1.0]} "clk is [um [expr {$y - $middle}]] um from the centre of the west edge"
+
+# routing layers
+set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+check {$top <= 7} "signals may route up to $::env(MAX_ROUTING_LAYER)"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+        check 0 "net [$net getName] routes on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# scan chains
+proc load_pins {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+# loads and ports behind a net, through the buffers that repair added
+proc sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      lappend found [list port $bterm]
+    }
+    foreach iterm [load_pins $net] {
+      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend found [list pin $iterm]
+      }
+    }
+  }
+  return $found
+}
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+  }
+  return ""
+}
+proc flop_before {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(SDFH|DFFHQN)} $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set scan_flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set seen {}
+set core_lengths {}
+for {set k 0} {$k <= $::env(CORE_CHAINS)} {incr k} {
+  set port [$block findBTerm "scan_in\[$k\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    check 0 "scan_in\[$k\] is missing or open"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set domains {}
+  while {$net ne "NULL"} {
+    set next NULL
+    set ends {}
+    foreach {kind sink} [concat {*}[sinks $net]] {
+      if {$kind eq "port"} {
+        lappend ends [$sink getName]
+      } elseif {[[$sink getMTerm] getName] eq "SI"} {
+        set inst [$sink getInst]
+        incr length
+        dict set seen $inst 1
+        dict set domains [clock_root [$inst findITerm CLK]] 1
+        set next [[$inst findITerm QN] getNet]
+        set last $inst
+      }
+    }
+    if {$next eq "NULL" && $length} {
+      set source [flop_before [$last findITerm D]]
+      check {$source eq "" || [clock_root [$source findITerm CLK]] eq [clock_root [$last findITerm CLK]]} \
+        "chain $k ends on the synchronizer stage [$last getName]"
+    }
+    if {$next eq "NULL"} {
+      check {"scan_out\[$k\]" in $ends} "chain $k ends away from scan_out\[$k\]"
+    }
+    set net $next
+    if {$length > [llength $scan_flops]} {
+      check 0 "chain $k loops"
+      break
+    }
+  }
+  check {[dict size $domains] == 1} "chain $k has clocks [dict keys $domains]"
+  set domain [lindex [dict keys $domains] 0]
+  if {$k < $::env(CORE_CHAINS)} {
+    lappend core_lengths $length
+    check {$domain eq "clk"} "core chain $k runs on $domain"
+  } else {
+    check {$domain eq "ring_clk"} "ring chain $k runs on $domain"
+  }
+  puts "chain $k: $length flops"
+}
+if {[llength $core_lengths]} {
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  check {$longest > 0 && ($longest - $shortest) <= 0.1 * $longest} "core chains range from $shortest to $longest flops"
+}
+check {[dict size $seen] == [llength $scan_flops]} "[expr {[llength $scan_flops] - [dict size $seen]}] scan flops are on no chain"
+
+# every scan enable pin is fed from the scan_en port through buffers only
+set enable_pins 0
+set nets [lmap port [list [$block findBTerm scan_en]] {expr {$port ne "NULL" ? [$port getNet] : [continue]}}]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [load_pins $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] in {SE}} {
+      incr enable_pins
+    }
+  }
+}
+set icgs [llength [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+check {$enable_pins == [llength $scan_flops] + $icgs} "scan_en reaches $enable_pins enable pins of [expr {[llength $scan_flops] + $icgs}]"
+
+puts "$checks checks, $failures failed"
+if {$failures} {
+  exit 1
+}
