@@ -334,7 +334,8 @@ Register ring
 
 The ring carries one 46-bit packet per ``ring_clk`` cycle with ``ring_in_valid``
 or ``ring_out_valid`` at 1, without backpressure. A packet sampled at
-``ring_in`` at one edge leaves on ``ring_out`` from the next edge.
+``ring_in`` at one edge leaves on ``ring_out`` from the next edge, so a node
+adds two ``ring_clk`` cycles between its pins (one port register at each).
 
 .. list-table::
    :header-rows: 1
@@ -456,15 +457,20 @@ reset ``ring_out_valid`` is 0 and ``ring_in`` is ignored. Edges below are
 counted from the first edge of the pin's own domain clock that samples the pin
 high.
 
-* Descriptor port. ``desc_ready`` rises after the third ``clk`` edge, so a
+* Descriptor port. ``desc_ready`` can rise after the fourth ``clk`` edge, so a
   descriptor presented in the first cycle after the reset ends is transferred
-  at the fourth edge.
-* Fetch port. A response is sampled normally from the third ``clk`` edge. No
+  at the fifth edge.
+* Fetch port. A response is sampled normally from the fourth ``clk`` edge. No
   response is due then, because the reset outlasts the response latency.
-* Ring. ``ring_in`` is sampled normally from the third ``ring_clk`` edge, so a
-  packet presented in the first cycle after the reset ends is taken at that
-  edge. A read taken then gets the not-ready response, and a write finds the
-  crossing idle and is taken.
+* Ring. A packet sampled at the fourth ``ring_clk`` edge is the first one
+  handled, so a packet presented in the first cycle after the reset ends gets
+  its response. A read taken then gets the not-ready response, and a write
+  finds the crossing idle and is taken.
+
+On entry, the handshake outputs (``desc_ready``, ``fetch_req_valid``,
+``ring_out_valid``) are 0 after the third edge that samples the pin low, one
+cycle before the rest of the domain takes its reset values, so no transfer
+completes while the logic behind a port is in reset.
 
 Requests that meet
 ==================
@@ -491,15 +497,14 @@ Requests that meet
    * - ``CONTROL.intake`` cleared while ``desc_valid`` is 1
      - A descriptor can still be transferred at the ``clk`` edge after the core
        applies the write, and ``desc_ready`` is 0 from then on.
-   * - Control descriptor while a data window loads or waits loaded in a slot,
-       with no slot free
+   * - Control descriptor while a data window loads, or waits loaded with no
+       slot free
      - The data load is dropped, its queue entry stays, and the slot loads the
        control window. Every accepted request of the dropped load whose
        response has not arrived is counted, including one waiting at the port,
        which stays valid until accepted.
        That many responses are discarded. The dropped window is fetched again
-       later from its first word. If both slots hold data loads, the load that
-       started later is dropped.
+       later from its first word.
    * - Control descriptor while another control window computes
      - A data window loading or loaded in the other slot is dropped, and the
        new control window loads there and computes next.

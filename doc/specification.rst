@@ -98,22 +98,31 @@ Resets
 ------
 
 Each reset pin is active low and passes through its own ``tuloma_reset_sync``,
-two plain flops clocked in the domain with the pin on the first D input. Both
-edges of the reset are synchronized, and the domain reset ``rst`` (active high)
-is the inverted second flop. In ``test_mode`` the synchronizer is bypassed and
-``rst`` follows the pin. Every other flop uses ``rst`` as a synchronous reset.
-There is no asynchronous reset in the block, because the ASAP7 scan flops have
-none, and because an asynchronously asserted reset reaches the request and
-payload flops of a crossing at different times and can corrupt the crossing word
-and the core configuration.
+three plain flops clocked in the domain with the pin on the first D input. Both
+edges of the reset are synchronized. The domain reset ``rst`` (active high) is
+the inverted third flop, and every flop of the domain uses it as a synchronous
+reset. The port handshake registers (``desc_ready``, ``fetch_req_valid`` and
+``ring_out_valid``) are also cleared by ``rst_early``, the inverted second flop,
+so they drop one cycle before the logic behind them enters reset and no port
+completes a transfer while that logic is in reset. In ``test_mode`` both outputs
+follow the pin. The bypass is built from kit cells, so that with ``test_mode``
+held at 0 the pin reaches only the first flop. There is no asynchronous reset
+in the block, because the ASAP7 scan flops have none, and because an
+asynchronously asserted reset reaches the request and payload flops of a
+crossing at different times and can corrupt the crossing word and the core
+configuration.
 
 Edges are counted from the first clock edge that samples the new level of the
-pin. A pin change close to an edge can resolve one edge later.
+pin (edge 1). A pin change close to an edge can resolve one edge later.
 
-* The domain enters reset at the second edge that samples the pin low, after
-  which ``rst`` is high. Registers take their reset values at the third.
-* The reset ends at the second edge that samples the pin high, after which
-  ``rst`` is low. The third is the first edge of normal operation.
+* Entry. ``rst_early`` is high after edge 2, so the port handshake registers are
+  0 after edge 3. ``rst`` is high after edge 3, and the other registers take
+  their reset values at edge 4. A transfer completed at edge 3 is taken by the
+  port register and then cleared with the rest of the domain.
+* Exit. ``rst_early`` is low after edge 2 and ``rst`` after edge 3. Edge 4 is
+  the first edge of normal operation: ``desc_ready`` can rise after it, so the
+  first descriptor transfer is at edge 5, and a ring packet sampled at edge 4 is
+  the first one handled.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +135,8 @@ pin. A pin change close to an edge can resolve one edge later.
      - 80 ``clk`` cycles
      - A fetch request accepted at the last edge before the reset takes effect
        can be answered 64 cycles later. The reset must outlast that latency,
-       the two synchronizer edges and the fetch pipeline behind the response
-       register (14 cycles are left for it), so that every response to a request made before the reset
+       the three synchronizer edges and the fetch pipeline behind the response
+       register (13 cycles are left for it), so that every response to a request made before the reset
        arrives and is ignored during it. The 80 ns also span eight ``ring_clk``
        cycles, so the ring side sees the core-in-reset level and the copy
        handshake returns to idle before the core leaves reset.
@@ -644,18 +653,20 @@ descriptor with an invalid size code never enters the queue.
 
 The scheduler applies these rules:
 
-* Load start. A FREE slot takes the first untagged entry, tags it and starts
-  loading. Slot 0 goes before slot 1. Loads are fetched in the order they
-  start, and every request of a load follows all requests of the load before
-  it.
+* Load start. The fetch port serves one load at a time. When a slot is FREE
+  and no load is in progress, the slot takes the first untagged entry, tags it
+  and starts loading. Slot 0 goes before slot 1. Because the entry is chosen
+  only when the fetch port is free, a more urgent descriptor that arrives during
+  a load is taken next.
 * Compute start. When no slot computes, a LOADED control window starts first, a
   SUSPENDED transform resumes next, and a LOADED data window starts last. A
   compute start, but not a resume, removes the entry tagged with that slot.
-* Control promotion. While an untagged control entry exists and no slot is
-  FREE, a slot that is LOADING or LOADED with a data window is dropped,
-  whatever the engine computes. If both slots qualify, the slot whose load
-  started later is dropped. The entry's tag is cleared and the entry stays in
-  the queue, and the slot then loads the control window.
+* Control promotion. While an untagged control entry exists, and either no
+  slot is FREE or the fetch port is busy with a data load, a slot that is
+  LOADING or LOADED with a data window is dropped, whatever the engine
+  computes. The entry's tag is cleared and the entry stays in the queue, and
+  the slot then loads the control window. Two droppable slots cannot occur,
+  because a LOADED window starts computing as soon as the engine is idle.
 * Suspension. While one slot holds a LOADED control window and the other
   computes a data transform that has not begun its last stage, the engine
   suspends that transform at its next stage boundary. The boundary into the

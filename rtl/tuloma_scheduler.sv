@@ -125,8 +125,8 @@ module tuloma_scheduler (
     end
   end
 
-  // control promotion drops a data load when no slot is free
-  assign promote_action = ~compute_action & ~command_valid & promote_enable & select_valid & select_found & select_control & ~(|is_free) & (|drop_candidate);
+  // control promotion drops a data load when no slot is free, or when the fetch port is busy with that load
+  assign promote_action = ~compute_action & ~command_valid & promote_enable & select_valid & select_found & select_control & (~(|is_free) | (|is_loading)) & (|drop_candidate);
   assign promote_slot = ~drop_candidate[0];
 
   // load start into a free slot, one load at a time
