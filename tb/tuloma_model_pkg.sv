@@ -24,7 +24,7 @@ package tuloma_model_pkg;
   localparam logic [31:0] CONTROL_RESET = 32'h3;
 
   // xorshift generator, so a seed gives the same run on every simulator
-  class rng;
+  class random_source;
     longint unsigned state;
 
     function new(longint unsigned seed);
@@ -308,7 +308,7 @@ package tuloma_model_pkg;
     return ((a - b) & DEADLINE_MASK) >= DEADLINE_HALF;
   endfunction
 
-  // strict queue order: control first, then earlier deadline
+  // strict queue order, control first and then the earlier deadline
   function automatic bit key_before(bit control_a, int deadline_a, bit control_b, int deadline_b);
     if (control_a != control_b)
       return control_a;
@@ -347,6 +347,7 @@ package tuloma_model_pkg;
     int prior_priority;
     bit suspended_once;
     bit resumed;
+    bit start_visible;
     int data_kind;
     transform_result expected;
 
@@ -361,6 +362,7 @@ package tuloma_model_pkg;
       data_kind = 0;
       suspended_once = 0;
       resumed = 0;
+      start_visible = 1;
       load_start_cycle = -1;
       load_end_cycle = -1;
       compute_start_cycle = -1;
@@ -493,7 +495,7 @@ package tuloma_model_pkg;
     endfunction
   endclass
 
-  // compute start priority: loaded control, then suspended, then loaded data
+  // compute start priority, loaded control first, then suspended, then loaded data
   function automatic int compute_priority(window w);
     if (w.state == WINDOW_LOADED && w.control)
       return 3;
