@@ -752,7 +752,7 @@ A write that overlaps a reset has one of these outcomes:
 Test
 ====
 
-Every functional flop is a scan flop, except the two flops of each reset
+Every functional flop is a scan flop, except the three flops of each reset
 synchronizer. There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 and no chain mixes clock domains. Fifteen core chains are balanced so that the
 longest is at most 10% longer than the shortest, and one chain holds the
@@ -765,7 +765,11 @@ every chain and reports each chain's length.
 Size
 ====
 
-The block is planned at about 50,000 placed cells, within the limit of 100,000.
-``QUEUE_DEPTH`` starts at 16 and can be set anywhere from 8 to 24 to come
-nearest to that figure, without changing throughput. Its value is to be set at
-trial synthesis.
+The block was planned at about 50,000 placed cells, within the limit of
+100,000. ``QUEUE_DEPTH`` can be set anywhere from 8 to 24 without changing
+throughput. Trial synthesis with 16 entries gave 40,607 cells, 9,295 of them
+registers, and 42,873 placed cells besides 5,596 taps (run record "Trial
+synthesis and placement"). An entry costs about 300 cells, so ``QUEUE_DEPTH`` is
+set to 24, the value that comes nearest to the planned size. The planned size
+is corrected to about 46,000 placed cells, because no depth within the range
+reaches 50,000 and the design is not padded.

@@ -1,5 +1,5 @@
 module tuloma_desc_port #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst,
