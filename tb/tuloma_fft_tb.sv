@@ -6,6 +6,7 @@ module tuloma_fft_tb;
   localparam int CORE_RESET_CYCLES = 80;
   localparam int RING_RESET_CYCLES = 4;
   localparam int ORDER_SLACK = 24;
+  localparam int RACE_SLACK = 12;
   localparam int CONTROL_REGION = 3584;
   localparam int COMPUTE4096_LIMIT = 6400;
 
@@ -130,8 +131,10 @@ module tuloma_fft_tb;
   // reset synchronizers as the block sees them
   logic core_sync_first = 0;
   logic core_sync_second = 0;
+  logic core_sync_third = 0;
   logic ring_sync_first = 0;
   logic ring_sync_second = 0;
+  logic ring_sync_third = 0;
 
   // edge numbers match the cycle count of the falling edge before them
   longint core_edge = 0;
@@ -143,11 +146,13 @@ module tuloma_fft_tb;
       core_first_high_edge = core_edge;
     core_sync_first <= rst_n;
     core_sync_second <= core_sync_first;
+    core_sync_third <= core_sync_second;
   end
 
   always @(posedge ring_clk) begin
     ring_sync_first <= ring_rst_n;
     ring_sync_second <= ring_sync_first;
+    ring_sync_third <= ring_sync_second;
   end
 
   // errors
@@ -270,7 +275,8 @@ module tuloma_fft_tb;
   int beat_errors = 0;
   bit core_reset_seen = 0;
   bit core_reset_prev = 1;
-  bit ring_reset_prev = 1;
+  bit core_quiet_prev = 1;
+  bit ring_quiet_prev = 1;
 
   function automatic bit promote_settled();
     return cycle - config_changed_cycle > 400;
@@ -476,6 +482,8 @@ module tuloma_fft_tb;
   // every queued or loaded window is lost in a core reset
   function automatic void model_core_reset();
     int keys[$];
+    if (verbose)
+      $display("%0d: core reset drops %0d queued windows", cycle, model_queue.size());
     foreach (live_by_key[key])
       if (live_by_key[key].state != WINDOW_NEW)
         keys.push_back(key);
@@ -584,6 +592,21 @@ module tuloma_fft_tb;
     return 0;
   endfunction
 
+  // the fetch port serves one load at a time
+  function automatic bit load_in_progress();
+    for (int s = 0; s < 2; s++)
+      if (slot_window[s] != null && slot_window[s].state == WINDOW_LOADING)
+        return 1;
+    return pending_record != null;
+  endfunction
+
+  function automatic int free_slot();
+    for (int s = 0; s < 2; s++)
+      if (slot_window[s] == null)
+        return s;
+    return -1;
+  endfunction
+
   function automatic bit qualifies_for_drop(window w);
     return w != null && !w.control && w != computing && (w.state == WINDOW_LOADING || w.state == WINDOW_LOADED);
   endfunction
@@ -615,6 +638,51 @@ module tuloma_fft_tb;
     vacate(victim);
   endfunction
 
+  // A control window accepted as a data load ended can displace it before the slot shows LOADED, while the model has
+  // already started the data transform. Only such a pair fills both slots with nothing droppable.
+  function automatic window raced_data_window();
+    window data_window;
+    window control_window;
+    longint settled;
+    for (int s = 0; s < 2; s++) begin
+      data_window = slot_window[s];
+      control_window = slot_window[1 - s];
+      if (data_window == null || control_window == null || data_window.control || !control_window.control)
+        continue;
+      if (data_window.first_beat_cycle >= 0 || data_window.resumed || data_window.suspended_once)
+        continue;
+      if (data_window.state != WINDOW_LOADED && data_window.state != WINDOW_COMPUTING)
+        continue;
+      settled = (data_window.compute_start_cycle >= 0) ? data_window.compute_start_cycle : cycle;
+      if (control_window.accepted_cycle <= settled + RACE_SLACK)
+        return data_window;
+    end
+    return null;
+  endfunction
+
+  function automatic void undo_start(window w);
+    if (verbose)
+      $display("%0d: %s was dropped before it computed", cycle, w.name());
+    drops++;
+    w.drops++;
+    if (!config_promote && promote_settled())
+      fail($sformatf("%s was dropped with CONTROL.promote at 0", w.name()));
+    if (computing == w)
+      computing = null;
+    if (w.slot >= 0 && slot_window[w.slot] == w)
+      slot_window[w.slot] = null;
+    w.slot = -1;
+    w.state = WINDOW_QUEUED;
+    w.load_serial = -1;
+    w.compute_start_cycle = -1;
+    w.prior_priority = 0;
+    if (model_queue.find(w) < 0)
+      model_queue.insert(w);
+    else
+      model_queue.set_tag(w, -1);
+    try_compute_start();
+  endfunction
+
   function automatic bit slot_free_soon(int beats);
     return delivering != null && delivering == computing && delivering.points() / 4 - beat_index <= beats;
   endfunction
@@ -641,9 +709,8 @@ module tuloma_fft_tb;
       end
       if (loads.size() > 1 && qualifies_for_drop(loads[1].w))
         fail($sformatf("%s dropped while the later %s could be", current.w.name(), loads[1].w.name()));
-      slot = current.w.slot;
       drop_window(current.w, w);
-      loads.push_front(tag_slot(w, slot));
+      loads.push_front(tag_slot(w, free_slot()));
       return;
     end
 
@@ -672,9 +739,8 @@ module tuloma_fft_tb;
         return;
       end
       if (w != null && w.control && qualifies_for_drop(current.w)) begin
-        slot = current.w.slot;
         drop_window(current.w, w);
-        loads.push_front(tag_slot(w, slot));
+        loads.push_front(tag_slot(w, free_slot()));
         return;
       end
       fail($sformatf("fetch started %s, expected %s", w == null ? $sformatf("word 0x%03h", word) : w.name(),
@@ -689,6 +755,19 @@ module tuloma_fft_tb;
     end
 
     // nothing predicted, so a control window displaced a data load or a slot frees in the coming cycles
+    victim = raced_data_window();
+    if (victim != null) begin
+      window head;
+      undo_start(victim);
+      w = model_queue.find_untagged_at(word);
+      head = model_queue.first_untagged();
+      if (w != null && w != head && head.accepted_cycle < cycle - ORDER_SLACK)
+        fail($sformatf("fetch started %s, expected %s", w.name(), head.name()));
+      if (w != null) begin
+        loads.push_back(tag_slot(w, free_slot()));
+        return;
+      end
+    end
     if (w == null) begin
       fail($sformatf("fetch request at word 0x%03h starts no queued untagged window", word));
       return;
@@ -702,9 +781,8 @@ module tuloma_fft_tb;
       return;
     end
     if (w.control && victim != null) begin
-      slot = victim.slot;
       drop_window(victim, w);
-      loads.push_back(tag_slot(w, slot));
+      loads.push_back(tag_slot(w, free_slot()));
       return;
     end
     fail($sformatf("%s started loading with no slot free or droppable", w.name()));
@@ -1104,10 +1182,8 @@ module tuloma_fft_tb;
       else if (cycle - pending_cycle > ORDER_SLACK) begin
         target = drop_target();
         if (pending_record.w.control && target != null) begin
-          int slot;
-          slot = target.slot;
           drop_window(target, pending_record.w);
-          resolve_pending(slot);
+          resolve_pending(free_slot());
         end
         else begin
           fail($sformatf("%s started loading with no slot free or droppable", pending_record.w.name()));
@@ -1116,20 +1192,20 @@ module tuloma_fft_tb;
       end
     end
 
-    // free slots take the first untagged entry, slot 0 first
+    // a free slot takes the first untagged entry while no load is in progress, slot 0 first
     for (int s = 0; s < 2; s++) begin
-      if (slot_window[s] == null && pending_record == null) begin
+      if (slot_window[s] == null && !load_in_progress()) begin
         head = model_queue.first_untagged();
         if (head != null)
           loads.push_back(tag_slot(head, s));
       end
     end
 
-    // an untagged control window must displace a data load when no slot is free
+    // an untagged control window must displace a data load when no slot is free or the data load holds the fetch port
     port_blocked = fetch_req_valid && !fetch_req_ready;
     target = drop_target();
-    if (config_promote && promote_settled() && model_queue.has_untagged_control() && slot_window[0] != null &&
-        slot_window[1] != null && target != null && pending_record == null &&
+    if (config_promote && promote_settled() && model_queue.has_untagged_control() && target != null &&
+        pending_record == null && (free_slot() < 0 || target.state == WINDOW_LOADING) &&
         (loads.size() == 0 || loads[0].w == target)) begin
       // the previous load may still wait for responses of up to the longest latency
       if (!port_blocked) begin
@@ -1146,16 +1222,17 @@ module tuloma_fft_tb;
   always @(negedge clk) begin
     bit in_reset;
     cycle++;
-    in_reset = !core_sync_second;
+    in_reset = !core_sync_third;
 
-    if (checks_on && core_reset_prev) begin
+    // handshake outputs clear one edge ahead of the rest of the domain
+    if (checks_on && core_quiet_prev) begin
       if (desc_ready !== 1'b0)
         fail("desc_ready high while the core is in reset");
       if (fetch_req_valid !== 1'b0)
         fail("fetch_req_valid high while the core is in reset");
-      if (res_valid !== 1'b0)
-        fail("res_valid high while the core is in reset");
     end
+    if (checks_on && core_reset_prev && res_valid !== 1'b0)
+      fail("res_valid high while the core is in reset");
     if (cycle > 4 && timebase_out !== timebase_in)
       fail($sformatf("timebase_out 0x%05h, expected 0x%05h", timebase_out, timebase_in));
     timebase_in = timebase_in + 20'(timebase_step);
@@ -1174,6 +1251,7 @@ module tuloma_fft_tb;
     if (checks_on && !in_reset)
       step_model_checks();
     core_reset_prev = in_reset;
+    core_quiet_prev = !core_sync_second || !core_sync_third;
 
     if (cycle == watchdog_cycles) begin
       $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
@@ -1186,15 +1264,15 @@ module tuloma_fft_tb;
   class ring_packet;
     logic [45:0] data;
     longint sent;
-    bit maybe;
     bit done;
     bit ignored;
     logic [45:0] response;
   endclass
 
+  localparam int RING_LATENCY = 2;
+
   ring_packet ring_send[$];
   ring_packet ring_expected[$];
-  int ring_latency = -1;
 
   function automatic logic [45:0] make_packet(int opcode, int hop, int address, logic [31:0] data);
     return {opcode[1:0], hop[3:0], address[7:0], data};
@@ -1219,77 +1297,57 @@ module tuloma_fft_tb;
 
   function automatic void ring_receive(logic [45:0] response);
     ring_packet head;
-    while (ring_expected.size() > 0) begin
-      head = ring_expected.pop_front();
-      if (ring_matches(head, response)) begin
-        head.response = response;
-        head.done = 1;
-        if (!head.maybe) begin
-          if (ring_latency < 0)
-            ring_latency = int'(ring_cycle - head.sent);
-          else if (ring_cycle - head.sent != ring_latency)
-            fail($sformatf("ring latency %0d, earlier %0d", ring_cycle - head.sent, ring_latency));
-        end
-        return;
-      end
-      if (head.maybe) begin
-        head.ignored = 1;
-        head.done = 1;
-        continue;
-      end
-      fail($sformatf("ring response 0x%012h does not answer request 0x%012h", response, head.data));
-      head.done = 1;
-      head.response = response;
+    if (ring_expected.size() == 0) begin
+      fail($sformatf("ring response 0x%012h with no request", response));
       return;
     end
-    fail($sformatf("ring response 0x%012h with no request", response));
+    head = ring_expected.pop_front();
+    head.response = response;
+    head.done = 1;
+    if (!ring_matches(head, response))
+      fail($sformatf("ring response 0x%012h does not answer request 0x%012h", response, head.data));
+    if (ring_cycle - head.sent != RING_LATENCY)
+      fail($sformatf("ring response to 0x%012h after %0d cycles", head.data, ring_cycle - head.sent));
   endfunction
 
   always @(negedge ring_clk) begin
     ring_packet packet;
-    bit reset_next;
-    bit reset_after;
+    bit answered;
     ring_cycle++;
-    reset_next = !ring_sync_second;
-    reset_after = !ring_sync_first;
 
-    if (checks_on && ring_reset_prev && ring_out_valid !== 1'b0)
+    // A packet driven now is sampled at the next edge. It is answered only while all three synchronizer flops are
+    // out of reset, because the node ignores a packet sampled at the edge that ends the reset, and on entry the early
+    // reset clears ring_out_valid before the packet leaves.
+    answered = ring_sync_first && ring_sync_second && ring_sync_third;
+
+    if (checks_on && ring_quiet_prev && ring_out_valid !== 1'b0)
       fail("ring_out_valid high while the ring is in reset");
-    if (checks_on && !ring_reset_prev && ring_out_valid === 1'b1)
+    else if (checks_on && ring_out_valid === 1'b1)
       ring_receive(ring_out_data);
-    if (reset_next && !ring_reset_prev) begin
-      // responses in flight at a ring reset may be lost
-      foreach (ring_expected[i])
-        ring_expected[i].maybe = 1;
-    end
 
     if (ring_send.size() > 0) begin
       packet = ring_send.pop_front();
       ring_in_valid = 1;
       ring_in_data = packet.data;
       packet.sent = ring_cycle;
-      if (reset_next && reset_after) begin
+      if (answered)
+        ring_expected.push_back(packet);
+      else begin
         packet.ignored = 1;
         packet.done = 1;
-      end
-      else begin
-        packet.maybe = reset_next || reset_after;
-        ring_expected.push_back(packet);
       end
     end
     else begin
       ring_in_valid = 0;
       ring_in_data = {ring_random.word32(), ring_random.word32()};
     end
-    if (ring_expected.size() > 0 && ring_cycle - ring_expected[0].sent > 8) begin
+    if (ring_expected.size() > 0 && ring_cycle - ring_expected[0].sent > RING_LATENCY) begin
       packet = ring_expected.pop_front();
       packet.done = 1;
-      if (packet.maybe)
-        packet.ignored = 1;
-      else
-        fail($sformatf("ring request 0x%012h got no response", packet.data));
+      packet.ignored = 1;
+      fail($sformatf("ring request 0x%012h got no response", packet.data));
     end
-    ring_reset_prev = reset_next;
+    ring_quiet_prev = !ring_sync_second || !ring_sync_third;
   end
 
   // ring transactions

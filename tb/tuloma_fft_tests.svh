@@ -129,6 +129,7 @@
     window data_window;
     window control_window;
     window second_control;
+    window lead;
     int stage_length;
     int stages;
     longint target;
@@ -141,6 +142,10 @@
       for (int boundary = 1; boundary < stages; boundary++) begin
         bit loud;
         loud = (boundary % 2) == 1;
+
+        // a short window ahead of the 2048-point ones puts them in slot 1
+        if (size_code == 4)
+          post_window(0, 0, 19000, PLACE_ANY, DATA_SMALL, 300, lead);
         post_window(size_code, 0, 20000, PLACE_ANY, loud ? DATA_FULL_RANDOM : DATA_SMALL, loud ? 0 : 300, data_window);
         wait_state(data_window, WINDOW_COMPUTING, 4000);
         stage_length = size_points(size_code) / 4 + 24;
@@ -157,10 +162,10 @@
           seen = 0;
           while (!seen && control_window.state < WINDOW_DONE) begin
             ring_read_valid(REG_STATUS, status);
-            seen = status[11] && ({status[10:8], status[7:5]} == {3'd4, 3'd3} || {status[10:8], status[7:5]} == {3'd3, 3'd4});
+            seen = status[11] && {status[10:8], status[7:5]} == (size_code == 4 ? {3'd4, 3'd3} : {3'd3, 3'd4});
           end
           if (!seen)
-            fail("STATUS never showed one slot SUSPENDED and the other COMPUTING");
+            fail($sformatf("STATUS never showed slot %0d SUSPENDED and the other COMPUTING", size_code == 4 ? 1 : 0));
         end
 
         // one case sends a second control while the first computes and the data transform waits
@@ -227,6 +232,21 @@
         fail($sformatf("phase %0d: %s not dropped for %s", phase, data_window.name(), control_window.name()));
     end
 
+    // with the engine idle and the other slot free, a control window displaces the data load on the fetch port
+    latency_min = 64;
+    latency_max = 64;
+    ready_percent = 100;
+    post_window(5, 0, 30000, PLACE_ANY, DATA_MEDIUM, 4000, data_window);
+    wait_state(data_window, WINDOW_LOADING, 4000);
+    while (requested_of(data_window) < data_window.words() / 4)
+      @(negedge clk);
+    post_window(0, 1, 40000, PLACE_ANY, DATA_SMALL, 700, control_window);
+    wait_idle(30000);
+    if (data_window.drops == 0)
+      fail($sformatf("%s holding the fetch port not dropped for %s", data_window.name(), control_window.name()));
+    if (control_window.first_beat_cycle > data_window.first_beat_cycle)
+      fail($sformatf("%s delivered after the data window it displaced", control_window.name()));
+
     // a control arriving while another control computes displaces the loaded data window
     latency_min = 1;
     latency_max = 64;
@@ -272,12 +292,13 @@
     int stalled;
     logic [31:0] status;
     int base;
+    bit control;
     control_region = 1;
     latency_min = 1;
     latency_max = 64;
     ready_percent = 100;
 
-    // fill the queue while the fetch port stalls
+    // fill the queue while the fetch port stalls, with small control windows so that their sample region holds them all
     fetch_hold = 1;
     base = random.range(5000, 9000);
     for (int i = 0; i < 30; i++) begin
@@ -293,9 +314,11 @@
         post_window_with(0, 0, w.deadline, PLACE_ANY, DATA_MEDIUM, 3000, random_coefficient(), w);
         force_carrier = -1;
       end
-      else
-        post_window(random.below(2), random.chance(20), random.range(-2000, 30000), PLACE_ANY, DATA_MEDIUM,
+      else begin
+        control = random.chance(20);
+        post_window(control ? 0 : random.below(2), control, random.range(-2000, 30000), PLACE_ANY, DATA_MEDIUM,
                     random.range(100, 20000), w);
+      end
     end
     stalled = 0;
     while (stalled < 200) begin
@@ -311,8 +334,8 @@
     ring_read_valid(REG_STATUS, status);
     if (int'(status[4:0]) != depth)
       fail($sformatf("STATUS occupancy %0d, expected %0d", status[4:0], depth));
-    if (status[7:5] != 3'd1 || status[10:8] != 3'd1 || status[11])
-      fail($sformatf("STATUS 0x%03h with both slots holding stalled loads, expected both LOADING", status[11:0]));
+    if (status[7:5] != 3'd1 || status[10:8] != 3'd0 || status[11])
+      fail($sformatf("STATUS 0x%03h with a stalled load, expected slot 0 LOADING and slot 1 FREE", status[11:0]));
     fetch_hold = 0;
     wait_idle(60000);
 
@@ -332,7 +355,7 @@
     fetch_hold = 0;
     wait_idle(30000);
 
-    // short windows finish while a long one loads, and later descriptors go ahead of it
+    // short windows queue behind a long load that holds the fetch port
     latency_min = 40;
     latency_max = 64;
     ready_percent = 50;
@@ -527,17 +550,20 @@
     traffic_running = 0;
   endtask
 
-  // waits for the first ring cycle in which the ring domain is out of reset
+  // packets sampled at the third and fourth edges after a ring reset, of which only the second is handled
   task automatic ring_first_access_after_reset();
+    ring_packet early;
     ring_packet packet;
-    logic [31:0] value;
     while (ring_rst_n == 0 || ring_sync_first == 0)
       @(negedge ring_clk);
-    // the packet is driven at the next falling edge, the first that the block captures
     #(1);
+    early = ring_queue(OP_READ, 0, REG_ID, 0);
     packet = ring_queue(OP_READ, 0, REG_CONTROL, 0);
+    ring_wait(early);
     ring_wait(packet);
-    if (packet.ignored || packet.maybe)
+    if (!early.ignored)
+      fail("ring read sampled at the third edge after a ring reset was handled");
+    if (packet.ignored)
       fail("ring read in the first cycle after a ring reset not answered");
     else if (packet.response[43:40] != 4'(HOP_NOT_READY))
       fail($sformatf("ring read right after a ring reset answered 0x%012h, expected not ready", packet.response));
@@ -557,11 +583,11 @@
     pending_desc.push_front(first_after_reset);
   endtask
 
-  // the descriptor held at the port through the reset goes at the fourth edge that samples the pin high
+  // the descriptor held at the port through the reset goes at the fifth edge that samples the pin high
   task automatic check_descriptor_after_reset();
     wait_state(first_after_reset, WINDOW_QUEUED, 200);
-    if (first_after_reset.accepted_cycle != core_first_high_edge + 3)
-      fail($sformatf("descriptor held through a core reset taken at edge %0d after release, expected edge 4",
+    if (first_after_reset.accepted_cycle != core_first_high_edge + 4)
+      fail($sformatf("descriptor held through a core reset taken at edge %0d after release, expected edge 5",
                      first_after_reset.accepted_cycle - core_first_high_edge + 1));
   endtask
 
@@ -661,15 +687,12 @@
     join_none
     for (int i = 0; i < 3; i++) begin
       wait_cycles(random.range(300, 3000));
-      fork
-        ring_reset(RING_RESET_CYCLES);
-        begin
-          // ignored while the ring is in reset
-          repeat (2) @(negedge ring_clk);
-          #(1);
-          void'(ring_queue(OP_READ, 0, REG_ID, 0));
-        end
-      join
+      // reads sampled from the first edge in reset on, of which only the first is answered
+      @(negedge ring_clk);
+      #(1);
+      repeat (i + 3)
+        void'(ring_queue(OP_READ, 0, REG_ID, 0));
+      ring_reset(RING_RESET_CYCLES);
       ring_first_access_after_reset();
       check_register(REG_SCRATCH, 32'h0BAD_F00D, "SCRATCH after a ring reset");
       check_register(REG_CONTROL, CONTROL_RESET, "CONTROL after a ring reset");
