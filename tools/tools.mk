@@ -7,11 +7,12 @@ define run_synth
 endef
 
 # place and route
-# $(1) is the stage script, $(2) its log
+# $(1) is the stage script, $(2) its log, $(3) a thread count in place of PNR_THREADS. PNR_SETTINGS holds the
+# router's own settings, which the stage scripts source once the design is loaded.
 PNR_TOOL = laypnr
 define run_pnr
-	FLOW_DIR=$(abspath flow) STAGE_DIR=$(abspath $(BUILD)) SDC_FUNC=$(SDC_FUNC) \
-	laypnr -threads $(PNR_THREADS) -exit $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+	FLOW_DIR=$(abspath flow) STAGE_DIR=$(abspath $(BUILD)) SDC_FUNC=$(SDC_FUNC) PNR_SETTINGS=$(abspath tools/pnr_settings.tcl) \
+	laypnr -threads $(or $(3),$(PNR_THREADS)) -exit $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 	$(call check_pnr_log,$(LOGS)/$(2).log)
 endef
 
@@ -30,7 +31,7 @@ SIM_TOOL = poppy
 EQUIV_TOOL = eqcheck
 define run_equiv
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(DESIGN_NAME) --lib $(EQUIV_CELLS) --lib $(EQUIV_MACRO) \
+	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(EQUIV_CELLS) $(EQUIV_MACRO),--lib $(lib)) \
 	  --remove-port scan_out --threads $(SYNTH_THREADS) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(LOGS)/5_equiv_ref.log 2>&1 || { tail -20 $(LOGS)/5_equiv_ref.log; exit 1; }
 	python3 tools/strip_ports.py scan_out $(BUILD)/3_place.v $(EQUIV_DIR)/in/net.v
