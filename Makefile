@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 BUILD := build/$(DESIGN_NAME)
 LOGS := $(BUILD)/logs
@@ -11,12 +12,13 @@ SDC_FUNC := constraints/$(DESIGN_NAME).func.sdc
 SDC_SHIFT := constraints/$(DESIGN_NAME).shift.sdc
 
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_CELLS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+# the reference needs the kit cells that the RTL instantiates, besides the flops
+EQUIV_CELLS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz)
 EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(DESIGN_NAME)/equiv
 
-.PHONY: all synth floorplan place equiv early check_floorplan ci clean versions tools_used FORCE
+.PHONY: all synth floorplan place cts route final gds image signoff equiv early check_floorplan ci clean versions tools_used FORCE
 all: place
 
 # Each stage has a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when that hash
@@ -29,7 +31,11 @@ endef
 
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FUNC) flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(BUILD)/2_floorplan.def $(SDC_FUNC) flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/2_floorplan.def $(SDC_FUNC) flow/kit.tcl tools/pnr_settings.tcl flow/place.tcl flow/ports.tcl flow/scan_stitch.tcl
+CTS_INPUTS = $(BUILD)/3_place.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/cts.tcl
+ROUTE_INPUTS = $(BUILD)/4_cts.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/route.tcl
+FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/final.tcl
+TIMING_ENV = CORNERS="$(CORNERS)" SDC_SHIFT=$(SDC_SHIFT)
 
 # synthesis
 $(BUILD)/1_synth.stamp: FORCE
@@ -57,6 +63,53 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.stamp
 	STAGE_IN=$(abspath $(BUILD))/2_floorplan.odb $(call run_pnr,flow/place.tcl,3_place)
 
 place: $(BUILD)/3_place.def
+
+# clock tree, then setup and hold repair against it
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.def FORCE
+	$(call stamp,$(CTS_INPUTS),$(CORNERS) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_OFFSET) $(SRAM_CLOCK_BUFFERS))
+
+$(BUILD)/4_cts.def: $(BUILD)/4_cts.stamp
+	STAGE_IN=$(abspath $(BUILD))/3_place.odb $(TIMING_ENV) $(call run_pnr,flow/cts.tcl,4_cts)
+
+cts: $(BUILD)/4_cts.def
+
+# global route, repair on it, detailed route
+$(BUILD)/5_route.stamp: $(BUILD)/4_cts.def FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(CORNERS) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(BUILD)/5_route.def: $(BUILD)/5_route.stamp
+	STAGE_IN=$(abspath $(BUILD))/4_cts.odb $(TIMING_ENV) $(call run_pnr,flow/route.tcl,5_route,$(ROUTE_THREADS))
+
+route: $(BUILD)/5_route.def
+
+# fill, final database, DEF and netlist
+$(BUILD)/6_final.stamp: $(BUILD)/5_route.def FORCE
+	$(call stamp,$(FINAL_INPUTS),$(CORNERS) $(FILL_CELLS))
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.stamp
+	STAGE_IN=$(abspath $(BUILD))/5_route.odb $(TIMING_ENV) $(call run_pnr,flow/final.tcl,6_final)
+
+final: $(BUILD)/6_final.def
+
+# GDS
+# The cells' layouts come from the kit, and the SRAMs, which have none, stay empty black boxes.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream_gds.py
+	python3 flow/stream_gds.py $(DESIGN_NAME) $(BUILD)/6_final.def $@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+gds: $(BUILD)/6_final.gds
+
+# layout picture
+$(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/layout_image.tcl
+	DEF=$(BUILD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit scripts/layout_image.tcl \
+	  > $(LOGS)/6_image.log 2>&1 || { tail -20 $(LOGS)/6_image.log; exit 1; }
+
+image: $(BUILD)/6_final.png
+
+# Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
+# file beside the build.
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME).toml > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
+	tail -3 $(BUILD)/signoff.log
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def

@@ -7,7 +7,8 @@ export SYNTH_THREADS = 4
 # floorplan
 # the core is sized from the projected final cell area at 53% utilization, height 1.6 times width
 export CORE_WIDTH = 156
-export CORE_HEIGHT = 250
+# 928 rows, the nearest count at which the north tier lies flush with the core edge with its pins on M4 tracks
+export CORE_HEIGHT = 250.56
 export CORE_MARGIN = 2.16
 export MACRO_CHANNEL = 20
 export MACRO_HALO = 2
@@ -23,8 +24,30 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 
+# clock tree and repair
+# CORNERS reaches the stages from the clock tree on, which time the slow and the fast corner together
+CORNERS = slow fast
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export SETUP_SLACK_MARGIN = 0
+# margin on top of what each hold check asks, the large hold of the SRAM inputs included
+export HOLD_SLACK_MARGIN = 15
+# macro clock buffers, their early offset in ps and the sizes to choose from
+export SRAM_CLOCK_OFFSET = 20
+export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+
+# fill
+# each row segment takes fillers of its neighbours' threshold voltage
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
 # threads
 export PNR_THREADS = 4
+ROUTE_THREADS = 8
 
 # scan
 export CORE_CHAINS = 15

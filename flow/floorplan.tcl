@@ -60,6 +60,22 @@ set offsets [list 0 [expr {$macro_width + $channel}] [expr {2 * $macro_width + $
   [expr {3 * $macro_width + 2 * $channel}]]
 set tier_y [list [expr {$core_ly + (($core_uy - $macro_height - $core_ly) / $row_dbu) * $row_dbu}] $core_ly]
 
+# The macro pins are M4 stubs at the pin edge, and the router reaches only those on an M4 track. Each tier steps
+# down by rows until its pins are on the tracks, which repeat every 8 rows.
+set pin_box [[lindex [[$master findMTerm clk] getMPins] 0] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set tier_y [lmap y $tier_y {
+  set start $y
+  while {[lsearch -exact -integer -sorted $tracks [expr {$y + $pin_offset}]] < 0} {
+    set y [expr {$y - $row_dbu}]
+    if {$start - $y > 8 * $row_dbu} {
+      error "no row within 8 of [ord::dbu_to_microns $start] um puts the macro pins on M4 tracks"
+    }
+  }
+  set y
+}]
+
 foreach entry $macros {
   lassign $entry index inst
   set slot [expr {$index / 4}]

@@ -7,12 +7,33 @@ foreach vt {L SL R} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 
-foreach vt {LVT SLVT RVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  foreach group {AO INVBUF OA SIMPLE} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]] {
-      read_liberty $lib
+# Where the kit has two dates of a library, the older is the one that synthesis and sign-off read. The SRAM has a
+# typical view only, which serves every corner.
+proc read_libraries {process args} {
+  set lib_dir $::lib_dir
+  set files {}
+  foreach vt {LVT SLVT RVT} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] 0]
     }
   }
+  lappend files $lib_dir/fakeram_256x128.lib
+  foreach file $files {
+    read_liberty {*}$args $file
+  }
+  return $files
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+
+# up to placement the slow corner alone, from the clock tree on the slow and the fast corner together
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    dict set corner_libraries $corner [read_libraries [dict get {slow SS fast FF} $corner] -corner $corner]
+  }
+} else {
+  read_libraries SS
+}
+
+# flops without a scan twin, latches and the kit's weak cells
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}

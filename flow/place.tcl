@@ -1,53 +1,19 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 read_db $::env(STAGE_IN)
+source $::env(PNR_SETTINGS)
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # port registers
-# A port register is the flop that a port net reaches through buffers and inverters. The fetch and descriptor
-# registers are fenced against the west edge at mid-height, because the fetch port leaves little time between pin
-# and flop, and the result registers against the east edge in the band between the tiers.
-proc port_registers {patterns} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![llength [lmap pattern $patterns {expr {[string match $pattern [$bterm getName]] ? 1 : [continue]}}]]} {
-      continue
-    }
-    set net [$bterm getNet]
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set nets [list $net]
-    set seen [list $net]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-          if {[[$iterm getMTerm] getName] in {D QN} && $inst ni $found} {
-            lappend found $inst
-          }
-        } elseif {[regexp {^(BUF|INV)} $master]} {
-          set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
-          if {$next ne "NULL" && $next ni $seen} {
-            lappend nets $next
-            lappend seen $next
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
+# The fetch and descriptor registers are fenced against the west edge at mid-height, because the fetch port leaves
+# little time between pin and flop, and the result registers against the east edge in the band between the tiers.
+source $::env(FLOW_DIR)/ports.tcl
 
 # Each fence spans its ports' pins with a margin and reaches in from the core edge, and only its registers may
 # stand inside.
@@ -63,6 +29,11 @@ proc fence {name patterns edge} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         lappend low [$box yMin]
         lappend high [$box yMax]
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend insts [$iterm getInst]
+          }
+        }
       }
     }
   }
@@ -84,8 +55,12 @@ proc fence {name patterns edge} {
   foreach inst $insts {
     $group addInst $inst
   }
-  puts "fence $name: [llength $insts] registers in [ord::dbu_to_microns [expr {$x_max - $x_min}]] x [ord::dbu_to_microns [expr {$y_max - $y_min}]] um"
+  puts "fence $name: [llength $insts] registers and port buffers in [ord::dbu_to_microns [expr {$x_max - $x_min}]] x [ord::dbu_to_microns [expr {$y_max - $y_min}]] um"
 }
+
+# port buffers
+# Sign-off wants a buffer between every switching port and the logic. Those of the fenced ports join the fence.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 
 fence west_ports {desc_* fetch_*} west
 fence east_ports {res_*} east

@@ -122,12 +122,20 @@ set scan_en_net [[$block findBTerm scan_en] getNet]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set index 0
 foreach chain $chains {
+  # each scan input reaches its chain through a buffer of its own
   set in_term [$block findBTerm "scan_in\[$index\]"]
-  set net [$in_term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $in_term connect $net
+  set port_net [$in_term getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_term connect $port_net
   }
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  [$in_buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  [$in_buffer findITerm Y] connect $net
+  lassign [centre [lindex $chain 0]] x y
+  $in_buffer setLocation $x $y
+  $in_buffer setPlacementStatus PLACED
   foreach inst $chain {
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $scan_en_net

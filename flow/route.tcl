@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/kit.tcl
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+
+
+# global route
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $::env(STAGE_DIR)/5_route_congestion.rpt -verbose
+
+# repair on the global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(STAGE_DIR)/5_1_global_route.odb
+
+# detailed route
+detailed_route -output_drc $::env(STAGE_DIR)/5_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(STAGE_DIR)/5_route_antenna.rpt
+
+write_db $::env(STAGE_DIR)/5_route.odb
+write_def $::env(STAGE_DIR)/5_route.def
