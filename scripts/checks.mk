@@ -1,0 +1,75 @@
+include tools/sim.mk
+
+CHECKS ?= $(BUILD)/checks
+CHECK_STAGE ?= 6_final
+CHECK_LAYOUT ?= $(BUILD)/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(BUILD)/$(CHECK_STAGE).spef
+SCAN_NETLIST ?= $(BUILD)/3_place.v
+RESET_CHECK_RTL ?= $(RTL_FILES)
+CLOCK_SDC ?= constraints/$(DESIGN_NAME).func.sdc
+CLOCK_CORNERS ?= SS TT FF
+
+.PHONY: checks check_scan_shift check_reset_x check_vt_share check_clock_tree checks_refuse_bad
+
+checks: check_scan_shift check_reset_x check_vt_share check_clock_tree
+
+# scan shift through every chain on the netlist
+check_scan_shift:
+	@mkdir -p $(CHECKS)
+	@test -f $(SCAN_NETLIST) || { echo "FAIL $(SCAN_NETLIST) does not exist"; exit 1; }
+	$(call write_gate_models,$(SCAN_NETLIST),$(CHECKS)/scan_cells.v,$(CHECKS)/scan_cells.log)
+	NETLIST=$(SCAN_NETLIST) CHAIN_LIST=$(CHECKS)/scan_chains.txt openroad -threads 4 -exit -no_init \
+	  scripts/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1 || { grep '^FAIL' $(CHECKS)/scan_chains.log; exit 1; }
+	$(call run_sim,scan_shift_tb,$(GATE_SIM_OPTIONS) tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CHECKS)/scan_cells.v \
+	  tb/cells/ICGx1_ASAP7_75t_L.v tb/fakeram_256x128.v +chains=$(CHECKS)/scan_chains.txt,$(CHECKS)/scan_shift.log)
+	@grep -E '^(chain|PASS)' $(CHECKS)/scan_shift.log
+
+# four-state reset on the RTL
+check_reset_x:
+	@mkdir -p $(CHECKS)
+	$(call run_sim,tuloma_reset_xcheck_tb,tb/cells/*.v tb/fakeram_256x128.v $(RESET_CHECK_RTL) \
+	  tb/tuloma_reset_xcheck_tb.sv,$(CHECKS)/reset_x.log)
+	@tail -1 $(CHECKS)/reset_x.log
+
+# SLVT share of the logic cells
+check_vt_share:
+	@mkdir -p $(CHECKS)
+	LAYOUT=$(CHECK_LAYOUT) openroad -threads 4 -exit -no_init scripts/check_vt_share.tcl > $(CHECKS)/vt_share.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(CHECKS)/vt_share.log; exit 1; }
+	@tail -1 $(CHECKS)/vt_share.log | grep -q '^PASS' || { tail -5 $(CHECKS)/vt_share.log; echo "FAIL no PASS line"; exit 1; }
+	@grep -E '^([0-9]+ logic|SLVT|LVT|RVT|PASS)' $(CHECKS)/vt_share.log
+
+# insertion delay, skew and port registers at each corner
+# A report must end in a PASS line, so a crash or a cut-off run fails too. The corners run side by side, each in
+# its own session, because a pin's arrival is read for one corner at a time.
+check_clock_tree:
+	@mkdir -p $(CHECKS)
+	@for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner LAYOUT=$(CHECK_LAYOUT) SPEF=$(CHECK_SPEF) EXTRACTED_SPEF=$(CHECKS)/clock_tree_$$corner.spef \
+	    SDC=$(CLOCK_SDC) openroad -threads 4 -exit -no_init \
+	    scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$$corner.log 2>&1 & \
+	done; wait
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECKS)/clock_tree_$$corner.log; \
+	  grep -E '^(corner|clk|ring_clk|FAIL|PASS|Error)' $$log || true; \
+	  tail -1 $$log | grep -q '^PASS' || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL clock tree"; exit 1; fi
+
+# every check refuses its bad input, for the reason the input was made for
+checks_refuse_bad:
+	@mkdir -p $(CHECKS)/bad
+	@for case in "chain 4:|check_scan_shift SCAN_NETLIST=tests/cases/scan_shift_bad.v" \
+	  "is unknown|check_reset_x RESET_CHECK_RTL='$(filter-out rtl/tuloma_reset_sync.sv,$(RTL_FILES)) tests/cases/reset_sync_unreset.sv'" \
+	  "SLVT share|check_vt_share CHECK_LAYOUT=tests/cases/vt_share_bad.def" \
+	  "skew|check_clock_tree CHECK_LAYOUT=tests/cases/clock_tree_bad.def CLOCK_SDC=tests/cases/clock_tree_bad.sdc CLOCK_CORNERS=SS"; do \
+	  pattern=$${case%%|*}; \
+	  target=$${case#*|}; \
+	  name=$${target%% *}; \
+	  log=$(CHECKS)/bad/$$name.log; \
+	  if eval $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) $$target CHECKS=$(CHECKS)/bad/$$name > $$log 2>&1; then \
+	    echo "FAIL $$name passed its bad input"; exit 1; \
+	  fi; \
+	  grep -E '^(FAIL|ERROR)' $$log | grep -m 1 "$$pattern" || { tail -5 $$log; echo "FAIL $$name failed for another reason"; exit 1; }; \
+	done
+	@echo "PASS every check refuses its bad input"
