@@ -107,9 +107,11 @@ image: $(BUILD)/6_final.png
 
 # Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
 # file beside the build.
+# The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
 	tail -3 $(BUILD)/signoff.log
+	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def

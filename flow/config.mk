@@ -5,10 +5,11 @@ export PLATFORM = asap7
 export SYNTH_THREADS = 4
 
 # floorplan
-# the core is sized from the projected final cell area at 53% utilization, height 1.6 times width
-export CORE_WIDTH = 156
-# 928 rows, the nearest count at which the north tier lies flush with the core edge with its pins on M4 tracks
-export CORE_HEIGHT = 250.56
+# The outline is fixed at RTL freeze from the routed cell area of 7,974 um2 and the macros' 11,236 um2 at 53%
+# utilization, height 1.6 times width. 896 rows is the nearest count at which the north tier lies flush with the
+# core edge with its pins on M4 tracks.
+export CORE_WIDTH = 151.2
+export CORE_HEIGHT = 241.92
 export CORE_MARGIN = 2.16
 export MACRO_CHANNEL = 20
 export MACRO_HALO = 2
