@@ -199,8 +199,20 @@ the outline is therefore sized from the projected final area::
    width            sqrt(38,936 / 1.6)             = 156 um
    height           1.6 x 156                      = 250 um
 
-156 x 250 um is the first estimate. The outline is fixed at RTL freeze from the
-final area of the first full pass.
+156 x 250 um was the first estimate. The outline was fixed at RTL freeze
+(commit ``09a2278``) from the routed layout of the first full pass on that
+outline, whose standard cells took 7,974 um2 (run record "Clock tree, routing
+and the first whole sign-off")::
+
+   core area        (11,236 + 7,974) / 0.53       = 36,245 um2
+   width            sqrt(36,245 / 1.6)            = 150.5 um
+   height           1.6 x 150.5                   = 240.8 um
+
+The core is 896 rows (241.92 um) high, the nearest row count that is a multiple
+of eight, because the M4 tracks repeat every eight rows and each tier must lie
+flush with its core edge with its pins on those tracks. The width is 151.2 um,
+so that the height is exactly 1.6 times the width. The die adds a margin of
+2.16 um on each side for the pins.
 
 .. list-table::
    :header-rows: 1
@@ -216,12 +228,12 @@ final area of the first full pass.
      - 106.9 x 84 um, south-east corner
      - Slot 1 (macros 4 to 7), flush with the south and east core edges
    * - Middle band
-     - 106.9 x 82 um between the tiers
+     - 106.9 x 74 um between the tiers
      - Compute path from west to east: transpose buffer centred between the
        channels, radix-4 unit, multipliers and twiddle tables, result
        registers against the east edge
    * - West column
-     - 49 x 250 um, no macro
+     - 44 x 242 um, no macro
      - Fetch and descriptor registers against the west edge at mid-height,
        deadline queue in the north part, scheduler, context table and ring node
        in the south part, timebase register
@@ -230,8 +242,8 @@ The main sizes follow from the macro (16.72 x 84 um) and a 20 um channel::
 
    tier width     4 x 16.72 + 2 x 20     = 106.9 um
    tier height                              84 um
-   band height    250 - 2 x 84           =  82 um
-   column width   156 - 106.9            =  49 um
+   band height    241.9 - 2 x 84         =  73.9 um
+   column width   151.2 - 106.9          =  44.3 um
 
 From west to east each tier holds bank 0 mirrored about its vertical axis with
 its pins east, a 20 um channel, bank 1 unmirrored with its pins west, then banks
@@ -767,9 +779,15 @@ Size
 
 The block was planned at about 50,000 placed cells, within the limit of
 100,000. ``QUEUE_DEPTH`` can be set anywhere from 8 to 24 without changing
-throughput. Trial synthesis with 16 entries gave 40,607 cells, 9,295 of them
-registers, and 42,873 placed cells besides 5,596 taps (run record "Trial
-synthesis and placement"). An entry costs about 300 cells, so ``QUEUE_DEPTH`` is
-set to 24, the value that comes nearest to the planned size. The planned size
-is corrected to about 46,000 placed cells, because no depth within the range
-reaches 50,000 and the design is not padded.
+throughput. Trial synthesis with 16 entries gave 40,607 cells, and the first
+placement 42,873 cells besides 5,596 taps (run record "Trial synthesis and
+placement"). An entry costs about 300 cells, so ``QUEUE_DEPTH`` is set to 24,
+the value that comes nearest to the planned size. With 24 entries synthesis
+gives 43,792 cells, and the routed layout holds 50,851 placed cells (taps, fill
+and decap aside) after scan, the clock tree and repair.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``09a2278``. From there an RTL change needs a reason
+from a report, a review or a failing test, and is recorded in ``runs/``.

@@ -1,5 +1,5 @@
-Clock tree, routing and the first whole sign-offs
-=================================================
+Clock tree, routing and the first whole sign-off
+================================================
 
 The flow was extended past placement with the clock tree and timing repair,
 global and detailed routing, fill and the GDS merge, and the whole sign-off was

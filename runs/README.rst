@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Slack is in ps,
+worst of all modes at the slow corner for setup and at the fast corner for
+hold. Cell area is that of standard cells without taps, fill and decap, from the
+sign-off report where sign-off ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Outline (um)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Result
+   * - Trial synthesis and placement
+     - ``6387a59``
+     - 156 x 250
+     - legal placement
+     - +23.9
+     - 0
+     - not timed
+     - 16 edges (trial global route)
+     - not routed
+     - 7,005
+     - placed timing met
+   * - Clock tree, routing and the first whole sign-off (``QUEUE_DEPTH`` 16)
+     - ``5c52758``
+     - 156 x 250.56
+     - sign-off
+     - +31.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,402
+     - 28 checks passed, ``record`` failed (no row yet)
+   * - Clock tree, routing and the first whole sign-off (``QUEUE_DEPTH`` 24)
+     - ``09a2278``
+     - 156 x 250.56
+     - sign-off
+     - +29.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 7,974
+     - SIGNOFF PASS, utilization 49.6%
+   * - RTL freeze and final outline
+     - ``6289634``
+     - 151.2 x 241.92
+     - sign-off and own checks
+     - +24.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 8,002
+     - SIGNOFF PASS, utilization 52.6%, own checks pass
+
+Each run has a record of its own title in this folder. ``signoff.csv`` holds
+the figures that the sign-off ``record`` check compares against, written by the
+last run.
