@@ -1,0 +1,77 @@
+============================
+Tuloma-FFT integration notes
+============================
+
+``tuloma_fft`` is a hard block of 155.52 x 246.24 um (core 151.2 x 241.92 um)
+with signals on M1 to M7 and power on M8 and M9. The modem places four
+instances in a column, one per receive antenna, and joins them by abutment.
+The ports, formats and registers are given in the Tuloma-FFT interface.
+
+Stacking
+========
+
+Every north pin has a south twin at the same x on M5, inside the west part of
+the block, and the block's VDD and VSS pins are M9 straps over its full height
+at a 21.6 um pitch. An instance placed directly below another, with the same
+orientation, therefore connects its ``timebase_in`` and ``ring_in_*`` pins to
+the ``timebase_out`` and ``ring_out_*`` pins of the instance above, and its
+power straps to those above, with no routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Chain
+     - Latency per instance
+     - Note
+   * - Timebase
+     - one ``clk`` cycle
+     - Pin, register, pin, with no logic and no reset, so instance k of the
+       column sees the chip timebase k + 1 cycles late and keeps passing it
+       through a core reset. Deadlines posted to instance k count in that
+       instance's timebase.
+   * - Register ring
+     - two ``ring_clk`` cycles
+     - A register at each pin. A request with hop count h is executed by the
+       (h + 1)th node it reaches.
+
+The chained ports are constrained to 650 ps (timebase) and 5 ns (ring) on each
+side, half of the cycle, which is tighter than the 350 ps and 4 ns budgets of
+the specification, so that any two abutted instances close.
+
+Clocks and resets
+=================
+
+``clk`` enters at the centre of the west edge and ``ring_clk`` beside it. Port
+budgets count from the mean clock arrival at the block's registers, which is
+214 ps at SS (run record "RTL freeze and final outline"). The chip balances the
+four instances to that figure, and every port register is within 8 ps of it at
+SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either may be asserted at any
+time, and both are synchronized inside the block.
+
+Sample buffer
+=============
+
+Requests use the 12-bit word address, four samples a word, and may be answered
+from 1 to 64 cycles later, in order, without backpressure. A window's samples
+must stay unchanged from the posting of its descriptor until its first result
+beat, even past its deadline, because a window displaced by a control window
+is fetched again from its first word.
+
+Test
+====
+
+``scan_in[15:0]`` and ``scan_out[15:0]`` are on the east edge. Chains 0 to 14
+run on ``clk`` with 641 or 642 flops each, and chain 15 on ``ring_clk`` with 287.
+Every flop has only an inverting output, so a chain inverts at each hop, and
+the number of inversions between pins depends on the chain. Shift with
+``scan_en`` and ``test_mode`` at 1 and both clocks at 100 MHz.
+
+Views
+=====
+
+The GDS (with the SRAMs as black boxes), the netlist, the DEF and the
+constraints are built by ``make signoff``. The Liberty models at SS, TT and FF,
+the LEF abstract and the two-instance abutment check are not built yet, so a
+chip-level timing run has no model of the block at this commit.
