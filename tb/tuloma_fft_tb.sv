@@ -1566,6 +1566,13 @@ module tuloma_fft_tb;
 
     $display("test %s seed %0d", test_name, seed);
     run_test();
+
+    // every accepted window delivered by the end
+    if (error_count == 0)
+      wait_idle(100000);
+    foreach (all_windows[i])
+      if (all_windows[i].valid_size() && all_windows[i].state < WINDOW_DONE)
+        fail($sformatf("%s %s at the end of the run", all_windows[i].name(), all_windows[i].state.name()));
     if (error_count == 0)
       check_counters();
 

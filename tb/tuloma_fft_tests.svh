@@ -286,6 +286,8 @@
     window w;
     window first;
     window big;
+    window busy;
+    window deep;
     window ties[$];
     int accepted;
     int depth;
@@ -379,6 +381,39 @@
     wait_idle(60000);
     if (big.drops != 0)
       fail($sformatf("%s dropped with no control window queued", big.name()));
+
+    // loaded windows pushed back to entry 17 or 18 by more urgent ones, then started from each slot
+    latency_min = 1;
+    latency_max = 64;
+    ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      int slot;
+      int ahead;
+      slot = round % 2;
+      ahead = 17 + round / 2;
+      post_window(4, 0, 8000, PLACE_ANY, DATA_MEDIUM, 3000, busy);
+      if (slot == 0) begin
+        // slot 0 comes free while slot 1 computes
+        post_window(4, 0, 9000, PLACE_ANY, DATA_MEDIUM, 3000, busy);
+        wait_state(busy, WINDOW_COMPUTING, 8000);
+      end
+      else
+        wait_state(busy, WINDOW_COMPUTING, 4000);
+      post_window(0, 0, 90000, PLACE_ANY, DATA_MEDIUM, 3000, deep);
+      wait_state(deep, WINDOW_LOADED, 4000);
+      for (int i = 0; i < ahead; i++)
+        post_window(0, 0, random.range(20000, 80000), PLACE_ANY, DATA_MEDIUM, 3000, w);
+      wait_accepted(2000);
+      wait_cycles(4);
+      if (deep.slot != slot || deep.state != WINDOW_LOADED || busy.state != WINDOW_COMPUTING ||
+          model_queue.find(deep) != ahead)
+        fail($sformatf("%s %s in slot %0d at entry %0d before its compute start, expected slot %0d entry %0d",
+                       deep.name(), deep.state.name(), deep.slot, model_queue.find(deep), slot, ahead));
+      wait_idle(30000);
+      if (deep.state != WINDOW_DONE)
+        fail($sformatf("%s started from entry %0d never delivered", deep.name(), ahead));
+      check_counters();
+    end
   endtask
 
   // register ring
