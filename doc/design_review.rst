@@ -142,8 +142,8 @@ brought together, and were fixed in the same way. No target was relaxed.
      - low
      - The constraints hold the timebase ports to 650 ps and the ring ports to
        5 ns, half the cycle each side.
-     - Not run yet: two-instance abutment timing with the Liberty models at
-       SS, TT and FF
+     - ``make check_abutment``, two instances abutted in a column and timed
+       with the Liberty models at SS, TT and FF
    * - B5
      - Sixteen chains balanced within 10% without mixing domains would need
        the ring domain to hold 6% of the flops, and it holds about 4%.

@@ -71,7 +71,12 @@ the number of inversions between pins depends on the chain. Shift with
 Views
 =====
 
-The GDS (with the SRAMs as black boxes), the netlist, the DEF and the
-constraints are built by ``make signoff``. The Liberty models at SS, TT and FF,
-the LEF abstract and the two-instance abutment check are not built yet, so a
-chip-level timing run has no model of the block at this commit.
+``make handoff`` collects the GDS (with the SRAMs as black boxes), the
+netlist, the LEF abstract, the Liberty models at SS, TT and FF, the extracted
+SPEF of each corner, the constraints of both modes and the pin order. The
+models are written one corner a session from the routed layout and its
+sign-off parasitics, from constraints without driving cells. They hold no
+on-chip variation derate, so the chip applies the block's 5% derates, and they
+describe the clock tree as a path of its own, so the chip times them with
+propagated clocks. The reset inputs appear as plain setup arcs, since the
+block bounds them by a maximum delay that ignores clock latency.

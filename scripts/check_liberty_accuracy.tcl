@@ -1,0 +1,183 @@
+set corner $::env(CORNER)
+set out $::env(OUT_DIR)
+set side $::env(SIDE)
+foreach input [list $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC)] {
+  if {![file exists $input]} {
+    puts "FAIL $input does not exist"
+    exit 1
+  }
+}
+file mkdir $out
+
+# kit views at the corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT RVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# port arcs of the model, as {kind port clock}
+set arcs {}
+set file [open $::env(LIBERTY)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} continue
+  regexp {related_pin\s*:\s*"?(\w+)"?} $line -> related
+  if {[regexp {timing_type\s*:\s*(setup_rising|hold_rising|rising_edge)} $line -> type]} {
+    set kind [dict get {setup_rising setup hold_rising hold rising_edge output} $type]
+    if {[list $kind $pin $related] ni $arcs} {
+      lappend arcs [list $kind $pin $related]
+    }
+  }
+}
+close $file
+if {![llength $arcs]} {
+  puts "FAIL $::env(LIBERTY) has no port arcs"
+  exit 1
+}
+
+# Port budgets are left out and the sdc helper is replaced, so every arc is timed from a zero delay at its port.
+# Uncertainty goes too, and the slack then gives the arc directly. The reset bound ignores clock latency, which a
+# Liberty arc can't express, so the reset pins are timed as plain setup.
+set text [read [set file [open $::env(SDC)]]]
+close $file
+regsub -line -all {^source\s+/opt/signoff/sdc.tcl$} $text {proc at_mean_arrival {clock} { list -clock $clock }} text
+regsub -line -all {^set_(input|output)_delay\s.*$} $text {} text
+regsub -line -all {^set_max_delay\s.*-from \[get_ports.*$} $text {} text
+set sdc $out/liberty_${corner}_$side.sdc
+set file [open $sdc w]
+puts $file $text
+close $file
+
+# flat routed design, or the model in a harness
+if {$side eq "flat"} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN_NAME)
+  read_sdc $sdc
+  read_spef $::env(SPEF)
+} else {
+  read_liberty $::env(LIBERTY)
+  set header [read [set file [open $::env(NETLIST)]] 20000]
+  close $file
+  set harness [open $out/liberty_${corner}_harness.v w]
+  set names {}
+  set declarations {}
+  foreach {-> direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $header] {
+    lappend names $name
+    lappend declarations "  $direction $range$name;"
+  }
+  puts $harness "module harness ([join $names {, }]);"
+  puts $harness [join $declarations \n]
+  puts $harness "  $::env(DESIGN_NAME) block ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
+  puts $harness "endmodule"
+  close $harness
+  read_verilog $out/liberty_${corner}_harness.v
+  link_design harness
+  read_sdc $sdc
+}
+# The model gives its clock tree as a path, which only a propagated clock takes in.
+set_propagated_clock [all_clocks]
+set_clock_uncertainty 0 [all_clocks]
+
+proc slack_of {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  get_property [lindex $ends 0] slack
+}
+
+# each arc at both edges of the port
+set clocked {}
+foreach arc $arcs {
+  lassign $arc kind pin clock
+  set port [get_ports $pin]
+  if {![dict exists $clocked $pin]} {
+    if {$kind eq "output"} {
+      set_output_delay 0 -clock $clock $port
+    } else {
+      set_input_delay 0 -clock $clock $port
+    }
+    dict set clocked $pin $clock
+  }
+}
+set measured {}
+foreach arc $arcs {
+  lassign $arc kind pin clock
+  set port [get_ports $pin]
+  set period [get_property [get_clocks $clock] period]
+  foreach edge {rise fall} {
+    switch $kind {
+      setup {
+        set slack [slack_of -${edge}_from $port -to [get_clocks $clock] -path_delay max]
+        set value [expr {$slack eq "" ? "" : $period - $slack}]
+      }
+      hold {
+        set slack [slack_of -${edge}_from $port -to [get_clocks $clock] -path_delay min]
+        set value [expr {$slack eq "" ? "" : -$slack}]
+      }
+      output {
+        foreach delay {max min} {
+          set slack [slack_of -from [get_clocks $clock] -${edge}_to $port -path_delay $delay]
+          set value [expr {$slack eq "" ? "" : ($delay eq "max" ? $period - $slack : $slack)}]
+          lappend measured [list output_$delay $pin $clock $edge $value]
+        }
+        continue
+      }
+    }
+    lappend measured [list $kind $pin $clock $edge $value]
+  }
+}
+
+if {$side eq "model"} {
+  set file [open $out/liberty_${corner}_model.txt w]
+  puts $file [join $measured \n]
+  close $file
+  puts "$corner model: [llength $measured] arcs timed"
+  exit 0
+}
+
+# comparison with the model's figures
+set model_file $out/liberty_${corner}_model.txt
+if {![file exists $model_file]} {
+  puts "FAIL $model_file does not exist"
+  exit 1
+}
+set model {}
+foreach line [split [string trim [read [set file [open $model_file]]]] \n] {
+  lassign $line kind pin clock edge value
+  dict set model [list $kind $pin $clock $edge] $value
+}
+close $file
+set failures 0
+set worst 0
+set worst_arc ""
+foreach line $measured {
+  lassign $line kind pin clock edge flat
+  set key [list $kind $pin $clock $edge]
+  set liberty [expr {[dict exists $model $key] ? [dict get $model $key] : ""}]
+  if {$flat eq "" && $liberty eq ""} continue
+  if {$flat eq "" || $liberty eq ""} {
+    puts "FAIL $corner $kind $pin $edge to $clock: flat '$flat', model '$liberty'"
+    incr failures
+    continue
+  }
+  set difference [expr {abs($liberty - $flat)}]
+  set limit [expr {max(5.0, 0.03 * abs($flat))}]
+  if {$difference > $worst} {
+    set worst $difference
+    set worst_arc "$kind $pin $edge to $clock (flat [format %.1f $flat], model [format %.1f $liberty])"
+  }
+  if {$difference > $limit} {
+    puts [format "FAIL %s %s %s %s to %s: flat %.1f ps, model %.1f ps, %.1f ps apart" $corner $kind $pin $edge $clock $flat $liberty $difference]
+    incr failures
+  }
+}
+puts [format "corner %s: %d arcs, worst difference %.2f ps at %s" $corner [llength $measured] $worst $worst_arc]
+if {$failures} {
+  puts "FAIL $corner: $failures arcs differ from flat timing"
+  exit 1
+}
+puts "PASS $corner"
