@@ -64,6 +64,17 @@ sign-off report where sign-off ran.
      - 0
      - 8,002
      - SIGNOFF PASS, utilization 52.6%, own checks pass
+   * - Hand-off views, abutment and clean rebuild
+     - ``d9d3acc``
+     - 151.2 x 241.92
+     - sign-off, own checks and view checks
+     - +24.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 8,002
+     - SIGNOFF PASS with the record check, identical final DEF
 
 Each run has a record of its own title in this folder. ``signoff.csv`` holds
 the figures that the sign-off ``record`` check compares against, written by the
