@@ -81,13 +81,7 @@ while {[gets $file line] >= 0} {
 close $file
 set_propagated_clock [all_clocks]
 
-proc worst_slack {args} {
-  set ends [find_timing_paths {*}$args -group_path_count 1]
-  if {![llength $ends]} {
-    return ""
-  }
-  get_property [lindex $ends 0] slack
-}
+source [file dirname [info script]]/worst_path.tcl
 
 # chained and outer paths
 set failures 0
@@ -101,7 +95,7 @@ foreach {name from to} {
 } {
   set row [format "%-6s %-14s" $corner $name]
   foreach check {max min} {
-    set slack [worst_slack {*}[eval list $from] {*}[eval list $to] -path_delay $check]
+    set slack [lindex [worst_path {*}[eval list $from] {*}[eval list $to] -path_delay $check] 0]
     if {$slack eq ""} {
       puts "FAIL $corner $name has no [dict get {max setup min hold} $check] path"
       incr failures

@@ -81,13 +81,7 @@ if {$side eq "flat"} {
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
-proc slack_of {args} {
-  set ends [find_timing_paths {*}$args -group_path_count 1]
-  if {![llength $ends]} {
-    return ""
-  }
-  get_property [lindex $ends 0] slack
-}
+source [file dirname [info script]]/worst_path.tcl
 
 # each arc at both edges of the port
 set clocked {}
@@ -111,16 +105,16 @@ foreach arc $arcs {
   foreach edge {rise fall} {
     switch $kind {
       setup {
-        set slack [slack_of -${edge}_from $port -to [get_clocks $clock] -path_delay max]
+        set slack [lindex [worst_path -${edge}_from $port -to [get_clocks $clock] -path_delay max] 0]
         set value [expr {$slack eq "" ? "" : $period - $slack}]
       }
       hold {
-        set slack [slack_of -${edge}_from $port -to [get_clocks $clock] -path_delay min]
+        set slack [lindex [worst_path -${edge}_from $port -to [get_clocks $clock] -path_delay min] 0]
         set value [expr {$slack eq "" ? "" : -$slack}]
       }
       output {
         foreach delay {max min} {
-          set slack [slack_of -from [get_clocks $clock] -${edge}_to $port -path_delay $delay]
+          set slack [lindex [worst_path -from [get_clocks $clock] -${edge}_to $port -path_delay $delay] 0]
           set value [expr {$slack eq "" ? "" : ($delay eq "max" ? $period - $slack : $slack)}]
           lappend measured [list output_$delay $pin $clock $edge $value]
         }
