@@ -6,8 +6,11 @@ SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
 LIBERTY_VIEWS ?= $(VIEWS)
 ABUTMENT_SDC ?= $(SDC_FUNC)
 ABUTMENT_CORNERS ?= $(VIEW_CORNERS)
+COLUMN_INSTANCES ?= 4
+COLUMN_CORNERS ?= $(VIEW_CORNERS)
+COLUMN_MODES ?= func=$(SDC_FUNC) shift=$(SDC_SHIFT)
 
-.PHONY: views check_liberty_accuracy check_abutment checks_views_refuse_bad handoff
+.PHONY: views check_liberty_accuracy check_abutment check_column checks_views_refuse_bad handoff
 
 # abstract and one timing view a corner
 # Each corner has a session of its own, because with several corners loaded the fast view takes the slow
@@ -61,14 +64,45 @@ check_abutment:
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL abutment"; exit 1; fi
 
+# flat timing of the stacked column, routed netlists with their parasitics
+# Each session times one mode at one corner, and three run side by side to stay within memory.
+check_column:
+	@mkdir -p $(CHECKS)/column
+	@for corner in $(COLUMN_CORNERS); do \
+	  test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$$corner.spef does not exist"; exit 1; }; \
+	  python3 scripts/column_spef.py $(SIGNOFF_PARASITICS)/$$corner.spef $(COLUMN_INSTANCES) \
+	    $(CHECKS)/column/column_$$corner.spef || exit 1; \
+	done
+	@for pair in $(COLUMN_MODES); do \
+	  mode=$${pair%%=*}; \
+	  for corner in $(COLUMN_CORNERS); do \
+	    CORNER=$$corner MODE=$$mode OUT_DIR=$(CHECKS)/column COLUMN_INSTANCES=$(COLUMN_INSTANCES) NETLIST=$(SIGNOFF_LAYOUT) \
+	      BLOCK_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef COLUMN_SPEF=$(CHECKS)/column/column_$$corner.spef \
+	      BLOCK_SDC=$${pair#*=} sta -threads 4 -no_init -exit scripts/check_column.tcl \
+	      > $(CHECKS)/column_$${mode}_$$corner.log 2>&1 & \
+	  done; wait; \
+	done
+	@status=0; for pair in $(COLUMN_MODES); do \
+	  mode=$${pair%%=*}; \
+	  for corner in $(COLUMN_CORNERS); do \
+	    log=$(CHECKS)/column_$${mode}_$$corner.log; \
+	    grep -E "^($$corner $$mode |FAIL|PASS|Error)" $$log || true; \
+	    tail -1 $$log | grep -q '^PASS' || status=1; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL column"; exit 1; fi
+
 # each check refuses its bad input, for the reason the input was made for
 checks_views_refuse_bad:
 	@mkdir -p $(CHECKS)/bad/views
 	cp $(VIEWS)/$(DESIGN_NAME)_SS.arrival $(CHECKS)/bad/views/
 	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_SS.lib 'timebase_in[3]' setup_rising 20 \
 	  $(CHECKS)/bad/views/$(DESIGN_NAME)_SS.lib
+	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(CHECKS)/bad/column_fast_clock.sdc
+	grep -q -- '-period 350 ' $(CHECKS)/bad/column_fast_clock.sdc
 	@for case in "timebase_in\[3\]|check_liberty_accuracy LIBERTY_VIEWS=$(CHECKS)/bad/views VIEW_CORNERS=SS" \
-	  "timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS"; do \
+	  "timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \
+	  "func timebase chain misses setup|check_column COLUMN_MODES=func=$(CHECKS)/bad/column_fast_clock.sdc COLUMN_CORNERS=SS"; do \
 	  pattern=$${case%%|*}; \
 	  target=$${case#*|}; \
 	  name=$${target%% *}; \
