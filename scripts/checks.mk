@@ -8,10 +8,11 @@ SCAN_NETLIST ?= $(BUILD)/3_place.v
 RESET_CHECK_RTL ?= $(RTL_FILES)
 CLOCK_SDC ?= constraints/$(DESIGN_NAME).func.sdc
 CLOCK_CORNERS ?= SS TT FF
+TIMEBASE_NETLIST ?= $(SCAN_NETLIST)
 
-.PHONY: checks check_scan_shift check_reset_x check_vt_share check_clock_tree checks_refuse_bad
+.PHONY: checks check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase checks_refuse_bad
 
-checks: check_scan_shift check_reset_x check_vt_share check_clock_tree
+checks: check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase
 
 # scan shift through every chain on the netlist
 check_scan_shift:
@@ -56,13 +57,21 @@ check_clock_tree:
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL clock tree"; exit 1; fi
 
+# timebase pins and register with no logic between
+check_timebase:
+	@mkdir -p $(CHECKS)
+	NETLIST=$(TIMEBASE_NETLIST) sta -no_init -exit scripts/check_timebase.tcl > $(CHECKS)/timebase.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(CHECKS)/timebase.log; exit 1; }
+	@tail -1 $(CHECKS)/timebase.log | grep '^PASS' || { tail -5 $(CHECKS)/timebase.log; echo "FAIL no PASS line"; exit 1; }
+
 # every check refuses its bad input, for the reason the input was made for
 checks_refuse_bad:
 	@mkdir -p $(CHECKS)/bad
 	@for case in "chain 4:|check_scan_shift SCAN_NETLIST=tests/cases/scan_shift_bad.v" \
 	  "is unknown|check_reset_x RESET_CHECK_RTL='$(filter-out rtl/tuloma_reset_sync.sv,$(RTL_FILES)) tests/cases/reset_sync_unreset.sv'" \
 	  "SLVT share|check_vt_share CHECK_LAYOUT=tests/cases/vt_share_bad.def" \
-	  "skew|check_clock_tree CHECK_LAYOUT=tests/cases/clock_tree_bad.def CLOCK_SDC=tests/cases/clock_tree_bad.sdc CLOCK_CORNERS=SS"; do \
+	  "skew|check_clock_tree CHECK_LAYOUT=tests/cases/clock_tree_bad.def CLOCK_SDC=tests/cases/clock_tree_bad.sdc CLOCK_CORNERS=SS" \
+	  "timebase_out\[1\] is driven|check_timebase TIMEBASE_NETLIST=tests/cases/timebase_bad.v"; do \
 	  pattern=$${case%%|*}; \
 	  target=$${case#*|}; \
 	  name=$${target%% *}; \
