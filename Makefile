@@ -57,7 +57,7 @@ floorplan: $(BUILD)/2_floorplan.def
 
 # global placement, scan stitching and legal placement
 $(BUILD)/3_place.stamp: $(BUILD)/2_floorplan.def FORCE
-	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PORT_FENCE_WIDTH) $(PORT_FENCE_MARGIN) $(CORE_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PORT_FENCE_WIDTH) $(PORT_FENCE_MARGIN) $(PORT_REGISTER_REACH) $(CORE_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/3_place.def: $(BUILD)/3_place.stamp
 	STAGE_IN=$(abspath $(BUILD))/2_floorplan.odb $(call run_pnr,flow/place.tcl,3_place)

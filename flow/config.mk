@@ -17,6 +17,7 @@ export TAP_DISTANCE = 25
 export UTILIZATION_TARGET = 53
 export PORT_FENCE_WIDTH = 8
 export PORT_FENCE_MARGIN = 2
+export PORT_REGISTER_REACH = 15
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

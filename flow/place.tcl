@@ -65,6 +65,9 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 fence west_ports {desc_* fetch_*} west
 fence east_ports {res_*} east
 
+# west port registers at their pins
+set pinned [place_at_pins {desc_* fetch_*} 3 1.62]
+
 # first placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -72,6 +75,10 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # placement with the chains
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+# released for legalization and repair
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -33,3 +33,62 @@ proc port_registers {patterns} {
   }
   return $found
 }
+
+# Each register of a port goes to the free slot nearest its pin, in columns against the west core edge, and is held
+# there while global placement runs, because the placer keeps a fenced register anywhere inside its fence.
+proc place_at_pins {patterns columns pitch} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    list [lindex [$row getOrigin] 1] [$row getOrient] [[$row getSite] getWidth]
+  }]]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site [lindex $rows 0 2]
+  set first [expr {[$core xMin] + 2 * $site}]
+  set step [expr {[ord::microns_to_dbu $pitch] / $site * $site}]
+  set taken {}
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $bterm]
+        break
+      }
+    }
+  }
+  set placed {}
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin y bterm
+    foreach inst [port_registers [list [string map {[ \\[ ] \\]} [$bterm getName]]]] {
+      if {$inst in $placed} {
+        continue
+      }
+      set best ""
+      foreach row $rows {
+        lassign $row row_y orient
+        if {abs($row_y + $height / 2 - $y) > [ord::microns_to_dbu $::env(PORT_REGISTER_REACH)]} {
+          continue
+        }
+        for {set column 0} {$column < $columns} {incr column} {
+          set x [expr {$first + $column * $step}]
+          set cost [expr {abs($row_y + $height / 2 - $y) + $x - [$core xMin]}]
+          if {![dict exists $taken $row_y,$column] && ($best eq "" || $cost < [lindex $best 0])} {
+            set best [list $cost $x $row_y $orient $column]
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "no slot within $::env(PORT_REGISTER_REACH) um of [$bterm getName]"
+      }
+      lassign $best cost x row_y orient column
+      dict set taken $row_y,$column 1
+      $inst setOrient $orient
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      lappend placed $inst
+    }
+  }
+  puts "[llength $placed] port registers placed at their pins"
+  return $placed
+}
