@@ -184,6 +184,51 @@ lassign [pin_shape $clock_port] layer x y
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 check {abs($y - $middle) <= [ord::microns_to_dbu 1.0]} "clk is [um [expr {$y - $middle}]] um from the centre of the west edge"
 
+# fetch and descriptor registers at their pins
+# A port register is the flop that the port net reaches through buffers and inverters. Its distance is taken from
+# the pin's centre to the flop's centre, along x and y.
+proc port_flops {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+      }
+    }
+  }
+  return $found
+}
+set reach [ord::microns_to_dbu $::env(PORT_REGISTER_REACH)]
+set farthest 0
+set registers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match desc_* $name] && ![string match fetch_* $name]} {
+    continue
+  }
+  lassign [pin_shape $bterm] layer x y
+  set flops [port_flops $bterm]
+  check {[llength $flops] == 1} "$name reaches [llength $flops] registers"
+  foreach inst $flops {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr registers
+    check {$distance <= $reach} "[$inst getName] is [um $distance] um from its pin $name"
+  }
+}
+puts [format "port registers: %d fetch and descriptor registers, the farthest %.1f um from its pin" $registers [um $farthest]]
+
 # routing layers
 set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 check {$top <= 7} "signals may route up to $::env(MAX_ROUTING_LAYER)"
