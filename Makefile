@@ -75,7 +75,7 @@ cts: $(BUILD)/4_cts.def
 
 # global route, repair on it, detailed route
 $(BUILD)/5_route.stamp: $(BUILD)/4_cts.def FORCE
-	$(call stamp,$(ROUTE_INPUTS),$(CORNERS) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	$(call stamp,$(ROUTE_INPUTS),$(CORNERS) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_HOLD_UNCERTAINTY))
 
 $(BUILD)/5_route.def: $(BUILD)/5_route.stamp
 	STAGE_IN=$(abspath $(BUILD))/4_cts.odb $(TIMING_ENV) $(call run_pnr,flow/route.tcl,5_route,$(ROUTE_THREADS))

@@ -36,6 +36,8 @@ export CTS_MAX_SKEW = 30
 export SETUP_SLACK_MARGIN = 0
 # margin on top of what each hold check asks, the large hold of the SRAM inputs included
 export HOLD_SLACK_MARGIN = 15
+# the constraints' 8 ps and 10 ps more at the SRAM clock pins, in the repair on the global routes
+export SRAM_HOLD_UNCERTAINTY = 18
 # macro clock buffers, their early offset in ps and the sizes to choose from
 export SRAM_CLOCK_OFFSET = 20
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -9,6 +9,13 @@ source $::env(FLOW_DIR)/timing.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $::env(STAGE_DIR)/5_route_congestion.rpt -verbose
 
+# hold at the SRAM clock pins
+# From the global-route estimate to extraction the SRAM data pins lost up to 16 ps of hold, because the register
+# leaves that feed them ran faster once routed. Their hold is therefore repaired against a larger uncertainty, which
+# stands in place of the constraints' own.
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) \
+  [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"]
+
 # repair on the global routes
 estimate_parasitics -global_routing
 repair_design
