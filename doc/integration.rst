@@ -44,9 +44,9 @@ Clocks and resets
 
 ``clk`` enters at the centre of the west edge and ``ring_clk`` beside it. Port
 budgets count from the mean clock arrival at the block's registers, which is
-214 ps at SS (run record "RTL freeze and final outline"). The chip balances the
-four instances to that figure, and every port register is within 8 ps of it at
-SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
+219 ps at SS (run record "West port registers at their pins"). The chip
+balances the four instances to that figure, and every port register is within
+11 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either may be asserted at any
 time, and both are synchronized inside the block.
 
@@ -80,3 +80,31 @@ on-chip variation derate, so the chip applies the block's 5% derates, and they
 describe the clock tree as a path of its own, so the chip times them with
 propagated clocks. The reset inputs appear as plain setup arcs, since the
 block bounds them by a maximum delay that ignores clock latency.
+
+Column timing
+=============
+
+A column of four routed instances, each with its extracted parasitics and the
+block's constraints on the outer ports, meets setup and hold in both modes at
+SS, TT and FF, and its worst paths are those of the block alone (run records
+"Flat column timing and the timebase structure" and "West port registers at
+their pins"). Every instance takes the same clock edge at its ``clk`` and
+``ring_clk`` pins, so skew between adjacent instances comes out of the chained
+margins below. The lower instance's clock may arrive later than the upper
+one's by less than the hold margin, and earlier by less than the setup margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (setup / hold, ps)
+     - SS
+     - TT
+     - FF
+   * - Timebase
+     - 596.7 / 164.2
+     - 709.8 / 115.8
+     - 766.6 / 86.0
+   * - Register ring
+     - 9562.0 / 214.4
+     - 9695.8 / 145.2
+     - 9768.0 / 106.7

@@ -260,7 +260,10 @@ and ring pins are inside the west column's x range, inputs on the north edge and
 outputs on the south edge, and each north pin has the same x and layer (M5 or
 M7) as its south twin. Stacked instances connect by abutment.
 
-Port registers are placed next to their pins, fetch port flops within 15 um. The
+Port registers are placed next to their pins, and the fetch and descriptor flops
+within 15 um, measured from pin centre to flop centre along x and y. Each of these
+registers is placed at the free slot nearest its pin, in three columns against
+the west core edge, before global placement. The
 fetch budget leaves 1,000 - 650 - 30 = 320 ps between pin and flop each way, of
 which about 250 ps is left for buffers and wire once setup or clock-to-output,
 5% OCV and the 40 ps clock window of the port registers are taken.

@@ -75,6 +75,28 @@ sign-off report where sign-off ran.
      - 0
      - 8,002
      - SIGNOFF PASS with the record check, identical final DEF
+   * - West port registers at their pins
+     - ``6c08245``
+     - 151.2 x 241.92
+     - sign-off
+     - +41.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 7,944
+     - SIGNOFF PASS, hold margin at the SRAM inputs thin
+   * - Hold repair at the SRAM clock pins
+     - ``6cf110f``
+     - 151.2 x 241.92
+     - sign-off, own checks, view checks and column
+     - +42.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,976
+     - SIGNOFF PASS, utilization 52.5%, own checks pass
 
 Each run has a record of its own title in this folder. ``signoff.csv`` holds
 the figures that the sign-off ``record`` check compares against, written by the

@@ -7,7 +7,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF)
 
 # fill and the supply straps would hide the cells
-save_image -resolution 0.2 \
+save_image -resolution 0.5 \
   -display_option {{Instances/Physical/Fill cell} false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
