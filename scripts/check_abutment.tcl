@@ -2,12 +2,8 @@ set corner $::env(CORNER)
 set out $::env(OUT_DIR)
 set design $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
-foreach input [list $views/${design}_$corner.lib $views/${design}_$corner.arrival $::env(NETLIST) $::env(BLOCK_SDC)] {
-  if {![file exists $input]} {
-    puts "FAIL $input does not exist"
-    exit 1
-  }
-}
+source [file dirname [info script]]/timing_common.tcl
+require_inputs $views/${design}_$corner.lib $views/${design}_$corner.arrival $::env(NETLIST) $::env(BLOCK_SDC)
 file mkdir $out
 
 # kit flops for the north drivers, and the block's model
@@ -18,11 +14,9 @@ read_liberty $views/${design}_$corner.lib
 # column of two instances
 # The upper instance's south outputs drive the lower one's north inputs on nets without parasitics, as abutted pins
 # have no wire between them.
-set header [read [set file [open $::env(NETLIST)]] 20000]
-close $file
 set width {}
-foreach {-> direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $header] {
-  dict set width $name $range
+foreach port [netlist_ports $::env(NETLIST)] {
+  dict set width [lindex $port 0] [lindex $port 2]
 }
 set chains {timebase_in timebase_out ring_in_valid ring_out_valid ring_in_data ring_out_data}
 set column [open $out/column_$corner.v w]
@@ -81,7 +75,6 @@ while {[gets $file line] >= 0} {
 close $file
 set_propagated_clock [all_clocks]
 
-source [file dirname [info script]]/worst_path.tcl
 
 # chained and outer paths
 set failures 0

@@ -1,26 +1,15 @@
 set corner $::env(CORNER)
-foreach input [list $::env(LAYOUT) $::env(SDC)] {
-  if {![file exists $input]} {
-    puts "FAIL $input does not exist"
-    exit 1
-  }
-}
+source [file dirname [info script]]/timing_common.tcl
+require_inputs $::env(LAYOUT) $::env(SDC)
 
 # kit views at the corner
 set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
-foreach vt {LVT SLVT RVT} {
-  foreach group {SEQ AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
-  }
-}
-# the SRAM has a typical view only, so its clock pin load is the same at every corner
-read_liberty $lib_dir/fakeram_256x128.lib
+read_kit_views $corner
 
 # layout, constraints and parasitics
 read_def $::env(LAYOUT)

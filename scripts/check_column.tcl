@@ -3,32 +3,17 @@ set mode $::env(MODE)
 set out $::env(OUT_DIR)
 set design $::env(DESIGN_NAME)
 set count $::env(COLUMN_INSTANCES)
-foreach input [list $::env(NETLIST) $::env(BLOCK_SPEF) $::env(COLUMN_SPEF) $::env(BLOCK_SDC)] {
-  if {![file exists $input]} {
-    puts "FAIL $input does not exist"
-    exit 1
-  }
-}
+source [file dirname [info script]]/timing_common.tcl
+require_inputs $::env(NETLIST) $::env(BLOCK_SPEF) $::env(COLUMN_SPEF) $::env(BLOCK_SDC)
 file mkdir $out
-
-# kit views at the corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT RVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
+read_kit_views $corner
 
 # column of routed instances, block0 at the north end
 # Each instance's north inputs take the south outputs of the one above, and every other port of each instance
 # becomes a port of the column with the instance's name in front.
-set header [read [set file [open $::env(NETLIST)]] 20000]
-close $file
 set ports {}
-foreach {-> direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $header] {
-  dict set ports $name [list $direction $range]
+foreach port [netlist_ports $::env(NETLIST)] {
+  dict set ports [lindex $port 0] [lrange $port 1 2]
 }
 set twins {timebase_in timebase_out ring_in_valid ring_out_valid ring_in_data ring_out_data}
 foreach name [concat [dict keys $twins] [dict values $twins]] {
@@ -133,8 +118,6 @@ close $file
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-source [file dirname [info script]]/worst_path.tcl
 
 # whole column, chained and outer paths
 set chained_timebase {}

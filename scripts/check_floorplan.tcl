@@ -185,29 +185,9 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 check {abs($y - $middle) <= [ord::microns_to_dbu 1.0]} "clk is [um [expr {$y - $middle}]] um from the centre of the west edge"
 
 # fetch and descriptor registers at their pins
-# A port register is the flop that the port net reaches through buffers and inverters. Its distance is taken from
-# the pin's centre to the flop's centre, along x and y.
-proc port_flops {bterm} {
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set nets [list [$bterm getNet]]
-  set found {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend nets [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
-      }
-    }
-  }
-  return $found
-}
+# A port register is the flop that the port net reaches through buffers and inverters, found as the flow finds
+# it. Its distance is taken from the pin's centre to the flop's centre, along x and y.
+source [file dirname [info script]]/../flow/ports.tcl
 set reach [ord::microns_to_dbu $::env(PORT_REGISTER_REACH)]
 set farthest 0
 set registers 0
@@ -217,7 +197,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign [pin_shape $bterm] layer x y
-  set flops [port_flops $bterm]
+  set flops [port_registers [list [string map {[ \\[ ] \\]} $name]]]
   check {[llength $flops] == 1} "$name reaches [llength $flops] registers"
   foreach inst $flops {
     set box [$inst getBBox]

@@ -1,23 +1,10 @@
 set corner $::env(CORNER)
 set out $::env(OUT_DIR)
 set side $::env(SIDE)
-foreach input [list $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC)] {
-  if {![file exists $input]} {
-    puts "FAIL $input does not exist"
-    exit 1
-  }
-}
+source [file dirname [info script]]/timing_common.tcl
+require_inputs $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC)
 file mkdir $out
-
-# kit views at the corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT RVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
+read_kit_views $corner
 
 # port arcs of the model, as {kind port clock}
 set arcs {}
@@ -59,12 +46,11 @@ if {$side eq "flat"} {
   read_spef $::env(SPEF)
 } else {
   read_liberty $::env(LIBERTY)
-  set header [read [set file [open $::env(NETLIST)]] 20000]
-  close $file
   set harness [open $out/liberty_${corner}_harness.v w]
   set names {}
   set declarations {}
-  foreach {-> direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $header] {
+  foreach port [netlist_ports $::env(NETLIST)] {
+    lassign $port name direction range
     lappend names $name
     lappend declarations "  $direction $range$name;"
   }
@@ -81,7 +67,6 @@ if {$side eq "flat"} {
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
-source [file dirname [info script]]/worst_path.tcl
 
 # each arc at both edges of the port
 set clocked {}

@@ -1,18 +1,7 @@
 set design $::env(DESIGN_NAME)
-if {![file exists $::env(NETLIST)]} {
-  puts "FAIL $::env(NETLIST) does not exist"
-  exit 1
-}
-
-# kit views
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT RVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]] 0]
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
+source [file dirname [info script]]/timing_common.tcl
+require_inputs $::env(NETLIST)
+read_kit_views SS
 read_verilog $::env(NETLIST)
 link_design $design
 create_clock -name clk -period 1000 [get_ports clk]
