@@ -97,6 +97,17 @@ sign-off report where sign-off ran.
      - 0
      - 7,976
      - SIGNOFF PASS, utilization 52.5%, own checks pass
+   * - Clean rebuild of the release
+     - ``fdfc316``
+     - 151.2 x 241.92
+     - sign-off, own checks, view checks and column
+     - +42.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,976
+     - SIGNOFF PASS with the record check, identical final DEF
 
 Each run has a record of its own title in this folder. ``signoff.csv`` holds
 the figures that the sign-off ``record`` check compares against, written by the
