@@ -70,3 +70,15 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_max_compute4096_cycles"
 max = 6400
+
+# outline at 53% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 38300
+
+# outline height 1.6 times width
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.59
+max = 1.61
