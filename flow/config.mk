@@ -5,10 +5,10 @@ export PLATFORM = asap7
 export SYNTH_THREADS = 4
 
 # floorplan
-# The outline is fixed at RTL freeze from the routed cell area of 7,974 um2 and the macros' 11,236 um2 at 53%
-# utilization, height 1.6 times width. 896 rows is the nearest count at which the north tier lies flush with the
-# core edge with its pins on M4 tracks.
-export CORE_WIDTH = 151.2
+# The die is 1.6 times as high as wide. The core is 896 rows high, at which each tier lies flush with its core edge
+# with its pins on M4 tracks, and the die adds an equal margin of 2.16 um on each side, so the die is 153.9 x
+# 246.24 um. The core then holds the routed cell area of 7,976 um2 and the macros' 11,236 um2 at 53% utilization.
+export CORE_WIDTH = 149.58
 export CORE_HEIGHT = 241.92
 export CORE_MARGIN = 2.16
 export MACRO_CHANNEL = 20
@@ -18,6 +18,9 @@ export UTILIZATION_TARGET = 53
 export PORT_FENCE_WIDTH = 8
 export PORT_FENCE_MARGIN = 2
 export PORT_REGISTER_REACH = 15
+# west column units by side of the port fence, and the density range of each region of the floorplan, in %
+export COLUMN_UNITS = north u_queue,u_scheduler,u_desc_port south u_fetch,u_config,u_ring_node
+export REGION_DENSITY = north_tier:15:55 south_tier:15:55 middle_band:35:65 column_north:20:50 column_ports:20:60 column_south:8:30
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

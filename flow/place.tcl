@@ -65,8 +65,39 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 fence west_ports {desc_* fetch_*} west
 fence east_ports {res_*} east
 
-# west port registers at their pins
-set pinned [place_at_pins {desc_* fetch_*} 3 1.62]
+# port registers at their pins
+set pinned [concat [place_at_pins {desc_* fetch_*} west 3 1.62] [place_at_pins {res_*} east 3 1.62]]
+
+# control units in the west column
+# The column is split at the fetch and descriptor fence. The descriptor side above it takes the units that the
+# descriptors pass through, and the fetch side below it the fetch unit, the context table and the ring node. Their
+# cells are found from their registers' names and held in regions that other cells may share.
+source $::env(FLOW_DIR)/units.tcl
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set column_east [expr {[tcl::mathfunc::min {*}[lmap box $macro_boxes {$box xMin}]] - [ord::microns_to_dbu $::env(MACRO_HALO)]}]
+set fence_box [lindex [[$block findRegion west_ports] getBoundaries] 0]
+foreach {part units} $::env(COLUMN_UNITS) {
+  if {$part eq "north"} {
+    set box [list [$core xMin] [$fence_box yMax] $column_east [$core yMax]]
+  } else {
+    set box [list [$core xMin] [$core yMin] $column_east [$fence_box yMin]]
+  }
+  set region [odb::dbRegion_create $block column_$part]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region column_$part]
+  set count 0
+  dict for {unit insts} [unit_cells [split $units ,]] {
+    foreach inst $insts {
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "region column_$part: $count cells of $units"
+}
 
 # first placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -34,9 +34,9 @@ proc port_registers {patterns} {
   return $found
 }
 
-# Each register of a port goes to the free slot nearest its pin, in columns against the west core edge, and is held
-# there while global placement runs, because the placer keeps a fenced register anywhere inside its fence.
-proc place_at_pins {patterns columns pitch} {
+# Each register of a port goes to the free slot nearest its pin, in columns against the core edge of its pins, and
+# is held there while global placement runs, because the placer keeps a fenced register anywhere inside its fence.
+proc place_at_pins {patterns edge columns pitch} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set rows [lsort -integer -index 0 [lmap row [$block getRows] {
@@ -44,8 +44,8 @@ proc place_at_pins {patterns columns pitch} {
   }]]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
   set site [lindex $rows 0 2]
-  set first [expr {[$core xMin] + 2 * $site}]
   set step [expr {[ord::microns_to_dbu $pitch] / $site * $site}]
+  set reach [ord::microns_to_dbu $::env(PORT_REGISTER_REACH)]
   set taken {}
   set pins {}
   foreach bterm [$block getBTerms] {
@@ -64,15 +64,22 @@ proc place_at_pins {patterns columns pitch} {
       if {$inst in $placed} {
         continue
       }
+      set width [[$inst getMaster] getWidth]
       set best ""
       foreach row $rows {
         lassign $row row_y orient
-        if {abs($row_y + $height / 2 - $y) > [ord::microns_to_dbu $::env(PORT_REGISTER_REACH)]} {
+        if {abs($row_y + $height / 2 - $y) > $reach} {
           continue
         }
         for {set column 0} {$column < $columns} {incr column} {
-          set x [expr {$first + $column * $step}]
-          set cost [expr {abs($row_y + $height / 2 - $y) + $x - [$core xMin]}]
+          if {$edge eq "west"} {
+            set x [expr {[$core xMin] + 2 * $site + $column * $step}]
+            set depth [expr {$x - [$core xMin]}]
+          } else {
+            set x [expr {[$core xMin] + ([$core xMax] - 2 * $site - $column * $step - $width - [$core xMin]) / $site * $site}]
+            set depth [expr {[$core xMax] - $x - $width}]
+          }
+          set cost [expr {abs($row_y + $height / 2 - $y) + $depth}]
           if {![dict exists $taken $row_y,$column] && ($best eq "" || $cost < [lindex $best 0])} {
             set best [list $cost $x $row_y $orient $column]
           }
@@ -89,6 +96,6 @@ proc place_at_pins {patterns columns pitch} {
       lappend placed $inst
     }
   }
-  puts "[llength $placed] port registers placed at their pins"
+  puts "[llength $placed] $edge port registers placed at their pins"
   return $placed
 }
