@@ -32,7 +32,10 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 check {abs($core_width - $::env(CORE_WIDTH)) <= 0.06 && abs($core_height - $::env(CORE_HEIGHT)) <= 0.27} \
   "core is $core_width x $core_height um, settings give $::env(CORE_WIDTH) x $::env(CORE_HEIGHT)"
-check {abs($core_height / $core_width - 1.6) <= 0.01} "core height is [format %.3f [expr {$core_height / $core_width}]] times its width"
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+check {abs($die_height / $die_width - 1.6) <= 0.01} "die height is [format %.3f [expr {$die_height / $die_width}]] times its width"
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 # utilization
 set cell_area 0
@@ -52,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-check {$utilization <= $::env(UTILIZATION_TARGET)} [format "utilization %.1f%% is over %s%%" $utilization $::env(UTILIZATION_TARGET)]
+check {abs($utilization - $::env(UTILIZATION_TARGET)) <= 1.0} [format "utilization %.1f%% is more than 1 point from %s%%" $utilization $::env(UTILIZATION_TARGET)]
 
 # macros
 set banks {}
@@ -165,7 +168,7 @@ foreach bterm [$block getBTerms] {
   }
   check {$edge eq $want} "$name is on the $edge edge, expected $want"
   if {$edge in {north south}} {
-    check {$layer in {M5 M7}} "$name is on $layer"
+    check {$layer eq "M5"} "$name is on $layer"
     check {$x < $tier_west} "$name lies outside the west column"
   }
   if {$edge eq "north"} {
@@ -184,30 +187,106 @@ lassign [pin_shape $clock_port] layer x y
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 check {abs($y - $middle) <= [ord::microns_to_dbu 1.0]} "clk is [um [expr {$y - $middle}]] um from the centre of the west edge"
 
-# fetch and descriptor registers at their pins
+# port registers at their pins
 # A port register is the flop that the port net reaches through buffers and inverters, found as the flow finds
 # it. Its distance is taken from the pin's centre to the flop's centre, along x and y.
 source [file dirname [info script]]/../flow/ports.tcl
 set reach [ord::microns_to_dbu $::env(PORT_REGISTER_REACH)]
-set farthest 0
-set registers 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![string match desc_* $name] && ![string match fetch_* $name]} {
-    continue
+foreach {port patterns} {"fetch and descriptor" {desc_* fetch_*} result {res_*}} {
+  set farthest 0
+  set registers 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    lassign [pin_shape $bterm] layer x y
+    set flops [port_registers [list [string map {[ \\[ ] \\]} $name]]]
+    check {[llength $flops] == 1} "$name reaches [llength $flops] registers"
+    foreach inst $flops {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      incr registers
+      check {$distance <= $reach} "[$inst getName] is [um $distance] um from its pin $name"
+    }
   }
-  lassign [pin_shape $bterm] layer x y
-  set flops [port_registers [list [string map {[ \\[ ] \\]} $name]]]
-  check {[llength $flops] == 1} "$name reaches [llength $flops] registers"
-  foreach inst $flops {
-    set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    set farthest [expr {max($farthest, $distance)}]
-    incr registers
-    check {$distance <= $reach} "[$inst getName] is [um $distance] um from its pin $name"
+  check {$registers > 0} "no $port port registers"
+  puts [format "port registers: %d %s registers, the farthest %.1f um from its pin" $registers $port [um $farthest]]
+}
+
+# region densities
+# The regions are those of the floorplan table, found from the macros and the fetch and descriptor pins. A cell
+# counts where its centre lies, and a region's free area is its area less the macros and their halos.
+set tier_east [$core xMax]
+set north_tier_low [tcl::mathfunc::min {*}[lmap inst $macros {expr {[[$inst getBBox] yMin] > [$core yCenter] ? [[$inst getBBox] yMin] : [continue]}}]]
+set south_tier_high [tcl::mathfunc::max {*}[lmap inst $macros {expr {[[$inst getBBox] yMax] < [$core yCenter] ? [[$inst getBBox] yMax] : [continue]}}]]
+set column_east [expr {$tier_west - $halo}]
+set port_low {}
+set port_high {}
+foreach bterm [$block getBTerms] {
+  if {[string match desc_* [$bterm getName]] || [string match fetch_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend port_low [$box yMin]
+    lappend port_high [$box yMax]
   }
 }
-puts [format "port registers: %d fetch and descriptor registers, the farthest %.1f um from its pin" $registers [um $farthest]]
+set fence_margin [ord::microns_to_dbu $::env(PORT_FENCE_MARGIN)]
+set ports_low [expr {[tcl::mathfunc::min {*}$port_low] - $fence_margin}]
+set ports_high [expr {[tcl::mathfunc::max {*}$port_high] + $fence_margin}]
+set regions [dict create \
+  north_tier [list $column_east $north_tier_low [$core xMax] [$core yMax]] \
+  south_tier [list $column_east [$core yMin] [$core xMax] $south_tier_high] \
+  middle_band [list $column_east $south_tier_high [$core xMax] $north_tier_low] \
+  column_north [list [$core xMin] $ports_high $column_east [$core yMax]] \
+  column_ports [list [$core xMin] $ports_low $column_east $ports_high] \
+  column_south [list [$core xMin] [$core yMin] $column_east $ports_low]]
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}
+}
+set blocked [lmap inst $macros {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+set region_cells [dict create]
+foreach inst $cells {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {region bounds} $regions {
+    lassign $bounds x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      dict incr region_cells $region [expr {[$box getDX] * [$box getDY]}]
+      break
+    }
+  }
+}
+set limits [dict create]
+foreach entry $::env(REGION_DENSITY) {
+  lassign [split $entry :] region low high
+  dict set limits $region [list $low $high]
+}
+dict for {region bounds} $regions {
+  lassign $bounds x0 y0 x1 y1
+  set free [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  foreach box $blocked {
+    set free [expr {$free - [overlap $bounds $box]}]
+  }
+  set area [expr {[dict exists $region_cells $region] ? [dict get $region_cells $region] : 0}]
+  set density [expr {$free > 0 ? 100.0 * $area / $free : 0.0}]
+  if {![dict exists $limits $region]} {
+    check 0 "region $region has no density range"
+    continue
+  }
+  lassign [dict get $limits $region] low high
+  puts [format "region %s: %.1f x %.1f um, cells %.0f um2 of %.0f um2 free, density %.1f%% (range %s to %s%%)" $region \
+    [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [expr {$area / 1e6}] [expr {$free / 1e6}] $density $low $high]
+  check {$density >= $low && $density <= $high} [format "region %s density %.1f%% is outside %s to %s%%" $region $density $low $high]
+}
 
 # routing layers
 set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
@@ -217,12 +296,16 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-        check 0 "net [$net getName] routes on [[$shape getTechLayer] getName]"
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] &&
+        [[$decoder getLayer] getRoutingLevel] > 7} {
+      check 0 "net [$net getName] routes on [[$decoder getLayer] getName]"
+      break
     }
   }
 }
