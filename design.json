@@ -69,7 +69,8 @@
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=both_reset +seed=9",
-      "+test=promote +seed=10"
+      "+test=promote +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

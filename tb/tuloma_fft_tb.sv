@@ -1222,7 +1222,8 @@ module tuloma_fft_tb;
   always @(negedge clk) begin
     bit in_reset;
     cycle++;
-    in_reset = !core_sync_third;
+    // in test mode the pin is the domain reset, and it moves only between a rising and a falling edge
+    in_reset = test_mode ? !rst_n : !core_sync_third;
 
     // handshake outputs clear one edge ahead of the rest of the domain
     if (checks_on && core_quiet_prev) begin
@@ -1251,7 +1252,7 @@ module tuloma_fft_tb;
     if (checks_on && !in_reset)
       step_model_checks();
     core_reset_prev = in_reset;
-    core_quiet_prev = !core_sync_second || !core_sync_third;
+    core_quiet_prev = test_mode ? !rst_n : (!core_sync_second || !core_sync_third);
 
     if (cycle == watchdog_cycles) begin
       $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
@@ -1273,6 +1274,7 @@ module tuloma_fft_tb;
 
   ring_packet ring_send[$];
   ring_packet ring_expected[$];
+  ring_packet ring_deciding;
 
   function automatic logic [45:0] make_packet(int opcode, int hop, int address, logic [31:0] data);
     return {opcode[1:0], hop[3:0], address[7:0], data};
@@ -1325,12 +1327,26 @@ module tuloma_fft_tb;
     else if (checks_on && ring_out_valid === 1'b1)
       ring_receive(ring_out_data);
 
+    // In test mode the pin moves a quarter cycle after a rising edge, so the pin level now is the reset of the cycle
+    // after the packet's sampling edge, which decides whether it leaves.
+    if (ring_deciding != null) begin
+      if (ring_rst_n)
+        ring_expected.push_back(ring_deciding);
+      else begin
+        ring_deciding.ignored = 1;
+        ring_deciding.done = 1;
+      end
+      ring_deciding = null;
+    end
+
     if (ring_send.size() > 0) begin
       packet = ring_send.pop_front();
       ring_in_valid = 1;
       ring_in_data = packet.data;
       packet.sent = ring_cycle;
-      if (answered)
+      if (test_mode && ring_rst_n)
+        ring_deciding = packet;
+      else if (!test_mode && answered)
         ring_expected.push_back(packet);
       else begin
         packet.ignored = 1;
@@ -1347,7 +1363,7 @@ module tuloma_fft_tb;
       packet.ignored = 1;
       fail($sformatf("ring request 0x%012h got no response", packet.data));
     end
-    ring_quiet_prev = !ring_sync_second || !ring_sync_third;
+    ring_quiet_prev = test_mode ? !ring_rst_n : (!ring_sync_second || !ring_sync_third);
   end
 
   // ring transactions
@@ -1521,6 +1537,20 @@ module tuloma_fft_tb;
     ring_rst_n = 0;
     repeat (length) @(negedge ring_clk);
     ring_rst_n = 1;
+  endtask
+
+  // The pins drive the domain resets directly in test mode. Each moves a quarter cycle after a rising edge, so the
+  // falling edge that follows sees the level that the next rising edge applies.
+  task automatic set_core_pin(bit level);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = level;
+  endtask
+
+  task automatic set_ring_pin(bit level);
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+    ring_rst_n = level;
   endtask
 
   // coefficients at the edges of Q1.15

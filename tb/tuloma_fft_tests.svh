@@ -808,6 +808,136 @@
     end
   endtask
 
+  // resets straight from the pins with test_mode at 1
+  task automatic test_test_mode();
+    window w;
+    window streaming;
+    window loading;
+    window held;
+    ring_packet outgoing;
+    ring_packet forwarded;
+    ring_packet first;
+    logic [31:0] value;
+    bit ready;
+    bit taken;
+    longint reset_cycle;
+    control_region = 1;
+    latency_min = 1;
+    latency_max = 64;
+    ready_percent = 90;
+
+    // both pins and all synchronizer flops are high, so neither domain reset moves
+    test_mode = 1;
+    wait_cycles(20);
+
+    // transforms and ring access
+    ring_write_settled(REG_SCRATCH, 32'h7E57_0001);
+    post_window(0, 0, 4000, PLACE_ANY, DATA_FULL_RANDOM, 0, w);
+    post_window(1, 0, 4500, PLACE_UNALIGNED, DATA_MEDIUM, 5000, w);
+    wait_idle(6000);
+
+    // a result streams while a slow load holds a request at the fetch port
+    post_window(3, 0, 9000, PLACE_ANY, DATA_MEDIUM, 3000, streaming);
+    wait_state(streaming, WINDOW_COMPUTING, 4000);
+    ready_percent = 20;
+    post_window(5, 0, 9500, PLACE_ANY, DATA_MEDIUM, 3000, loading);
+    wait_state(streaming, WINDOW_DELIVERING, 4000);
+    wait_cycles(20);
+    fetch_hold = 1;
+    for (int waited = 0; waited < 100 && fetch_req_valid !== 1'b1; waited++)
+      @(negedge clk);
+
+    // core reset takes effect at the first edge that samples the pin low
+    set_core_pin(0);
+    reset_cycle = cycle;
+    @(negedge clk);
+    if (res_valid !== 1'b1 || fetch_req_valid !== 1'b1 || loading.state != WINDOW_LOADING)
+      fail("result stream or waiting fetch request missing at the edge before the core reset");
+    @(negedge clk);
+    if (res_valid !== 1'b0)
+      fail("res_valid high after the first edge of a core reset in test mode");
+    if (fetch_req_valid !== 1'b0)
+      fail("fetch_req_valid high after the first edge of a core reset in test mode");
+    if (desc_ready !== 1'b0)
+      fail("desc_ready high after the first edge of a core reset in test mode");
+
+    // the ring forwards, reads stale and takes a write while the core is in reset
+    fork
+      begin
+        repeat (5) @(negedge ring_clk);
+        #(1);
+        forwarded = ring_queue(OP_READ, 3, REG_ID, 32'h0000_7E57);
+        ring_read(REG_SCRATCH, value, ready);
+        ring_wait(forwarded);
+        if (ready)
+          fail($sformatf("SCRATCH read 0x%08h as ready during a core reset in test mode", value));
+        ring_write(REG_SCRATCH, 32'h7E57_0002, taken);
+        if (!taken)
+          fail("write during a core reset in test mode not taken");
+      end
+      begin
+        wait_cycles(180);
+        if (desc_valid && !desc_taken)
+          held = presented;
+        else begin
+          post_window(0, 0, 6000, PLACE_ANY, DATA_MEDIUM, 4000, held);
+          pending_desc.delete(pending_desc.size() - 1);
+          pending_desc.push_front(held);
+        end
+      end
+    join
+
+    // the pin stays low past the ring accesses, well over the minimum low time
+    wait_until_cycle(reset_cycle + 210);
+    fetch_hold = 0;
+    ready_percent = 90;
+
+    // released at the first edge that samples the pin high, so the waiting descriptor goes at the second
+    set_core_pin(1);
+    wait_state(held, WINDOW_QUEUED, 200);
+    if (held.accepted_cycle != core_first_high_edge + 1)
+      fail($sformatf("descriptor held through a core reset in test mode taken at edge %0d after release, expected edge 2",
+                     held.accepted_cycle - core_first_high_edge + 1));
+    wait_idle(20000);
+    check_register(REG_CONTROL, CONTROL_RESET, "CONTROL after a core reset in test mode");
+    check_register(REG_SCRATCH, 32'h7E57_0002, "SCRATCH written during a core reset in test mode");
+
+    // ring reset alone while a transform computes
+    post_window(4, 0, 9000, PLACE_ANY, DATA_FULL_RANDOM, 0, w);
+    wait_state(w, WINDOW_COMPUTING, 4000);
+    @(negedge ring_clk);
+    #(1);
+    outgoing = ring_queue(OP_READ, 0, REG_ID, 0);
+    @(negedge ring_clk);
+    set_ring_pin(0);
+    if (outgoing.sent != ring_cycle)
+      fail("ring packet not sampled at the edge before the ring pin fell");
+    repeat (2) @(negedge ring_clk);
+    if (ring_out_valid !== 1'b0)
+      fail("packet sampled at the edge before a ring reset in test mode left the node");
+    repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+
+    // a packet sampled at the first edge that samples the pin high is handled
+    set_ring_pin(1);
+    first = ring_queue(OP_READ, 0, REG_CONTROL, 0);
+    ring_wait(first);
+    if (first.ignored)
+      fail("ring read at the first edge after a ring reset in test mode not answered");
+    else if (first.response[43:40] != 4'(HOP_NOT_READY))
+      fail($sformatf("ring read right after a ring reset in test mode answered 0x%012h, expected not ready",
+                     first.response));
+    if (w.state != WINDOW_COMPUTING && w.state != WINDOW_DELIVERING)
+      fail($sformatf("%s %s after a ring reset, expected still computing", w.name(), w.state.name()));
+    check_register(REG_SCRATCH, 32'h7E57_0002, "SCRATCH after a ring reset in test mode");
+    wait_idle(20000);
+
+    // normal operation after both resets
+    post_window(2, 0, 5000, PLACE_WRAP, DATA_FULL_RANDOM, 0, w);
+    post_window(0, 1, 5200, PLACE_ANY, DATA_SMALL, 300, w);
+    ring_write_settled(REG_SCRATCH, 32'h7E57_0003);
+    wait_idle(8000);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -819,6 +949,7 @@
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_reset": test_both_reset();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
