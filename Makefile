@@ -18,7 +18,7 @@ EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(DESIGN_NAME)/equiv
 
-.PHONY: all synth floorplan place cts route final gds image signoff equiv early check_floorplan ci clean versions tools_used FORCE
+.PHONY: all synth floorplan place cts route final gds image floorplan_image signoff equiv early check_floorplan ci clean versions tools_used FORCE
 all: place
 
 # Each stage has a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when that hash
@@ -105,6 +105,14 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/layout_image.tcl
 
 image: $(BUILD)/6_final.png
 
+# floorplan picture of the README: macros, pins and cells by unit, without routes
+FLOORPLAN_DEF ?= $(BUILD)/6_final.def
+floorplan_image: $(FLOORPLAN_DEF) scripts/floorplan_image.py
+	@mkdir -p $(LOGS)
+	python3 scripts/floorplan_image.py $(FLOORPLAN_DEF) -o $(BUILD)/floorplan.png > $(LOGS)/floorplan_image.log 2>&1 \
+	  || { grep -E '^(FAIL|ERROR)' $(LOGS)/floorplan_image.log; exit 1; }
+	@ls -l $(BUILD)/floorplan.png
+
 # Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
 # file beside the build.
 # The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -112,6 +120,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
 	tail -3 $(BUILD)/signoff.log
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def
 	$(MAKE) views check_liberty_accuracy check_abutment check_column checks_views_refuse_bad
 
 # checks of the placed design

@@ -71,7 +71,8 @@ checks_refuse_bad:
 	  "is unknown|check_reset_x RESET_CHECK_RTL='$(filter-out rtl/tuloma_reset_sync.sv,$(RTL_FILES)) tests/cases/reset_sync_unreset.sv'" \
 	  "SLVT share|check_vt_share CHECK_LAYOUT=tests/cases/vt_share_bad.def" \
 	  "skew|check_clock_tree CHECK_LAYOUT=tests/cases/clock_tree_bad.def CLOCK_SDC=tests/cases/clock_tree_bad.sdc CLOCK_CORNERS=SS" \
-	  "timebase_out\[1\] is driven|check_timebase TIMEBASE_NETLIST=tests/cases/timebase_bad.v"; do \
+	  "timebase_out\[1\] is driven|check_timebase TIMEBASE_NETLIST=tests/cases/timebase_bad.v" \
+	  "has no components|floorplan_image FLOORPLAN_DEF=tests/cases/floorplan_image_bad.def"; do \
 	  pattern=$${case%%|*}; \
 	  target=$${case#*|}; \
 	  name=$${target%% *}; \
