@@ -200,50 +200,88 @@ the outline is therefore sized from the projected final area::
    height           1.6 x 156                      = 250 um
 
 156 x 250 um was the first estimate. The outline was fixed at RTL freeze
-(commit ``09a2278``) from the routed layout of the first full pass on that
-outline, whose standard cells took 7,974 um2 (run record "Clock tree, routing
-and the first whole sign-off")::
+(commit ``09a2278``) from the routed layout of the first full pass, and derived
+again from the die, which is the block's outline in the LEF abstract and what
+the chip stacks four times. The routed standard cells of the layout of commit
+``6cf110f`` took 7,976 um2 (run record "West port registers at their pins")::
 
-   core area        (11,236 + 7,974) / 0.53       = 36,245 um2
-   width            sqrt(36,245 / 1.6)            = 150.5 um
-   height           1.6 x 150.5                   = 240.8 um
+   core area        (11,236 + 7,976) / 0.53            = 36,249 um2
+   core height      896 rows x 0.27 um                 = 241.92 um
+   die height       241.92 + 2 x 2.16                  = 246.24 um
+   die width        246.24 / 1.6                       = 153.9 um
+   core width       153.9 - 2 x 2.16                   = 149.58 um
+   core area        149.58 x 241.92                    = 36,186 um2
+   utilization      (11,236 + 7,976) / 36,186          = 53.1%
 
-The core is 896 rows (241.92 um) high, the nearest row count that is a multiple
-of eight, because the M4 tracks repeat every eight rows and each tier must lie
-flush with its core edge with its pins on those tracks. The width is 151.2 um,
-so that the height is exactly 1.6 times the width. The die adds a margin of
-2.16 um on each side for the pins.
+The core height is a multiple of eight rows, because the M4 tracks repeat every
+eight rows and each tier must lie flush with its core edge with its pins on
+those tracks. 896 rows is the nearest such height to the area above at the die
+aspect. The die adds a margin of 2.16 um (eight rows, 40 sites) on each side
+for the pins. The die is then 153.9 x 246.24 um (37,896 um2), exactly 1.6 times
+as high as wide, and the core is 1.617 times as high as wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 16 20 44 20
 
    * - Region
      - Size
      - Contents
+     - Cell density
    * - North tier
      - 106.9 x 84 um, north-east corner
-     - Slot 0 (macros 0 to 3), flush with the north and east core edges
+     - Slot 0 (macros 0 to 3), flush with the north and east core edges, and
+       in its channels the macros' input registers and hold buffers
+     - 15 to 55%
    * - South tier
      - 106.9 x 84 um, south-east corner
-     - Slot 1 (macros 4 to 7), flush with the south and east core edges
+     - Slot 1 (macros 4 to 7), flush with the south and east core edges, and
+       its channels as above
+     - 15 to 55%
    * - Middle band
-     - 106.9 x 74 um between the tiers
+     - 106.9 x 73.9 um between the tiers
      - Compute path from west to east: transpose buffer centred between the
        channels, radix-4 unit, multipliers and twiddle tables, result
        registers against the east edge
-   * - West column
-     - 44 x 242 um, no macro
-     - Fetch and descriptor registers against the west edge at mid-height,
-       deadline queue in the north part, scheduler, context table and ring node
-       in the south part, timebase register
+     - 35 to 65%
+   * - West column, port part
+     - 40.7 x 25.1 um at mid-height
+     - Fetch and descriptor registers against the west edge
+     - 20 to 60%
+   * - West column, north part
+     - 40.7 x 112 um above the port part
+     - Descriptor port logic, deadline queue and scheduler with the context
+       table
+     - 20 to 50%
+   * - West column, south part
+     - 40.7 x 105 um below the port part
+     - Fetch unit, ring node with its configuration and status registers
+     - 8 to 30%
 
 The main sizes follow from the macro (16.72 x 84 um) and a 20 um channel::
 
-   tier width     4 x 16.72 + 2 x 20     = 106.9 um
+   tier width     4 x 16.72 + 2 x 20     = 106.88 um
    tier height                              84 um
-   band height    241.9 - 2 x 84         =  73.9 um
-   column width   151.2 - 106.9          =  44.3 um
+   band height    241.92 - 2 x 84        =  73.9 um
+   column width   149.58 - 106.88        =  42.7 um
+
+A region's tier and column sizes are counted to the macros' 2 um halo. Cell
+density is the area of the standard cells whose centre lies in the region (fill,
+decap and tap cells aside) over the region's area less the macros and their
+halos. The ranges leave room for repair and the clock tree and keep every
+region routable. The south part of the column has the lowest bound, because
+the units of the fetch side take about 600 um2.
+
+The column is split at the fence of the fetch and descriptor registers. The
+descriptor pins lie above ``clk`` and the fetch pins below it, so the units
+that descriptors pass through (descriptor port, deadline queue, scheduler) are
+held above the fence and those of the fetch side below it. Their cells are
+found from the hierarchy, each logic cell taking the unit of the registers that
+it feeds, and held in regions that other cells may share. This arrangement was
+chosen over free placement, over the plan's split at the tiers and over a
+narrower column with wider channels, because it timed best at global route
+with 6% more wire than free placement (run record "Outline at the die aspect
+and the west column").
 
 From west to east each tier holds bank 0 mirrored about its vertical axis with
 its pins east, a 20 um channel, bank 1 unmirrored with its pins west, then banks
@@ -257,13 +295,15 @@ Pins are placed by interface. The clocks, resets, descriptor and fetch ports are
 on the west edge, with ``clk`` at its centre and the fetch and descriptor pins
 around mid-height. The result and test ports are on the east edge. The timebase
 and ring pins are inside the west column's x range, inputs on the north edge and
-outputs on the south edge, and each north pin has the same x and layer (M5 or
-M7) as its south twin. Stacked instances connect by abutment.
+outputs on the south edge, and each north pin has the same x and layer as its
+south twin. All 67 chained pins are on M5, the vertical layer nearest the cells,
+at a 0.576 um step from 2 um inside the west core edge. They take 38 um of the
+column's 42.7 um, so M7 is not needed. Stacked instances connect by abutment.
 
-Port registers are placed next to their pins, and the fetch and descriptor flops
-within 15 um, measured from pin centre to flop centre along x and y. Each of these
-registers is placed at the free slot nearest its pin, in three columns against
-the west core edge, before global placement. The
+Port registers are placed next to their pins, and the fetch, descriptor and
+result flops within 15 um, measured from pin centre to flop centre along x and
+y. Each of these registers is placed at the free slot nearest its pin, in three
+columns against the core edge of its pins, before global placement. The
 fetch budget leaves 1,000 - 650 - 30 = 320 ps between pin and flop each way, of
 which about 250 ps is left for buffers and wire once setup or clock-to-output,
 5% OCV and the 40 ps clock window of the port registers are taken.
@@ -305,8 +345,16 @@ the supply or less on each rail, with each SRAM macro taken as 2 mW.
 Vt policy
 =========
 
-LVT is the base Vt. SLVT is used on critical paths and must stay at 25% of the
-cells or less. RVT is used where slack allows.
+RVT is the base Vt. Synthesis reads the RVT, LVT and SLVT libraries together
+and counts a leakier cell as slightly larger, so it takes RVT wherever a path
+meets the clock and LVT or SLVT only on critical paths. Timing repair in layout
+chooses among the same three. The clock tree is built of LVT buffers, which keep
+the insertion delay low. SLVT must stay at 25% of the cells or less.
+
+The clock is met at SS with few fast cells, so most of the block stays at the
+Vt that leaks least. The routed layout holds 87.1% RVT, 8.9% LVT and
+4.0% SLVT cells (run record "Outline at the die aspect and the west
+column").
 
 Number formats
 ==============
@@ -786,8 +834,9 @@ throughput. Trial synthesis with 16 entries gave 40,607 cells, and the first
 placement 42,873 cells besides 5,596 taps (run record "Trial synthesis and
 placement"). An entry costs about 300 cells, so ``QUEUE_DEPTH`` is set to 24,
 the value that comes nearest to the planned size. With 24 entries synthesis
-gives 43,792 cells, and the routed layout holds 50,851 placed cells (taps, fill
-and decap aside) after scan, the clock tree and repair.
+gives 43,792 cells, and the routed layout holds 51,732 placed cells (taps, fill
+and decap aside) after scan, the clock tree and repair (run record "Outline at
+the die aspect and the west column").
 
 RTL freeze
 ==========
