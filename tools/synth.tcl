@@ -4,7 +4,8 @@ set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 set_thread_count $::env(SYNTH_THREADS)
 
-# libraries at SS, LVT first as the base Vt, then SLVT and RVT, the macro last
+# libraries at SS, all three Vts, the macro last
+# The first library sets the time unit. A leakier twin counts as larger, so RVT is taken wherever timing allows.
 set libs {}
 foreach vt {LVT SLVT RVT} {
   lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
