@@ -121,6 +121,7 @@ signoff: $(BUILD)/6_final.gds
 	tail -3 $(BUILD)/signoff.log
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def
+	$(MAKE) worst_paths port_paths paths_refuse_bad
 	$(MAKE) views check_liberty_accuracy check_abutment check_column checks_views_refuse_bad
 
 # checks of the placed design
@@ -149,3 +150,4 @@ clean:
 FORCE:
 
 include scripts/views.mk
+include scripts/paths.mk
