@@ -2,7 +2,7 @@
 Tuloma-FFT integration notes
 ============================
 
-``tuloma_fft`` is a hard block of 155.52 x 246.24 um (core 151.2 x 241.92 um)
+``tuloma_fft`` is a hard block of 153.9 x 246.24 um (core 149.58 x 241.92 um)
 with signals on M1 to M7 and power on M8 and M9. The modem places four
 instances in a column, one per receive antenna, and joins them by abutment.
 The ports, formats and registers are given in the Tuloma-FFT interface.
@@ -44,9 +44,9 @@ Clocks and resets
 
 ``clk`` enters at the centre of the west edge and ``ring_clk`` beside it. Port
 budgets count from the mean clock arrival at the block's registers, which is
-219 ps at SS (run record "West port registers at their pins"). The chip
-balances the four instances to that figure, and every port register is within
-11 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
+222.0 ps at SS, 162.3 ps at TT and 128.6 ps at FF (run record "Release
+1.0"). The chip balances the four instances to that figure, and every port
+register is within 9 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either may be asserted at any
 time, and both are synchronized inside the block.
 
@@ -86,9 +86,8 @@ Column timing
 
 A column of four routed instances, each with its extracted parasitics and the
 block's constraints on the outer ports, meets setup and hold in both modes at
-SS, TT and FF, and its worst paths are those of the block alone (run records
-"Flat column timing and the timebase structure" and "West port registers at
-their pins"). Every instance takes the same clock edge at its ``clk`` and
+SS, TT and FF, and its worst paths are those of the block alone (run record
+"Release 1.0"). Every instance takes the same clock edge at its ``clk`` and
 ``ring_clk`` pins, so skew between adjacent instances comes out of the chained
 margins below. The lower instance's clock may arrive later than the upper
 one's by less than the hold margin, and earlier by less than the setup margin.
@@ -101,10 +100,10 @@ one's by less than the hold margin, and earlier by less than the setup margin.
      - TT
      - FF
    * - Timebase
-     - 596.7 / 164.2
-     - 709.8 / 115.8
-     - 766.6 / 86.0
+     - 591.3 / 188.3
+     - 693.4 / 140.1
+     - 748.5 / 110.2
    * - Register ring
-     - 9562.0 / 214.4
-     - 9695.8 / 145.2
-     - 9768.0 / 106.7
+     - 9223.1 / 302.8
+     - 9483.8 / 210.2
+     - 9626.9 / 154.9
