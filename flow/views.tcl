@@ -1,4 +1,5 @@
 set corner $::env(VIEW_CORNER)
+set name $::env(VIEW_NAME)
 set views $::env(VIEWS_DIR)
 
 # kit views at the corner
@@ -25,13 +26,13 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
 
 # clock arrival at the registers, which the port budgets count from
-set arrival [open $views/$::env(DESIGN_NAME)_$corner.arrival w]
+set arrival [open $views/$name.arrival w]
 foreach clock {clk ring_clk} {
   puts $arrival "$clock [mean_clock_arrival $clock]"
 }
 close $arrival
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+write_timing_model -library_name $name $views/$name.lib
+if {[info exists ::env(VIEWS_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
 }

@@ -1,10 +1,11 @@
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT_DIR)
 set side $::env(SIDE)
 source [file dirname [info script]]/timing_common.tcl
-require_inputs $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC)
+require_inputs $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC) $::env(KIT_SEQUENTIAL)
 file mkdir $out
-read_kit_views $corner
+read_kit_views $corner $::env(KIT_SEQUENTIAL)
 
 # port arcs of the model, as {kind port clock}
 set arcs {}
@@ -33,7 +34,7 @@ close $file
 regsub -line -all {^source\s+/opt/signoff/sdc.tcl$} $text {proc at_mean_arrival {clock} { list -clock $clock }} text
 regsub -line -all {^set_(input|output)_delay\s.*$} $text {} text
 regsub -line -all {^set_max_delay\s.*-from \[get_ports.*$} $text {} text
-set sdc $out/liberty_${corner}_$side.sdc
+set sdc $out/liberty_${mode}_${corner}_$side.sdc
 set file [open $sdc w]
 puts $file $text
 close $file
@@ -46,7 +47,7 @@ if {$side eq "flat"} {
   read_spef $::env(SPEF)
 } else {
   read_liberty $::env(LIBERTY)
-  set harness [open $out/liberty_${corner}_harness.v w]
+  set harness [open $out/liberty_${mode}_${corner}_harness.v w]
   set names {}
   set declarations {}
   foreach port [netlist_ports $::env(NETLIST)] {
@@ -59,7 +60,7 @@ if {$side eq "flat"} {
   puts $harness "  $::env(DESIGN_NAME) block ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
   puts $harness "endmodule"
   close $harness
-  read_verilog $out/liberty_${corner}_harness.v
+  read_verilog $out/liberty_${mode}_${corner}_harness.v
   link_design harness
   read_sdc $sdc
 }
@@ -67,6 +68,17 @@ if {$side eq "flat"} {
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
+# every port that the mode leaves free carries an arc
+set uncovered 0
+if {$side eq "flat"} {
+  set related [lsort -unique [lmap arc $arcs { lindex $arc 1 }]]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $related || [sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} continue
+    puts "FAIL $mode $corner $name has no arc in the model"
+    incr uncovered
+  }
+}
 
 # each arc at both edges of the port
 set clocked {}
@@ -79,9 +91,23 @@ foreach arc $arcs {
     } else {
       set_input_delay 0 -clock $clock $port
     }
-    dict set clocked $pin $clock
+    dict set clocked $pin {}
+  }
+  if {$clock ni [dict get $clocked $pin]} {
+    dict lappend clocked $pin $clock
   }
 }
+
+# An input with arcs to one clock alone takes the slack at the port itself, which the timer keeps for every pin.
+# A search from the port gives the same figure at about 50 ms an arc.
+proc input_slack {port clock edge delay} {
+  if {[llength [dict get $::clocked [get_full_name $port]]] > 1} {
+    return [lindex [worst_path -${edge}_from $port -to [get_clocks $clock] -path_delay $delay] 0]
+  }
+  set slack [get_property $port slack_${delay}_$edge]
+  expr {[string is double -strict $slack] && abs($slack) < 1e29 ? $slack : ""}
+}
+
 set measured {}
 foreach arc $arcs {
   lassign $arc kind pin clock
@@ -90,11 +116,11 @@ foreach arc $arcs {
   foreach edge {rise fall} {
     switch $kind {
       setup {
-        set slack [lindex [worst_path -${edge}_from $port -to [get_clocks $clock] -path_delay max] 0]
+        set slack [input_slack $port $clock $edge max]
         set value [expr {$slack eq "" ? "" : $period - $slack}]
       }
       hold {
-        set slack [lindex [worst_path -${edge}_from $port -to [get_clocks $clock] -path_delay min] 0]
+        set slack [input_slack $port $clock $edge min]
         set value [expr {$slack eq "" ? "" : -$slack}]
       }
       output {
@@ -111,15 +137,15 @@ foreach arc $arcs {
 }
 
 if {$side eq "model"} {
-  set file [open $out/liberty_${corner}_model.txt w]
+  set file [open $out/liberty_${mode}_${corner}_model.txt w]
   puts $file [join $measured \n]
   close $file
-  puts "$corner model: [llength $measured] arcs timed"
+  puts "$mode $corner model: [llength $measured] arcs timed"
   exit 0
 }
 
 # comparison with the model's figures
-set model_file $out/liberty_${corner}_model.txt
+set model_file $out/liberty_${mode}_${corner}_model.txt
 if {![file exists $model_file]} {
   puts "FAIL $model_file does not exist"
   exit 1
@@ -139,7 +165,7 @@ foreach line $measured {
   set liberty [expr {[dict exists $model $key] ? [dict get $model $key] : ""}]
   if {$flat eq "" && $liberty eq ""} continue
   if {$flat eq "" || $liberty eq ""} {
-    puts "FAIL $corner $kind $pin $edge to $clock: flat '$flat', model '$liberty'"
+    puts "FAIL $mode $corner $kind $pin $edge to $clock: flat '$flat', model '$liberty'"
     incr failures
     continue
   }
@@ -150,13 +176,18 @@ foreach line $measured {
     set worst_arc "$kind $pin $edge to $clock (flat [format %.1f $flat], model [format %.1f $liberty])"
   }
   if {$difference > $limit} {
-    puts [format "FAIL %s %s %s %s to %s: flat %.1f ps, model %.1f ps, %.1f ps apart" $corner $kind $pin $edge $clock $flat $liberty $difference]
+    puts [format "FAIL %s %s %s %s %s to %s: flat %.1f ps, model %.1f ps, %.1f ps apart" $mode $corner $kind $pin $edge $clock $flat $liberty $difference]
     incr failures
   }
 }
-puts [format "corner %s: %d arcs, worst difference %.2f ps at %s" $corner [llength $measured] $worst $worst_arc]
+puts [format "%s %s: %d arcs, worst difference %.2f ps at %s" $mode $corner [llength $measured] $worst $worst_arc]
 if {$failures} {
-  puts "FAIL $corner: $failures arcs differ from flat timing"
+  puts "FAIL $mode $corner: $failures arcs differ from flat timing"
+}
+if {$uncovered} {
+  puts "FAIL $mode $corner: $uncovered free ports have no arc"
+}
+if {$failures || $uncovered} {
   exit 1
 }
-puts "PASS $corner"
+puts "PASS $mode $corner"

@@ -7,12 +7,15 @@ proc require_inputs {args} {
   }
 }
 
-# kit views at a corner
+# kit views at a corner, the sequential ones from another folder where one is given
 # The SRAM has a typical view only, which serves every corner.
-proc read_kit_views {corner} {
+proc read_kit_views {corner {sequential_dir ""}} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  if {$sequential_dir eq ""} {
+    set sequential_dir $lib_dir
+  }
   foreach vt {LVT SLVT RVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $sequential_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach group {AO INVBUF OA SIMPLE} {
       read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }

@@ -1,6 +1,10 @@
 VIEWS := $(BUILD)/views
 VIEW_CORNERS ?= SS TT FF
+VIEW_MODES ?= func shift
+# two sessions of four threads side by side
+VIEW_JOBS ?= 2
 VIEWS_SDC = $(VIEWS)/$(DESIGN_NAME).views.sdc
+VIEWS_SHIFT_SDC = $(VIEWS)/$(DESIGN_NAME)_shift.views.sdc
 SIGNOFF_LAYOUT ?= build/signoff/$(DESIGN_NAME)/layout/final.v
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
 LIBERTY_VIEWS ?= $(VIEWS)
@@ -10,42 +14,80 @@ COLUMN_INSTANCES ?= 4
 COLUMN_CORNERS ?= $(VIEW_CORNERS)
 COLUMN_MODES ?= func=$(SDC_FUNC) shift=$(SDC_SHIFT)
 
+# names of a mode's views
+# The functional views keep the plain names that the abutment check reads.
+view_name = $(DESIGN_NAME)$(if $(filter-out func,$(1)),_$(1))_$(2)
+views_sdc = $(if $(filter func,$(1)),$(VIEWS_SDC),$(VIEWS_SHIFT_SDC))
+
+VIEW_FILES = $(DESIGN_NAME).lef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival))
+
 .PHONY: views check_liberty_accuracy check_abutment check_column checks_views_refuse_bad handoff
 
-# abstract and one timing view a corner
-# Each corner has a session of its own, because with several corners loaded the fast view takes the slow
+# abstract and a timing view for each mode at each corner
+# Each view has a session of its own, because with several corners loaded the fast view takes the slow
 # clock-to-output. The driving cells leave the constraints, or every arc would carry the clock port's driver.
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
-	@for view in $(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).arrival); do \
+views: $(addprefix $(VIEWS)/,$(filter-out %.lef %.arrival,$(VIEW_FILES)))
+	@for view in $(VIEW_FILES); do \
 	  test -s $(VIEWS)/$$view || { echo "FAIL $(VIEWS)/$$view was not written"; exit 1; }; \
 	done
 	@ls $(VIEWS)
 
 $(VIEWS_SDC): $(SDC_FUNC)
 	@mkdir -p $(VIEWS) $(LOGS)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
+	grep -v '^set_driving_cell' $< > $@
 
-# the abstract comes with the slow view
+$(VIEWS_SHIFT_SDC): $(SDC_SHIFT)
+	@mkdir -p $(VIEWS) $(LOGS)
+	grep -v '^set_driving_cell' $< > $@
+
+# the abstract comes with the slow functional view
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/6_final.odb $(VIEWS_SDC) flow/views.tcl
 	@test -f $(SIGNOFF_PARASITICS)/$*.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$*.spef does not exist"; exit 1; }
-	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+	VIEW_CORNER=$* VIEW_NAME=$(DESIGN_NAME)_$* VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+	  $(if $(filter SS,$*),VIEWS_LEF=$(abspath $(VIEWS))/$(DESIGN_NAME).lef) \
 	  VIEWS_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef $(call run_pnr,flow/views.tcl,6_views_$*)
+
+$(VIEWS)/$(DESIGN_NAME)_shift_%.lib: $(BUILD)/6_final.odb $(VIEWS_SHIFT_SDC) flow/views.tcl
+	@test -f $(SIGNOFF_PARASITICS)/$*.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$*.spef does not exist"; exit 1; }
+	VIEW_CORNER=$* VIEW_NAME=$(DESIGN_NAME)_shift_$* VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_SDC=$(abspath $(VIEWS_SHIFT_SDC)) \
+	  VIEWS_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef $(call run_pnr,flow/views.tcl,6_views_shift_$*)
+
+# sequential libraries for the timing checks
+# The kit's clock gates hold their clock arc to the condition ENA + !ENA * SE, which OpenSTA takes as false once
+# scan_en holds SE at 1, so every gated register would go unclocked in shift mode. The checks read copies without it.
+KIT_SEQUENTIAL := $(BUILD)/kit
+KIT_SEQUENTIAL_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(foreach vt,LVT SLVT RVT,\
+  $(KIT_SEQUENTIAL)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(KIT_SEQUENTIAL)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(KIT_SEQUENTIAL)
+	grep -v 'when : "(ENA) + (!ENA \* SE)";' $< > $@
+	@if cmp -s $< $@; then echo "FAIL $< has no clock gate condition to leave out"; rm $@; exit 1; fi
 
 # port arcs of each view against flat timing of the routed design
 # The model is timed in a harness first, and the flat session compares. A report must end in a PASS line.
-check_liberty_accuracy:
+LIBERTY_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(mode):$(corner):$(call view_name,$(mode),$(corner)):$(call views_sdc,$(mode))))
+
+check_liberty_accuracy: $(foreach mode,$(VIEW_MODES),$(call views_sdc,$(mode))) $(KIT_SEQUENTIAL_VIEWS)
 	@mkdir -p $(CHECKS)
-	@for corner in $(VIEW_CORNERS); do \
+	@for case in $(LIBERTY_CASES); do \
+	  IFS=: read -r mode corner name sdc <<< "$$case"; \
 	  ( for side in model flat; do \
-	      CORNER=$$corner SIDE=$$side OUT_DIR=$(CHECKS)/liberty LIBERTY=$(LIBERTY_VIEWS)/$(DESIGN_NAME)_$$corner.lib \
-	        NETLIST=$(SIGNOFF_LAYOUT) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SDC=$(VIEWS_SDC) \
-	        sta -threads 4 -no_init -exit scripts/check_liberty_accuracy.tcl > $(CHECKS)/liberty_$${corner}_$$side.log 2>&1 || break; \
+	      MODE=$$mode CORNER=$$corner SIDE=$$side OUT_DIR=$(CHECKS)/liberty LIBERTY=$(LIBERTY_VIEWS)/$$name.lib \
+	        NETLIST=$(SIGNOFF_LAYOUT) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SDC=$$sdc KIT_SEQUENTIAL=$(KIT_SEQUENTIAL) \
+	        sta -threads 4 -no_init -exit scripts/check_liberty_accuracy.tcl > $(CHECKS)/liberty_$${mode}_$${corner}_$$side.log 2>&1 \
+	        || break; \
 	    done ) & \
+	  while [ $$(jobs -rp | wc -l) -ge $(VIEW_JOBS) ]; do wait -n; done; \
 	done; wait
-	@status=0; for corner in $(VIEW_CORNERS); do \
-	  log=$(CHECKS)/liberty_$${corner}_flat.log; \
-	  grep -h -E '^(FAIL|Error)' $(CHECKS)/liberty_$${corner}_model.log | head -5 || true; \
-	  grep -E '^(corner|FAIL|PASS|Error)' $$log | head -20 || true; \
+	@status=0; for case in $(LIBERTY_CASES); do \
+	  IFS=: read -r mode corner name sdc <<< "$$case"; \
+	  log=$(CHECKS)/liberty_$${mode}_$${corner}_flat.log; \
+	  grep -h -E '^(FAIL|Error)' $(CHECKS)/liberty_$${mode}_$${corner}_model.log | head -5 || true; \
+	  grep -E "^($$mode $$corner:|FAIL|PASS|Error)" $$log | head -20 || true; \
 	  tail -1 $$log | grep -q '^PASS' || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL liberty accuracy"; exit 1; fi
@@ -93,21 +135,28 @@ check_column:
 	if [ $$status -ne 0 ]; then echo "FAIL column"; exit 1; fi
 
 # each check refuses its bad input, for the reason the input was made for
+# The bad views move one arc of each mode's slow model.
+BAD := $(CHECKS)/bad
 checks_views_refuse_bad:
-	@mkdir -p $(CHECKS)/bad/views
-	cp $(VIEWS)/$(DESIGN_NAME)_SS.arrival $(CHECKS)/bad/views/
+	@mkdir -p $(BAD)/views
+	cp $(VIEWS)/$(DESIGN_NAME)_SS.arrival $(BAD)/views/
 	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_SS.lib 'timebase_in[3]' setup_rising 20 \
-	  $(CHECKS)/bad/views/$(DESIGN_NAME)_SS.lib
-	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(CHECKS)/bad/column_fast_clock.sdc
-	grep -q -- '-period 350 ' $(CHECKS)/bad/column_fast_clock.sdc
-	@for case in "timebase_in\[3\]|check_liberty_accuracy LIBERTY_VIEWS=$(CHECKS)/bad/views VIEW_CORNERS=SS" \
-	  "timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \
-	  "func timebase chain misses setup|check_column COLUMN_MODES=func=$(CHECKS)/bad/column_fast_clock.sdc COLUMN_CORNERS=SS"; do \
-	  pattern=$${case%%|*}; \
-	  target=$${case#*|}; \
-	  name=$${target%% *}; \
-	  log=$(CHECKS)/bad/$$name.log; \
-	  if $(MAKE) -s $(foreach file,$(MAKEFILE_LIST),-f $(file)) $$target CHECKS=$(CHECKS)/bad/$$name > $$log 2>&1; then \
+	  $(BAD)/views/$(DESIGN_NAME)_SS.lib
+	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_shift_SS.lib rst_n hold_rising 20 \
+	  $(BAD)/views/$(DESIGN_NAME)_shift_SS.lib
+	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(BAD)/column_fast_clock.sdc
+	grep -q -- '-period 350 ' $(BAD)/column_fast_clock.sdc
+	@for case in \
+	  "liberty_func|func SS setup timebase_in\[3\]|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=func VIEW_CORNERS=SS" \
+	  "liberty_shift|shift SS hold rst_n|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=shift VIEW_CORNERS=SS" \
+	  "abutment|timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \
+	  "column|func timebase chain misses setup|check_column COLUMN_MODES=func=$(BAD)/column_fast_clock.sdc COLUMN_CORNERS=SS"; do \
+	  name=$${case%%|*}; \
+	  rest=$${case#*|}; \
+	  pattern=$${rest%%|*}; \
+	  target=$${rest#*|}; \
+	  log=$(BAD)/$$name.log; \
+	  if $(MAKE) -s $(foreach file,$(MAKEFILE_LIST),-f $(file)) $$target CHECKS=$(BAD)/$$name > $$log 2>&1; then \
 	    echo "FAIL $$name passed its bad input"; exit 1; \
 	  fi; \
 	  grep -E '^(FAIL|ERROR)' $$log | grep -m 1 "$$pattern" || { tail -5 $$log; echo "FAIL $$name failed for another reason"; exit 1; }; \
