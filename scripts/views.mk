@@ -8,24 +8,34 @@ VIEWS_SHIFT_SDC = $(VIEWS)/$(DESIGN_NAME)_shift.views.sdc
 SIGNOFF_LAYOUT ?= build/signoff/$(DESIGN_NAME)/layout/final.v
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
 LIBERTY_VIEWS ?= $(VIEWS)
+HANDOFF_SDC_DIR ?= $(VIEWS)
+HANDOFF_SDC_MODES ?= $(VIEW_MODES)
+HANDOFF_SDC_CORNERS ?= $(VIEW_CORNERS)
 ABUTMENT_SDC ?= $(SDC_FUNC)
 ABUTMENT_CORNERS ?= $(VIEW_CORNERS)
 COLUMN_INSTANCES ?= 4
 COLUMN_CORNERS ?= $(VIEW_CORNERS)
 COLUMN_MODES ?= func=$(SDC_FUNC) shift=$(SDC_SHIFT)
 
+define newline
+
+
+endef
+
 # names of a mode's views
 # The functional views keep the plain names that the abutment check reads.
 view_name = $(DESIGN_NAME)$(if $(filter-out func,$(1)),_$(1))_$(2)
 views_sdc = $(if $(filter func,$(1)),$(VIEWS_SDC),$(VIEWS_SHIFT_SDC))
+project_sdc = $(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT))
 
 VIEW_FILES = $(DESIGN_NAME).lef \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival))
+    $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival $(DESIGN_NAME)_$(mode)_$(corner).sdc))
 
-.PHONY: views check_liberty_accuracy check_abutment check_column checks_views_refuse_bad handoff
+.PHONY: views check_liberty_accuracy check_handoff_sdc check_abutment check_column checks_views_refuse_bad \
+  handoff
 
-# abstract and a timing view for each mode at each corner
+# abstract, and a timing view and hand-off constraints for each mode at each corner
 # Each view has a session of its own, because with several corners loaded the fast view takes the slow
 # clock-to-output. The driving cells leave the constraints, or every arc would carry the clock port's driver.
 views: $(addprefix $(VIEWS)/,$(filter-out %.lef %.arrival,$(VIEW_FILES)))
@@ -53,6 +63,19 @@ $(VIEWS)/$(DESIGN_NAME)_shift_%.lib: $(BUILD)/6_final.odb $(VIEWS_SHIFT_SDC) flo
 	@test -f $(SIGNOFF_PARASITICS)/$*.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$*.spef does not exist"; exit 1; }
 	VIEW_CORNER=$* VIEW_NAME=$(DESIGN_NAME)_shift_$* VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_SDC=$(abspath $(VIEWS_SHIFT_SDC)) \
 	  VIEWS_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef $(call run_pnr,flow/views.tcl,6_views_shift_$*)
+
+# hand-off constraints, with every clock reference resolved at the corner
+$(VIEWS)/$(DESIGN_NAME)_func_%.sdc: $(BUILD)/6_final.odb $(SDC_FUNC) scripts/handoff_sdc.tcl scripts/timing_common.tcl
+	@test -f $(SIGNOFF_PARASITICS)/$*.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$*.spef does not exist"; exit 1; }
+	@mkdir -p $(VIEWS) $(LOGS)
+	MODE=func CORNER=$* PROJECT_SDC=$(SDC_FUNC) HANDOFF_SDC=$(abspath $@) SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef \
+	  $(call run_pnr,scripts/handoff_sdc.tcl,6_handoff_sdc_func_$*)
+
+$(VIEWS)/$(DESIGN_NAME)_shift_%.sdc: $(BUILD)/6_final.odb $(SDC_SHIFT) scripts/handoff_sdc.tcl scripts/timing_common.tcl
+	@test -f $(SIGNOFF_PARASITICS)/$*.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$*.spef does not exist"; exit 1; }
+	@mkdir -p $(VIEWS) $(LOGS)
+	MODE=shift CORNER=$* PROJECT_SDC=$(SDC_SHIFT) HANDOFF_SDC=$(abspath $@) SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef \
+	  $(call run_pnr,scripts/handoff_sdc.tcl,6_handoff_sdc_shift_$*)
 
 # sequential libraries for the timing checks
 # The kit's clock gates hold their clock arc to the condition ENA + !ENA * SE, which OpenSTA takes as false once
@@ -91,6 +114,35 @@ check_liberty_accuracy: $(foreach mode,$(VIEW_MODES),$(call views_sdc,$(mode))) 
 	  tail -1 $$log | grep -q '^PASS' || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL liberty accuracy"; exit 1; fi
+
+# the hand-off constraints alone against the project constraints, on the routed design
+# The project side runs first and records its slacks, and the hand-off side compares.
+HANDOFF_SDC_CASES = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(mode):$(corner):$(call project_sdc,$(mode))))
+
+check_handoff_sdc:
+	@mkdir -p $(CHECKS)
+	@for case in $(HANDOFF_SDC_CASES); do \
+	  IFS=: read -r mode corner project <<< "$$case"; \
+	  ( for side in project handoff; do \
+	      sdc=$$project; \
+	      if [ $$side = handoff ]; then sdc=$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$${mode}_$$corner.sdc; fi; \
+	      MODE=$$mode CORNER=$$corner SIDE=$$side SDC=$$sdc OUT_DIR=$(abspath $(CHECKS))/handoff_sdc \
+	        STAGE_DIR=$(abspath $(BUILD)) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+	        $(PNR_TOOL) -threads 4 -exit scripts/check_handoff_sdc.tcl > $(CHECKS)/handoff_sdc_$${mode}_$${corner}_$$side.log 2>&1 \
+	        || break; \
+	    done ) & \
+	  while [ $$(jobs -rp | wc -l) -ge $(VIEW_JOBS) ]; do wait -n; done; \
+	done; wait
+	$(foreach case,$(HANDOFF_SDC_CASES),$(call check_pnr_log,$(CHECKS)/handoff_sdc_$(word 1,$(subst :, ,$(case)))_$(word 2,$(subst :, ,$(case)))_handoff.log)$(newline))
+	@status=0; for case in $(HANDOFF_SDC_CASES); do \
+	  IFS=: read -r mode corner project <<< "$$case"; \
+	  log=$(CHECKS)/handoff_sdc_$${mode}_$${corner}_handoff.log; \
+	  grep -h -E '^(FAIL|Error)' $(CHECKS)/handoff_sdc_$${mode}_$${corner}_project.log | head -5 || true; \
+	  grep -E "^($$mode $$corner |FAIL|PASS|Error)" $$log | head -20 || true; \
+	  tail -1 $$log | grep -q '^PASS' || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL hand-off constraints"; exit 1; fi
 
 # two instances abutted in a column, timed with the views
 check_abutment:
@@ -135,20 +187,26 @@ check_column:
 	if [ $$status -ne 0 ]; then echo "FAIL column"; exit 1; fi
 
 # each check refuses its bad input, for the reason the input was made for
-# The bad views move one arc of each mode's slow model.
+# The bad views move one arc of each mode's slow model and one port budget of the hand-off constraints. The
+# project constraints stand in for hand-off constraints that still source the helper.
 BAD := $(CHECKS)/bad
 checks_views_refuse_bad:
-	@mkdir -p $(BAD)/views
+	@mkdir -p $(BAD)/views $(BAD)/handoff_budget $(BAD)/handoff_helper
 	cp $(VIEWS)/$(DESIGN_NAME)_SS.arrival $(BAD)/views/
 	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_SS.lib 'timebase_in[3]' setup_rising 20 \
 	  $(BAD)/views/$(DESIGN_NAME)_SS.lib
 	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_shift_SS.lib rst_n hold_rising 20 \
 	  $(BAD)/views/$(DESIGN_NAME)_shift_SS.lib
+	python3 tests/cases/shift_port_delay.py $(VIEWS)/$(DESIGN_NAME)_func_SS.sdc set_input_delay 'timebase_in[3]' max 20 \
+	  $(BAD)/handoff_budget/$(DESIGN_NAME)_func_SS.sdc
+	cp $(SDC_FUNC) $(BAD)/handoff_helper/$(DESIGN_NAME)_func_SS.sdc
 	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(BAD)/column_fast_clock.sdc
 	grep -q -- '-period 350 ' $(BAD)/column_fast_clock.sdc
 	@for case in \
 	  "liberty_func|func SS setup timebase_in\[3\]|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=func VIEW_CORNERS=SS" \
 	  "liberty_shift|shift SS hold rst_n|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=shift VIEW_CORNERS=SS" \
+	  "handoff_budget|func SS setup at timebase_in\[3\]|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_budget HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
+	  "handoff_helper|source is no SDC command|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_helper HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
 	  "abutment|timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \
 	  "column|func timebase chain misses setup|check_column COLUMN_MODES=func=$(BAD)/column_fast_clock.sdc COLUMN_CORNERS=SS"; do \
 	  name=$${case%%|*}; \
