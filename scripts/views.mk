@@ -11,6 +11,8 @@ LIBERTY_VIEWS ?= $(VIEWS)
 HANDOFF_SDC_DIR ?= $(VIEWS)
 HANDOFF_SDC_MODES ?= $(VIEW_MODES)
 HANDOFF_SDC_CORNERS ?= $(VIEW_CORNERS)
+PIN_ORDER ?= $(VIEWS)/$(DESIGN_NAME)_pin_order.txt
+PIN_ORDER_LEF ?= $(VIEWS)/$(DESIGN_NAME).lef
 ABUTMENT_SDC ?= $(SDC_FUNC)
 ABUTMENT_CORNERS ?= $(VIEW_CORNERS)
 COLUMN_INSTANCES ?= 4
@@ -28,14 +30,14 @@ view_name = $(DESIGN_NAME)$(if $(filter-out func,$(1)),_$(1))_$(2)
 views_sdc = $(if $(filter func,$(1)),$(VIEWS_SDC),$(VIEWS_SHIFT_SDC))
 project_sdc = $(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT))
 
-VIEW_FILES = $(DESIGN_NAME).lef \
+VIEW_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_pin_order.txt \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
     $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival $(DESIGN_NAME)_$(mode)_$(corner).sdc))
 
-.PHONY: views check_liberty_accuracy check_handoff_sdc check_abutment check_column checks_views_refuse_bad \
+.PHONY: views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
   handoff
 
-# abstract, and a timing view and hand-off constraints for each mode at each corner
+# abstract, pin order, and a timing view and hand-off constraints for each mode at each corner
 # Each view has a session of its own, because with several corners loaded the fast view takes the slow
 # clock-to-output. The driving cells leave the constraints, or every arc would carry the clock port's driver.
 views: $(addprefix $(VIEWS)/,$(filter-out %.lef %.arrival,$(VIEW_FILES)))
@@ -76,6 +78,10 @@ $(VIEWS)/$(DESIGN_NAME)_shift_%.sdc: $(BUILD)/6_final.odb $(SDC_SHIFT) scripts/h
 	@mkdir -p $(VIEWS) $(LOGS)
 	MODE=shift CORNER=$* PROJECT_SDC=$(SDC_SHIFT) HANDOFF_SDC=$(abspath $@) SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef \
 	  $(call run_pnr,scripts/handoff_sdc.tcl,6_handoff_sdc_shift_$*)
+
+$(VIEWS)/$(DESIGN_NAME)_pin_order.txt: $(BUILD)/6_final.odb scripts/pin_order.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	PIN_ORDER=$(abspath $@) $(call run_pnr,scripts/pin_order.tcl,6_pin_order)
 
 # sequential libraries for the timing checks
 # The kit's clock gates hold their clock arc to the condition ENA + !ENA * SE, which OpenSTA takes as false once
@@ -144,6 +150,14 @@ check_handoff_sdc:
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL hand-off constraints"; exit 1; fi
 
+# pin order against the abstract
+check_pin_order:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_pin_order.py $(PIN_ORDER_LEF) $(PIN_ORDER) > $(CHECKS)/pin_order.log 2>&1 \
+	  || { grep -E '^(FAIL|Error|Traceback)' $(CHECKS)/pin_order.log | head -20; exit 1; }
+	@tail -1 $(CHECKS)/pin_order.log | grep -q '^PASS' || { tail -5 $(CHECKS)/pin_order.log; echo "FAIL no PASS line"; exit 1; }
+	@grep -E '^([0-9]+ pins|PASS)' $(CHECKS)/pin_order.log
+
 # two instances abutted in a column, timed with the views
 check_abutment:
 	@mkdir -p $(CHECKS)
@@ -187,8 +201,8 @@ check_column:
 	if [ $$status -ne 0 ]; then echo "FAIL column"; exit 1; fi
 
 # each check refuses its bad input, for the reason the input was made for
-# The bad views move one arc of each mode's slow model and one port budget of the hand-off constraints. The
-# project constraints stand in for hand-off constraints that still source the helper.
+# The bad views move one arc of each mode's slow model, one port budget of the hand-off constraints and one pin
+# of the abstract. The project constraints stand in for hand-off constraints that still source the helper.
 BAD := $(CHECKS)/bad
 checks_views_refuse_bad:
 	@mkdir -p $(BAD)/views $(BAD)/handoff_budget $(BAD)/handoff_helper
@@ -200,6 +214,7 @@ checks_views_refuse_bad:
 	python3 tests/cases/shift_port_delay.py $(VIEWS)/$(DESIGN_NAME)_func_SS.sdc set_input_delay 'timebase_in[3]' max 20 \
 	  $(BAD)/handoff_budget/$(DESIGN_NAME)_func_SS.sdc
 	cp $(SDC_FUNC) $(BAD)/handoff_helper/$(DESIGN_NAME)_func_SS.sdc
+	python3 tests/cases/move_lef_pin.py $(VIEWS)/$(DESIGN_NAME).lef 'timebase_out[3]' 0.144 $(BAD)/$(DESIGN_NAME).lef
 	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(BAD)/column_fast_clock.sdc
 	grep -q -- '-period 350 ' $(BAD)/column_fast_clock.sdc
 	@for case in \
@@ -207,6 +222,7 @@ checks_views_refuse_bad:
 	  "liberty_shift|shift SS hold rst_n|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=shift VIEW_CORNERS=SS" \
 	  "handoff_budget|func SS setup at timebase_in\[3\]|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_budget HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
 	  "handoff_helper|source is no SDC command|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_helper HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
+	  "pin_order|timebase_out\[3\]|check_pin_order PIN_ORDER_LEF=$(BAD)/$(DESIGN_NAME).lef" \
 	  "abutment|timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \
 	  "column|func timebase chain misses setup|check_column COLUMN_MODES=func=$(BAD)/column_fast_clock.sdc COLUMN_CORNERS=SS"; do \
 	  name=$${case%%|*}; \
