@@ -112,7 +112,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
 	tail -3 $(BUILD)/signoff.log
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) views check_liberty_accuracy check_abutment check_column checks_views_refuse_bad
+	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def

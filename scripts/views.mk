@@ -238,10 +238,18 @@ checks_views_refuse_bad:
 	@echo "PASS every view check refuses its bad input"
 
 # hand-off views in one folder
+# The netlist is the sign-off one, which the parasitics were extracted from and which leaves out the fill cells.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES = $(BUILD)/6_final.gds=$(DESIGN_NAME).gds $(SIGNOFF_LAYOUT)=$(DESIGN_NAME).v \
+  $(foreach view,$(filter-out %.arrival,$(VIEW_FILES)),$(VIEWS)/$(view)=$(view)) \
+  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_PARASITICS)/$(corner).spef=$(DESIGN_NAME)_$(corner).spef)
+
 handoff: views
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME)_*.lib $(HANDOFF)/
-	for corner in $(VIEW_CORNERS); do cp $(SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF)/$(DESIGN_NAME)_$$corner.spef; done
-	cp $(SDC_FUNC) $(SDC_SHIFT) flow/pins.tcl $(HANDOFF)/
+	@for pair in $(HANDOFF_FILES); do \
+	  source=$${pair%%=*}; \
+	  test -s $$source || { echo "FAIL $$source is missing or empty"; exit 1; }; \
+	  cp $$source $(HANDOFF)/$${pair#*=}; \
+	done
 	@ls $(HANDOFF)
