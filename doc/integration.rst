@@ -71,15 +71,137 @@ the number of inversions between pins depends on the chain. Shift with
 Views
 =====
 
-``make handoff`` collects the GDS (with the SRAMs as black boxes), the
-netlist, the LEF abstract, the Liberty models at SS, TT and FF, the extracted
-SPEF of each corner, the constraints of both modes and the pin order. The
-models are written one corner a session from the routed layout and its
-sign-off parasitics, from constraints without driving cells. They hold no
-on-chip variation derate, so the chip applies the block's 5% derates, and they
-describe the clock tree as a path of its own, so the chip times them with
-propagated clocks. The reset inputs appear as plain setup arcs, since the
-block bounds them by a maximum delay that ignores clock latency.
+``make handoff`` collects the views in ``build/tuloma_fft/handoff`` and fails
+if any of them is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``tuloma_fft.gds``
+     - Layout, with the SRAMs as empty black boxes
+   * - ``tuloma_fft.v``
+     - Sign-off netlist, from which the parasitics were extracted (no fill or
+       tap cells)
+   * - ``tuloma_fft.lef``
+     - Abstract
+   * - ``tuloma_fft_pin_order.txt``
+     - Pin order (section "Pin order")
+   * - ``tuloma_fft_SS.lib``, ``_TT``, ``_FF``
+     - Timing model of functional operation
+   * - ``tuloma_fft_shift_SS.lib``, ``_TT``, ``_FF``
+     - Timing model of scan shift
+   * - ``tuloma_fft_func_SS.sdc``, ``_TT``, ``_FF``
+     - Constraints of functional operation at each corner
+   * - ``tuloma_fft_shift_SS.sdc``, ``_TT``, ``_FF``
+     - Constraints of scan shift at each corner
+   * - ``tuloma_fft_SS.spef``, ``_TT``, ``_FF``
+     - Extracted parasitics
+
+Timing models
+-------------
+
+The chip is timed with the functional models in functional operation and with
+the shift models while the chains shift at the tester clock. Each model is
+written in a session of its own from the routed layout, the sign-off
+parasitics of its corner and the constraints of its mode without the driving
+cells, because with several corners loaded the fast model takes the slow
+clock-to-output, and a driving cell on the clock port would be counted into
+every arc. The models hold no on-chip variation derate, so the chip applies
+the block's 5% derates, and they describe the clock tree as a path of its own,
+so the chip times them with propagated clocks.
+
+The two modes need models of their own because the reset inputs behave
+differently. In functional operation ``rst_n`` and ``ring_rst_n`` reach only
+the first stage of their synchronizers and appear as plain setup arcs, since
+the block bounds them by a maximum delay that ignores clock latency. In shift
+mode ``test_mode`` takes them straight to every register of their domain, and
+they carry setup and hold arcs over the whole reset network. All other arcs,
+those of the scan ports included, are the same in both models. ``scan_en`` and
+``test_mode`` are held constant in both modes and have no arcs in either
+model, so they must be static while a model is in use. The change between
+shift and capture is not covered by these views.
+
+``make check_liberty_accuracy`` compares every port arc of each model with
+flat timing of the sign-off netlist and its parasitics, at SS, TT and FF in
+both modes. Each arc must agree within 5 ps or 3%, whichever is larger, and
+every port that the mode leaves free must carry an arc. In shift mode OpenSTA
+reads the condition on the clock arc of the kit's clock gates (``ENA + !ENA *
+SE``) as false once ``scan_en`` holds SE at 1, and every gated register then
+goes unclocked. The check therefore reads copies of the kit's sequential
+libraries without that condition, and a chip team that times the shift mode in
+OpenSTA must do the same.
+
+Constraints
+-----------
+
+The project constraints count the port budgets from the mean clock arrival at
+the block's registers. A helper of the sign-off tools picks the register whose
+clock arrival is nearest the mean and hands it to each port delay as a
+reference pin, so the project files need the helper and a built clock tree.
+The hand-off constraints give each budget against the clock alone, with the
+reference's arrival added in, and need neither. An input delay adds the late
+arrival at the reference to its maximum and the early arrival to its minimum,
+and an output delay takes the reference as its capture clock, so the early
+arrival is subtracted from its maximum and the late arrival from its minimum.
+The arrival differs by corner, with the cell delays, so there is a file for
+each mode and corner. Each file starts with the script that wrote it and the
+reference register and arrivals of each clock, and it states its units (ps and
+fF) and propagates the clocks.
+
+The hand-off constraints are resolved by the router's timer, which may pick
+another register near the mean than sign-off does. The arrivals of the two
+differ by a fraction of a picosecond.
+
+The project timing credits every output path with the clock path that its
+register shares with the reference register, which a delay against the clock
+alone can't state, and which a receiver at the chip does not share. Timed with
+the hand-off constraints, each output therefore shows less slack, by the 10%
+derate spread over that shared path.
+
+``make check_handoff_sdc`` times the routed design at each corner, once with a
+hand-off file alone and once with the project file, both without the
+reconvergence credit. The worst setup and hold slack of the mode, and the
+setup and hold slack at every port, must agree within 0.05 ps. The delays are
+written to 0.0001 ps and the timer keeps single-precision times, about
+0.001 ps at a 10 ns period, so the tolerance covers the rounding, and any
+changed budget shows by its full amount. The check also fails a hand-off file
+that holds anything but SDC commands and object queries, reads a Tcl variable,
+lacks the line that names its generator or gives no units. The worst slacks
+with reconvergence credit are reported beside them.
+
+Pin order
+=========
+
+The pin order file lists every signal pin of the routed layout, one a line
+after four comment lines. The supply pins are straps over the whole block
+(section "Stacking") and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Column
+     - Content
+   * - pin
+     - Port name, with the bit in brackets
+   * - edge
+     - ``north``, ``east``, ``south`` or ``west``
+   * - order
+     - Place along the edge from 1, counted from the west end on the north and
+       south edges and from the south end on the east and west edges. Pins at
+       the same place go by layer, then by name.
+   * - layer
+     - Metal layer of the pin shape
+   * - x, y
+     - Centre of the pin shape in um, from the lower left corner of the die
+
+``scripts/pin_order.tcl`` writes the file from the routed database, and
+``make check_pin_order`` compares it with the abstract: the same pins, and for
+each the same edge, order and layer and a position within half a database unit
+(0.5 nm).
 
 Column timing
 =============
