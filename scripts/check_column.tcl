@@ -6,7 +6,7 @@ set count $::env(COLUMN_INSTANCES)
 source [file dirname [info script]]/timing_common.tcl
 require_inputs $::env(NETLIST) $::env(BLOCK_SPEF) $::env(COLUMN_SPEF) $::env(BLOCK_SDC)
 file mkdir $out
-read_kit_views $corner
+read_kit_views $corner $::env(KIT_SEQUENTIAL)
 
 # column of routed instances, block0 at the north end
 # Each instance's north inputs take the south outputs of the one above, and every other port of each instance

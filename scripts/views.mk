@@ -174,7 +174,7 @@ check_abutment:
 
 # flat timing of the stacked column, routed netlists with their parasitics
 # Each session times one mode at one corner, and three run side by side to stay within memory.
-check_column:
+check_column: $(KIT_SEQUENTIAL_VIEWS)
 	@mkdir -p $(CHECKS)/column
 	@for corner in $(COLUMN_CORNERS); do \
 	  test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$$corner.spef does not exist"; exit 1; }; \
@@ -186,7 +186,7 @@ check_column:
 	  for corner in $(COLUMN_CORNERS); do \
 	    CORNER=$$corner MODE=$$mode OUT_DIR=$(CHECKS)/column COLUMN_INSTANCES=$(COLUMN_INSTANCES) NETLIST=$(SIGNOFF_LAYOUT) \
 	      BLOCK_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef COLUMN_SPEF=$(CHECKS)/column/column_$$corner.spef \
-	      BLOCK_SDC=$${pair#*=} sta -threads 4 -no_init -exit scripts/check_column.tcl \
+	      BLOCK_SDC=$${pair#*=} KIT_SEQUENTIAL=$(KIT_SEQUENTIAL) sta -threads 4 -no_init -exit scripts/check_column.tcl \
 	      > $(CHECKS)/column_$${mode}_$$corner.log 2>&1 & \
 	  done; wait; \
 	done
