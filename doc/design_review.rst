@@ -104,9 +104,9 @@ brought together, and were fixed in the same way. No target was relaxed.
        register and sends 0 down the column during a core reset.
      - low
      - The timebase register has no reset.
-     - ``test=core_reset`` checks the timebase passing through a core reset.
-       The netlist structure of the timebase path is not checked by a script
-       of its own
+     - ``test=core_reset`` checks the timebase passing through a core reset,
+       and ``make check_timebase`` the netlist path from pin to one register
+       to pin
    * - B1
      - Tiers 107 um wide in a 148 um outline left 6,900 um2 at the side
        unused, while the 68 um middle band had to hold 66% of its rows before
@@ -115,8 +115,10 @@ brought together, and were fixed in the same way. No target was relaxed.
      - Tiers flush with the east edge, and a 49 um west column over the full
        height for the fetch, descriptor, queue, scheduler, context table, ring
        node and timebase. The band carries only the compute path.
-     - ``make check_floorplan`` (utilization, tier placement, pin sides) in
-       CI. Region densities are not reported yet
+     - ``make check_floorplan`` (utilization, tier placement, pin sides and
+       the density of every region of the floorplan table) in CI and on the
+       final layout, run record "Outline at the die aspect and the west
+       column"
    * - B2
      - The outline was sized from synthesized area, but utilization is
        measured on the final layout. Scan swap and repair would put it at 57
@@ -125,7 +127,8 @@ brought together, and were fixed in the same way. No target was relaxed.
      - The outline is sized from the projected final area (156 x 250 um first)
        and fixed at RTL freeze from the first full pass.
      - ``make check_floorplan`` and the sign-off utilization figure on the
-       final layout, run record "RTL freeze and final outline"
+       final layout, run records "RTL freeze and final outline" and "Outline
+       at the die aspect and the west column"
    * - B3
      - Port registers must be clocked within 50 ps of the mean arrival, which
        the 80 ps skew target does not bound, and the 320 ps fetch budget
