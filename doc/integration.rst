@@ -172,6 +172,85 @@ that holds anything but SDC commands and object queries, reads a Tcl variable,
 lacks the line that names its generator or gives no units. The worst slacks
 with reconvergence credit are reported beside them.
 
+Port budgets
+============
+
+Each port budget of the interface is met on the release layout. The table
+names the path that limits each budget, from ``make port_paths`` on the
+sign-off netlist and parasitics with the functional constraints (run record
+"Release 1.0"), setup at SS and hold at FF. The full list is
+``runs/port_paths.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 10 30 10
+
+   * - Budget
+     - Setup at SS, limiting path
+     - Slack (ps)
+     - Hold at FF, limiting path
+     - Slack (ps)
+   * - Descriptor in
+     - ``desc_data[63]`` to ``u_desc_port.port_data[63]``
+     - 351.9
+     - ``desc_data[70]`` to ``u_desc_port.port_data[70]``
+     - 19.9
+   * - Descriptor out
+     - ``u_desc_port.desc_ready`` to ``desc_ready``
+     - 312.5
+     - ``desc_ready``
+     - 91.6
+   * - Fetch in
+     - ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[10]``
+     - 61.8
+     - ``fetch_rsp_valid`` to ``u_fetch.response_valid``
+     - 18.9
+   * - Fetch out
+     - ``u_fetch.fetch_req_addr[10]`` to ``fetch_req_addr[10]``
+     - 117.3
+     - ``fetch_req_addr[2]``
+     - 60.8
+   * - Result out
+     - ``u_result.res_data[7]`` to ``res_data[7]``
+     - 295.0
+     - ``res_data[124]``
+     - 63.3
+   * - Timebase in
+     - ``timebase_in[2]`` to ``u_timebase.timebase[2]``
+     - 98.0
+     - ``timebase_in[9]``
+     - 30.3
+   * - Timebase out
+     - ``u_timebase.timebase[10]`` to ``timebase_out[10]``
+     - 127.2
+     - ``timebase_out[19]``
+     - 57.5
+   * - Ring in
+     - ``ring_in_data[43]`` to ``u_ring_node.in_data[43]``
+     - 4480.5
+     - ``ring_in_data[13]``
+     - 45.6
+   * - Ring out
+     - ``u_ring_node.ring_out_data[14]`` to ``ring_out_data[14]``
+     - 4654.1
+     - ``ring_out_data[32]``
+     - 79.6
+   * - Scan in
+     - ``scan_in[3]`` to ``u_fetch.first_address[0]``
+     - 222.6
+     - ``scan_in[10]`` to ``u_engine.u_butterfly.outputs[56]``
+     - 17.2
+   * - Scan out
+     - ``u_engine.u_banks.read_words[252]`` to ``scan_out[3]``
+     - 161.4
+     - ``scan_out[1]``
+     - 66.1
+
+The fetch budget is the tightest: ``fetch_req_ready`` reaches the request
+address registers through one multiplexer level, as the interface allows. The
+scan rows are timed against the functional budgets of the scan ports, and the
+timebase and ring rows against the half-cycle budgets of the constraints.
+
 Pin order
 =========
 
