@@ -108,7 +108,30 @@ sign-off report where sign-off ran.
      - 0
      - 7,976
      - SIGNOFF PASS with the record check, identical final DEF
+   * - Outline at the die aspect and the west column
+     - ``371541b``
+     - die 153.9 x 246.24
+     - sign-off, own checks, view checks and column
+     - +40.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 8,033
+     - every check but ``record`` passed, whose figures were of the old outline
+   * - Release 1.0
+     - ``4ab2ca5``
+     - die 153.9 x 246.24
+     - clean rebuild, recorded sign-off, release sign-off, own and view checks, hand-off
+     - +40.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 8,033
+     - SIGNOFF PASS recorded and with the release bars, identical final DEF
 
-Each run has a record of its own title in this folder. ``signoff.csv`` holds
+The outline column gives the core up to the run "Clean rebuild of the release"
+and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
 the figures that the sign-off ``record`` check compares against, written by the
 last run.
