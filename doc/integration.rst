@@ -138,9 +138,10 @@ Constraints
 -----------
 
 The project constraints count the port budgets from the mean clock arrival at
-the block's registers. A helper of the sign-off tools picks the register whose
-clock arrival is nearest the mean and hands it to each port delay as a
-reference pin, so the project files need the helper and a built clock tree.
+the block's registers. A procedure of the sign-off command's SDC library picks
+the register whose clock arrival is nearest the mean and hands it to each port
+delay as a reference pin, so the project files need that library and a built
+clock tree.
 The hand-off constraints give each budget against the clock alone, with the
 reference's arrival added in, and need neither. An input delay adds the late
 arrival at the reference to its maximum and the early arrival to its minimum,

@@ -26,7 +26,7 @@ if {![llength $arcs]} {
   exit 1
 }
 
-# Port budgets are left out and the sdc helper is replaced, so every arc is timed from a zero delay at its port.
+# Port budgets are left out and the sign-off SDC library is replaced, so every arc is timed from a zero delay at its port.
 # Uncertainty goes too, and the slack then gives the arc directly. The reset bound ignores clock latency, which a
 # Liberty arc can't express, so the reset pins are timed as plain setup.
 set text [read [set file [open $::env(SDC)]]]

@@ -6,7 +6,7 @@ source [file dirname [info script]]/timing_common.tcl
 require_inputs $project_sdc $::env(SPEF) $::env(STAGE_DIR)/6_final.odb
 
 # routed layout and parasitics, then the project constraints against the built tree
-# The parasitics come first, as in sign-off, so that the helper picks its reference register on extracted delays.
+# The parasitics come first, as in sign-off, so that the sign-off SDC library picks its reference register on extracted delays.
 read_kit_views $corner
 read_db $::env(STAGE_DIR)/6_final.odb
 read_spef $::env(SPEF)

@@ -202,10 +202,10 @@ check_column: $(KIT_SEQUENTIAL_VIEWS)
 
 # each check refuses its bad input, for the reason the input was made for
 # The bad views move one arc of each mode's slow model, one port budget of the hand-off constraints and one pin
-# of the abstract. The project constraints stand in for hand-off constraints that still source the helper.
+# of the abstract. The project constraints stand in for hand-off constraints that still source the sign-off SDC library.
 BAD := $(CHECKS)/bad
 checks_views_refuse_bad:
-	@mkdir -p $(BAD)/views $(BAD)/handoff_budget $(BAD)/handoff_helper
+	@mkdir -p $(BAD)/views $(BAD)/handoff_budget $(BAD)/handoff_sourced
 	cp $(VIEWS)/$(DESIGN_NAME)_SS.arrival $(BAD)/views/
 	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_SS.lib 'timebase_in[3]' setup_rising 20 \
 	  $(BAD)/views/$(DESIGN_NAME)_SS.lib
@@ -213,7 +213,7 @@ checks_views_refuse_bad:
 	  $(BAD)/views/$(DESIGN_NAME)_shift_SS.lib
 	python3 tests/cases/shift_port_delay.py $(VIEWS)/$(DESIGN_NAME)_func_SS.sdc set_input_delay 'timebase_in[3]' max 20 \
 	  $(BAD)/handoff_budget/$(DESIGN_NAME)_func_SS.sdc
-	cp $(SDC_FUNC) $(BAD)/handoff_helper/$(DESIGN_NAME)_func_SS.sdc
+	cp $(SDC_FUNC) $(BAD)/handoff_sourced/$(DESIGN_NAME)_func_SS.sdc
 	python3 tests/cases/move_lef_pin.py $(VIEWS)/$(DESIGN_NAME).lef 'timebase_out[3]' 0.144 $(BAD)/$(DESIGN_NAME).lef
 	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(BAD)/column_fast_clock.sdc
 	grep -q -- '-period 350 ' $(BAD)/column_fast_clock.sdc
@@ -221,7 +221,7 @@ checks_views_refuse_bad:
 	  "liberty_func|func SS setup timebase_in\[3\]|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=func VIEW_CORNERS=SS" \
 	  "liberty_shift|shift SS hold rst_n|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=shift VIEW_CORNERS=SS" \
 	  "handoff_budget|func SS setup at timebase_in\[3\]|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_budget HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
-	  "handoff_helper|source is no SDC command|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_helper HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
+	  "handoff_sourced|source is no SDC command|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_sourced HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
 	  "pin_order|timebase_out\[3\]|check_pin_order PIN_ORDER_LEF=$(BAD)/$(DESIGN_NAME).lef" \
 	  "abutment|timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \
 	  "column|func timebase chain misses setup|check_column COLUMN_MODES=func=$(BAD)/column_fast_clock.sdc COLUMN_CORNERS=SS"; do \

@@ -1460,7 +1460,7 @@ module tuloma_fft_tb;
     check_register(REG_STATUS, 0, "STATUS while idle");
   endtask
 
-  // traffic helpers
+  // traffic tasks
   function automatic bit block_idle();
     return pending_desc.size() == 0 && !desc_valid && live_by_key.size() == 0;
   endfunction
