@@ -3,7 +3,8 @@ Release 1.0
 
 Release 1.0 is the layout of commit ``4ab2ca5``, the outline at the die aspect
 with the west column split at the port fence (run record "Outline at the die
-aspect and the west column"). Later commits change documents and records only.
+aspect and the west column"). Later commits change documents,
+records, comments and the names of scratch folders of the checks only.
 
 Recorded sign-off
 -----------------
