@@ -69,7 +69,10 @@ of each corner, the hand-off constraints of both modes at each corner and the
 pin order.
 
 CI (``bash .ci/run``) on a clean clone of commit ``a1f6ad0`` with an empty
-home folder gave 11 passed, 0 failed, in 8.6 minutes beside the release run.
+home folder gave 11 passed, 0 failed, in 8.6 minutes beside the release run,
+and again on commit ``c12ea63``, in 7.6 minutes. The model accuracy's bad
+input and the hand-off constraint check were run again on the release build
+after commit ``6772972`` renamed their scratch folders, and passed.
 
 Worst paths
 -----------
