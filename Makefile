@@ -5,9 +5,15 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 
-BUILD := build/$(DESIGN_NAME)
+# Release 1.1 is an ECO on the routed database of release 1.0 (flow/eco.mk). With ECO=eco1 every target works on
+# the ECO's sources, build folder and sign-off configuration.
+ECO ?=
+SIGNOFF_NAME := $(DESIGN_NAME)$(if $(ECO),_$(ECO))
+BASE_BUILD := build/$(DESIGN_NAME)
+BUILD := build/$(SIGNOFF_NAME)
 LOGS := $(BUILD)/logs
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON := $(if $(ECO),eco/design.json,design.json)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FUNC := constraints/$(DESIGN_NAME).func.sdc
 SDC_SHIFT := constraints/$(DESIGN_NAME).shift.sdc
 
@@ -18,7 +24,7 @@ EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(DESIGN_NAME)/equiv
 
-.PHONY: all synth floorplan place cts route final gds image floorplan_image signoff equiv early check_floorplan ci clean versions tools_used FORCE
+.PHONY: all sources synth floorplan place cts route final gds image floorplan_image signoff equiv early check_floorplan ci clean versions tools_used FORCE
 all: place
 
 # Each stage has a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when that hash
@@ -46,6 +52,7 @@ $(BUILD)/synth.v: $(BUILD)/1_synth.stamp
 
 synth: $(BUILD)/synth.v
 
+ifeq ($(ECO),)
 # floorplan, pins, taps, power grid and scan flops
 $(BUILD)/2_floorplan.stamp: $(BUILD)/synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE))
@@ -90,6 +97,10 @@ $(BUILD)/6_final.def: $(BUILD)/6_final.stamp
 	STAGE_IN=$(abspath $(BUILD))/5_route.odb $(TIMING_ENV) $(call run_pnr,flow/final.tcl,6_final)
 
 final: $(BUILD)/6_final.def
+
+else
+include flow/eco.mk
+endif
 
 # GDS
 # The cells' layouts come from the kit, and the SRAMs, which have none, stay empty black boxes.

@@ -402,8 +402,9 @@ Bits not listed read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x7F0F0100
-     - Constant
+     - 0x7F0F0101
+     - [7:0] revision, 0x00 in release 1.0 and 0x01 in release 1.1.
+       [31:8] constant 0x7F0F01.
    * - 0x01
      - ``CONTROL``
      - RW
@@ -436,7 +437,14 @@ Bits not listed read 0 and ignore writes.
      - RO
      - 0x00000000
      - [31:0] descriptors discarded for an invalid size code
-   * - 0x07 to 0xFF
+   * - 0x07
+     - ``QUEUE_PEAK``
+     - RW
+     - 0x00000000
+     - [4:0] highest queue occupancy since the core reset or since the last
+       write to this address that the core applied. Any written value
+       restarts it.
+   * - 0x08 to 0xFF
      -
      - RO
      - 0x00000000
@@ -447,6 +455,21 @@ The slot state codes are 0 FREE, 1 LOADING, 2 LOADED, 3 COMPUTING and
 4 SUSPENDED, for the states of the Tuloma-FFT specification, Queue and
 scheduling. A write to a
 read-only or unused address is taken like any other write and changes nothing.
+Release 1.0 has no ``QUEUE_PEAK`` and reads 0 at 0x07.
+
+The ring side reads a copy of the registers that the core takes at a ``clk``
+edge, its launch edge (Tuloma-FFT specification, Register crossings). Let o(k)
+be the queue occupancy in the ``clk`` cycle that follows edge k, which is the
+value that ``STATUS`` copies at edge k + 1. ``QUEUE_PEAK`` in a copy launched at
+edge L is the largest o(k) for S <= k < L, where S is the start edge:
+
+* the edge at which the core applies the last write to 0x07 before L, or
+* without such a write since the core reset, the last edge of the core reset.
+
+A copy launched at the same edge at which a write to 0x07 is applied therefore
+still holds the peak from before the write, and the first copy launched after
+it holds o(S), the occupancy just after the write. The peak never falls below
+the current occupancy, and is at most 24.
 
 Resets at the ports
 ===================
@@ -535,6 +558,22 @@ Requests that meet
        taken while the core is in reset.
    * - Ring write to a read-only or unused address
      - Taken or busy like any write, and changes nothing.
+   * - Write to ``QUEUE_PEAK`` applied at an edge that also inserts or removes
+       a queue entry
+     - The peak restarts from the occupancy after that edge, which includes
+       the insertion or removal.
+   * - Copy launched at the edge at which a write to ``QUEUE_PEAK`` is applied
+     - The copy holds the peak from before the write. Reads are not ready
+       until two later copies have been captured, so this copy is never read.
+   * - Ring read right after a taken write to ``QUEUE_PEAK``
+     - Not-ready response while the read copy is stale, then the restarted
+       peak.
+   * - Core reset with a peak held
+     - ``QUEUE_PEAK`` returns to 0 with the queue, and counts again from the
+       end of the reset.
+   * - Ring reset with a peak held
+     - ``QUEUE_PEAK`` is kept, because it lives in the core domain. Reads are
+       not ready until the copy is fresh, then return the held peak.
    * - Fetch response during a core reset
      - Ignored.
    * - Access in the first cycle after a reset ends

@@ -781,7 +781,8 @@ sees. The core applies the write when it sees the synchronized request and then
 raises the acknowledge. A write to a read-only or unused address crosses like
 any other and changes nothing.
 
-The core copies ``CONTROL``, ``SCRATCH``, ``STATUS`` and the three counters to
+The core copies ``CONTROL``, ``SCRATCH``, ``STATUS``, ``QUEUE_PEAK`` and the
+three counters to
 the ring domain continuously. It holds a snapshot while its copy request is
 high, the ring side captures the snapshot on the synchronized request, and the
 core takes a new snapshot after each completed handshake. Reads are answered at
