@@ -89,6 +89,10 @@ $(BUILD)/5_route.def: $(BUILD)/5_route.stamp
 
 route: $(BUILD)/5_route.def
 
+else
+include flow/eco.mk
+endif
+
 # fill, final database, DEF and netlist
 $(BUILD)/6_final.stamp: $(BUILD)/5_route.def FORCE
 	$(call stamp,$(FINAL_INPUTS),$(CORNERS) $(FILL_CELLS))
@@ -97,10 +101,6 @@ $(BUILD)/6_final.def: $(BUILD)/6_final.stamp
 	STAGE_IN=$(abspath $(BUILD))/5_route.odb $(TIMING_ENV) $(call run_pnr,flow/final.tcl,6_final)
 
 final: $(BUILD)/6_final.def
-
-else
-include flow/eco.mk
-endif
 
 # GDS
 # The cells' layouts come from the kit, and the SRAMs, which have none, stay empty black boxes.

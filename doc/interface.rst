@@ -461,15 +461,24 @@ The ring side reads a copy of the registers that the core takes at a ``clk``
 edge, its launch edge (Tuloma-FFT specification, Register crossings). Let o(k)
 be the queue occupancy in the ``clk`` cycle that follows edge k, which is the
 value that ``STATUS`` copies at edge k + 1. ``QUEUE_PEAK`` in a copy launched at
-edge L is the largest o(k) for S <= k < L, where S is the start edge:
+edge L is the largest o(k) for S <= k < L. The start edge S is the later of
 
-* the edge at which the core applies the last write to 0x07 before L, or
-* without such a write since the core reset, the last edge of the core reset.
+* the edge at which the core applies the last write to 0x07 before L, and
+* the last edge of the core reset.
 
-A copy launched at the same edge at which a write to 0x07 is applied therefore
-still holds the peak from before the write, and the first copy launched after
-it holds o(S), the occupancy just after the write. The peak never falls below
-the current occupancy, and is at most 24.
+A copy launched at the edge at which a write to 0x07 is applied still holds the
+peak from before the write. Within one copy ``QUEUE_PEAK`` is at least the
+occupancy in ``STATUS``, and it is at most 24. Two reads can return different
+copies, so a ``STATUS`` read can show a higher occupancy than an earlier
+``QUEUE_PEAK`` read.
+
+The core applies a taken write at the third or fourth ``clk`` edge after the
+``ring_clk`` edge that raises its request, which is the edge after the one that
+samples the write packet. The two clocks are asynchronous, so an occupancy change
+at one of those four ``clk`` edges may or may not be counted in the restarted
+peak. The same holds for the copy that a read returns: it was launched at least
+two ``ring_clk`` cycles before the read is sampled, and its age is not otherwise
+bounded, so a read reflects changes up to that launch.
 
 Resets at the ports
 ===================
@@ -562,6 +571,12 @@ Requests that meet
        a queue entry
      - The peak restarts from the occupancy after that edge, which includes
        the insertion or removal.
+   * - Write to ``QUEUE_PEAK`` and an occupancy change within the four ``clk``
+       edges that can apply the write
+     - The change may or may not be counted in the restarted peak.
+   * - Write to ``QUEUE_PEAK`` applied before a core reset
+     - The reset restarts the peak again, and it counts from the end of the
+       reset.
    * - Copy launched at the edge at which a write to ``QUEUE_PEAK`` is applied
      - The copy holds the peak from before the write. Reads are not ready
        until two later copies have been captured, so this copy is never read.

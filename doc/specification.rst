@@ -171,9 +171,11 @@ Clock gating
 ------------
 
 Every register group that holds its value under an enable is clocked through a
-``tuloma_icg``, which instantiates ``ICGx1_ASAP7_75t_L``. Its enable is the
-group's enable ORed with ``rst``, so that a synchronous reset is clocked into a
-gated group, and its test enable is ``scan_en``. Gated groups are 8 bits or
+``tuloma_icg``, which instantiates ``ICGx1_ASAP7_75t_L``. The enable of a group
+with a reset is the group's enable ORed with ``rst``, so that a synchronous reset
+is clocked into a gated group. The two crossing bundles (the write payload and
+the register snapshot) have no reset and no ``rst`` in their enable, so a reset
+never changes them. The test enable is ``scan_en``. Gated groups are 8 bits or
 wider. Registers that load every cycle take ``clk`` directly.
 
 Crossings
@@ -785,8 +787,10 @@ The core copies ``CONTROL``, ``SCRATCH``, ``STATUS``, ``QUEUE_PEAK`` and the
 three counters to
 the ring domain continuously. It holds a snapshot while its copy request is
 high, the ring side captures the snapshot on the synchronized request, and the
-core takes a new snapshot after each completed handshake. Reads are answered at
-once from the ring-side copy and never stall the ring.
+core takes a new snapshot after each completed handshake. A core reset drops the
+request but never reloads the snapshot, because a launch needs the core out of
+reset and the acknowledge low, so a capture still in flight sees stable data.
+Reads are answered at once from the ring-side copy and never stall the ring.
 
 The copy is stale after any of these events:
 

@@ -24,16 +24,19 @@ $(BASE_BUILD)/6_final.odb: FORCE
 	$(MAKE) --no-print-directory ECO= final
 
 # the change carried into the routed database
-ECO_INPUTS = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl \
+# Besides the registers that the change adds, the read data registers of the ring node take a new address decode,
+# which the cone comparison finds only by chance, so they are named.
+ECO_REGISTERS = $(foreach bit,0 1 2 3 4,u_ring_node.ring_out_data[$(bit)])
+ECO_INPUTS = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.v $(BUILD)/synth.v $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl \
   tools/pnr_settings.tcl flow/timing.tcl flow/eco.tcl scripts/eco_cones.py
 
-$(BUILD)/6_eco.stamp: $(BASE_BUILD)/6_final.odb $(BUILD)/synth.v FORCE
-	$(call stamp,$(ECO_INPUTS),$(CORNERS) $(FILL_CELLS) $(CORE_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(BUILD)/5_route.stamp: $(BASE_BUILD)/6_final.odb $(BUILD)/synth.v FORCE
+	$(call stamp,$(ECO_INPUTS),$(CORNERS) $(ECO_REGISTERS) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 
-$(BUILD)/6_final.def: $(BUILD)/6_eco.stamp
-	python3 scripts/eco_cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/eco_cones.tcl \
-	  > $(LOGS)/6_eco_cones.log 2>&1 || { tail -20 $(LOGS)/6_eco_cones.log; exit 1; }
+$(BUILD)/5_route.def: $(BUILD)/5_route.stamp
+	python3 scripts/eco_cones.py $(BASE_BUILD)/6_final.v $(BUILD)/synth.v $(BUILD)/eco_cones.tcl \
+	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') > $(LOGS)/5_eco_cones.log 2>&1 || { tail -20 $(LOGS)/5_eco_cones.log; exit 1; }
 	STAGE_IN=$(abspath $(BASE_BUILD))/6_final.odb ECO_CONES=$(abspath $(BUILD))/eco_cones.tcl $(TIMING_ENV) \
-	  $(call run_pnr,flow/eco.tcl,6_eco,$(ROUTE_THREADS))
+	  $(call run_pnr,flow/eco.tcl,5_eco,$(ROUTE_THREADS))
 
-final: $(BUILD)/6_final.def
+route: $(BUILD)/5_route.def
