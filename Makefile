@@ -126,21 +126,23 @@ floorplan_image: $(FLOORPLAN_DEF) scripts/floorplan_image.py
 
 # Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
 # file beside the build.
-# The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv. The release
+# is signed off first, then its ECO on the release's database.
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
 	tail -3 $(BUILD)/signoff.log
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def
 	$(MAKE) worst_paths port_paths paths_refuse_bad
 	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad
+	$(if $(ECO),$(MAKE) check_abstract check_abstract_refuses_bad,$(MAKE) signoff ECO=eco1)
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def
 	$(run_equiv)
 
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/3_place.def
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(BUILD)/3_place.def
 
 # The floorplan check reads the settings of flow/config.mk from the environment.
 PLACED_DEF ?= $(BUILD)/3_place.def

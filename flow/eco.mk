@@ -2,6 +2,7 @@
 # The release's RTL, testbench and stage scripts stay as they are. The changes are patches in eco/, applied to
 # copies under the ECO's build folder, and the layout starts from the routed database of the release.
 ECO_SRC := $(BUILD)/src
+.PHONY: sources check_abstract check_abstract_refuses_bad
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # patched copies of the RTL and the testbench
@@ -40,3 +41,21 @@ $(BUILD)/5_route.def: $(BUILD)/5_route.stamp
 	  $(call run_pnr,flow/eco.tcl,5_eco,$(ROUTE_THREADS))
 
 route: $(BUILD)/5_route.def
+
+# The ECO moves no pin and keeps the outline, so its abstract must equal the release's.
+ABSTRACT_LEF ?= $(BUILD)/views/$(DESIGN_NAME).lef
+check_abstract:
+	@mkdir -p $(CHECKS)
+	@test -s $(BASE_BUILD)/views/$(DESIGN_NAME).lef || { echo "FAIL the release has no abstract"; exit 1; }
+	@test -s $(ABSTRACT_LEF) || { echo "FAIL $(ABSTRACT_LEF) is missing"; exit 1; }
+	@if diff <(grep -v '^# generated-by' $(BASE_BUILD)/views/$(DESIGN_NAME).lef) <(grep -v '^# generated-by' $(ABSTRACT_LEF)) \
+	  > $(CHECKS)/abstract.diff; then echo "PASS the abstract equals the release's"; \
+	else head -5 $(CHECKS)/abstract.diff; echo "FAIL the abstract differs from the release's"; exit 1; fi
+
+check_abstract_refuses_bad:
+	@mkdir -p $(CHECKS)/bad
+	python3 tests/cases/move_lef_pin.py $(BASE_BUILD)/views/$(DESIGN_NAME).lef 'ring_out_data[3]' 0.144 $(CHECKS)/bad/moved_pin.lef
+	@if $(MAKE) -s check_abstract ABSTRACT_LEF=$(CHECKS)/bad/moved_pin.lef CHECKS=$(CHECKS)/bad > $(CHECKS)/bad/abstract.log 2>&1; then \
+	  echo "FAIL the abstract check passed a moved pin"; exit 1; fi
+	@grep -q '^FAIL the abstract differs' $(CHECKS)/bad/abstract.log || { tail -3 $(CHECKS)/bad/abstract.log; exit 1; }
+	@echo "PASS the abstract check refuses a moved pin"
