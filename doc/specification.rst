@@ -848,3 +848,43 @@ RTL freeze
 
 The RTL is frozen at commit ``09a2278``. From there an RTL change needs a reason
 from a report, a review or a failing test, and is recorded in ``runs/``.
+
+Release 1.1
+===========
+
+Release 1.1 adds ``QUEUE_PEAK`` and the revision byte of ``ID`` (Tuloma-FFT
+interface, Register ring) as a functional ECO on the routed database of release
+1.0. The release's RTL, testbench, constraints and stage scripts are unchanged,
+so the build of release 1.0 still gives its own final layout. The RTL and
+testbench changes are patches in ``eco/``, applied to copies under the ECO's
+build folder, and the patched RTL is synthesized with the release's settings.
+
+The ECO stage compares the new netlist with the database's, register by register,
+by simulating both on the same random words with the registers, macros and ports
+as the inputs. It carries the fan-in cone of every added or changed register
+from the new netlist into the database, down to registers, macros and ports. A
+database net stands in for a net of the cone only where both have at most 14
+inputs and agree on every assignment of them. The simulation cannot be relied on
+to find a change behind an 8-bit address decode, so the ring node's read data
+registers 0 to 4 are named as changed. Gates that the new cones leave without
+loads are removed. Every cell of the release is locked and untouchable while the
+new cells are placed and repaired, and the new registers hang on the nearest leaf
+of their clock's tree and enter the chain of the nearest scan flop of their
+clock, just ahead of it.
+
+The synthesized difference is 15 registers (``queue_peak``, bits 146 to 142 of
+the snapshot, and the ring node's copy of the peak) and 57 gates of their cones
+and of the new read data decode, 72 cells in all. The bounds of the ECO
+configuration's goals follow from it:
+
+* ``cells_added`` is at least 72. Repair can add at most one buffer for each of
+  the 72 new nets and one hold buffer for each of the 35 new timing endpoints
+  (15 register inputs, 15 scan inputs and 5 changed register inputs), so it is
+  at most 72 + 72 + 35 = 179, and the bound is 180.
+* ``nets_rerouted`` counts every net whose wiring changed. The new cells bring
+  at most two nets each, 360 for 180 cells, and about 100 nets of the release
+  change pins. The router also moves wires of neighbouring nets, allowed for with
+  half as much again, so the bound is 700.
+
+The new registers lengthen two core chains to 646 flops, within 10% of the
+shortest (641), and the ring chain to 292 flops.

@@ -32,7 +32,14 @@ proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# New cells take the database's form of a synthesized name, with escaped brackets, so that the netlist and the
+# parasitics written from the layout agree on it.
+proc database_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc eco_register {name master} {
+  set name [database_name $name]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master -> drive vt]} {
     error "$name: no scan twin for $master"
   }
@@ -46,8 +53,11 @@ proc eco_cell {name master} {
 }
 
 proc eco_connect {inst_name pin net_name} {
-  set inst [$::block findInst $inst_name]
+  set inst [$::block findInst [database_name $inst_name]]
   set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [database_name $net_name]]
+  }
   if {$inst eq "NULL" || $net eq "NULL"} {
     error "edit names a missing object: $inst_name $net_name"
   }
@@ -63,7 +73,7 @@ proc eco_connect {inst_name pin net_name} {
 }
 
 proc eco_clock {inst_name root} {
-  dict set ::register_roots $inst_name $root
+  dict set ::register_roots [database_name $inst_name] [database_name $root]
 }
 
 source $::env(ECO_CONES)
