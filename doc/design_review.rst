@@ -8,7 +8,10 @@ the plan. R1 to R9 (operation, limits and mode changes) and B1 to B5 (budgets)
 are the findings of the Tuloma-FFT design review of the architecture plan. C1 to
 C4 were found by a second reading of the plan, and each was a fault of the plan
 that is fixed in it. C5 and C6 were found while the testbench and the RTL were
-brought together, and were fixed in the same way. No target was relaxed.
+brought together, and were fixed in the same way. No target was relaxed. E1 to
+E5 were found when the release 1.1 change (``QUEUE_PEAK`` and the revision in
+``ID``) was reviewed with only the requirements, the specification and the RTL
+change in hand.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +215,53 @@ brought together, and were fixed in the same way. No target was relaxed.
      - ``test=core_reset``, ``test=ring_reset`` and ``test=both_reset``,
        handshake outputs low from edge 3 of a reset and first transfers at the
        specified edges
+   * - E1
+     - A core reset starts while a copy is crossing. If the snapshot's clock
+       gate opened on ``rst``, as the clock gating rule reads for every group,
+       the snapshot would reload at the first edges of the reset while the ring
+       side still captures, and a read could return a mixture such as a peak of
+       31.
+     - high
+     - No fault in the RTL, because the snapshot and the write payload have no
+       reset and their gates open only at a launch or a taken write, which
+       never happens in reset. The specification now says so in Clock gating
+       and Register crossings.
+     - ``test=core_reset`` and ``test=both_reset`` (resets in each cycle of a
+       transfer between the clocks), ``test=queue_peak`` core reset with a
+       peak of 10 held
+   * - E2
+     - The start edge of the peak across a core reset. With a write to 0x07
+       applied just before the registers take their reset, the definition
+       gave that write as the start edge, and a peak of 10 after the reset
+       where the RTL gives 2.
+     - medium
+     - The start edge is the later of the last applied write and the last
+       edge of the core reset.
+     - ``test=queue_peak`` core reset with a peak held, and the bench's model
+       of ``QUEUE_PEAK`` checked at every valid read of every run
+   * - E3
+     - The first copy after a write was said to hold the occupancy just after
+       the write, which is wrong when entries arrive before that copy is
+       launched.
+     - medium
+     - The sentence was removed. The copy holds the largest occupancy from the
+       start edge to its launch edge.
+     - ``test=queue_peak`` reads after arrivals that follow a write
+   * - E4
+     - A write to 0x07 and an occupancy change a few ``clk`` edges after the
+       ring edge that samples the write. The interface gave no window for the
+       apply edge, so a testbench could not know whether the change counts.
+     - medium
+     - The interface gives the apply edge as the third or fourth ``clk`` edge
+       after the request, and an occupancy change at those edges may or may
+       not be counted.
+     - ``test=queue_peak`` writes while entries arrive and leave, checked
+       against the range that the bench's model allows
+   * - E5
+     - The peak was said never to fall below the current occupancy, which a
+       later ``STATUS`` read from a newer copy can contradict.
+     - low
+     - The interface says that within one copy the peak is at least the
+       ``STATUS`` occupancy, and that two reads can return different copies.
+     - ``test=queue_peak`` fill and drain, peak and ``STATUS`` read at each
+       step
