@@ -226,9 +226,10 @@ change in hand.
        reset and their gates open only at a launch or a taken write, which
        never happens in reset. The specification now says so in Clock gating
        and Register crossings.
-     - ``test=core_reset`` and ``test=both_reset`` (resets in each cycle of a
-       transfer between the clocks), ``test=queue_peak`` core reset with a
-       peak of 10 held
+     - ``test=core_reset`` (a core reset at every other cycle of a ring write,
+       with copies crossing throughout, and reads checked after it),
+       ``test=queue_peak`` core reset with a peak of 10 held. No test forces
+       the reset at a chosen cycle of a copy.
    * - E2
      - The start edge of the peak across a core reset. With a write to 0x07
        applied just before the registers take their reset, the definition
