@@ -29,7 +29,7 @@ PIN_GROUPS = [
 ]
 
 NO_UNIT_COLOR = 0xd0d0d0
-LOGIC_NAME = re.compile(r"(_\d+_|remap\d+)$")
+LOGIC_NAME = re.compile(r"(_\d+_|remap\d+|eco\d+_cell_\d+)$")
 FLOW_NAME = re.compile(r"(clkbuf_|clkload\d|hold\d|rebuffer\d|split\d|input\d|output\d|load_slew\d|wire\d|max_length\d|"
                        r"scan_enable_buffer_|scan_in_buffer_|scan_out_buffer_|sram_clock_buffer_)")
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL"}
