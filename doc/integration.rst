@@ -75,8 +75,8 @@ Views
 if any of them is missing or empty. The views of release 1.1 have the same
 names and lie in ``build/tuloma_fft_eco1/handoff`` (``make handoff ECO=eco1``).
 Its abstract and pin order equal those of release 1.0, so a floorplan built
-for release 1.0 takes release 1.1 unchanged, and only the GDS, netlist,
-parasitics and timing models are replaced.
+for release 1.0 takes release 1.1 unchanged. The GDS, netlist, parasitics,
+timing models and constraints are replaced.
 
 .. list-table::
    :header-rows: 1
