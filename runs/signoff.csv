@@ -16,3 +16,20 @@ tuloma_fft,setup_slack_ns,0.040009
 tuloma_fft,synth_cells,43792
 tuloma_fft,timed_endpoints,42470
 tuloma_fft,wire_length_um,542160
+tuloma_fft_eco1,bench_compute4096_cycles,6232
+tuloma_fft_eco1,bench_cycles,116058
+tuloma_fft_eco1,cell_area_um2,8046.4
+tuloma_fft_eco1,core_area_um2,36186.4
+tuloma_fft_eco1,core_utilization_pct,53.2859
+tuloma_fft_eco1,die_area_um2,37896.3
+tuloma_fft_eco1,die_aspect,1.6
+tuloma_fft_eco1,excepted_endpoints,780
+tuloma_fft_eco1,exceptions,14
+tuloma_fft_eco1,hold_slack_ns,0.01253
+tuloma_fft_eco1,max_delays_ns,1
+tuloma_fft_eco1,period_ns,1
+tuloma_fft_eco1,power_mw,61.2109
+tuloma_fft_eco1,setup_slack_ns,0.040004
+tuloma_fft_eco1,synth_cells,43609
+tuloma_fft_eco1,timed_endpoints,42530
+tuloma_fft_eco1,wire_length_um,544003
