@@ -130,6 +130,33 @@ sign-off report where sign-off ran.
      - 0
      - 8,033
      - SIGNOFF PASS recorded and with the release bars, identical final DEF
+   * - Release 1.1 as an ECO of release 1.0, first routed ECO
+     - ``e0d9db1``
+       (placement before ``1fe5a20``)
+     - die 153.9 x 246.24
+     - ECO, sign-off
+     - +40.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 8,046
+     - ``frozen`` placement failed before ``1fe5a20`` (8 release cells
+       moved by repair), then ``parasitics`` failed on 42 nets (new names
+       without escapes) and ``power`` could not read them
+   * - Release 1.1 as an ECO of release 1.0
+     - ``9547295``
+     - die 153.9 x 246.24
+     - clean rebuild of both releases, recorded sign-off of both, release
+       sign-off of the ECO, own and view checks, hand-off
+     - +40.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 8,046
+     - SIGNOFF PASS for both, release bars on the ECO, release 1.0 final DEF
+       identical
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
