@@ -137,6 +137,14 @@ into ``control[1]``, the worst end in release 1.0::
         1.0000   max_delay
         0.5865   slack (MET)
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of ``9547295`` with an empty home folder
+gave 12 passed, 0 failed, in 13.2 minutes beside the recorded run, with the
+bench sign-off of the ECO taking 216 s of it. Commits after ``9547295`` change
+documents, records and the README picture only.
+
 What was not run
 ----------------
 
