@@ -5,14 +5,14 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 
-# Release 1.1 is an ECO on the routed database of release 1.0 (flow/eco.mk). With ECO=eco1 every target works on
-# the ECO's sources, build folder and sign-off configuration.
+# A functional ECO on the routed database of the release (flow/eco.mk): with ECO=NAME every target works on the
+# ECO's patches and settings in eco/NAME, its build folder and its sign-off configuration signoff/tuloma_fft_NAME.toml.
 ECO ?=
 SIGNOFF_NAME := $(DESIGN_NAME)$(if $(ECO),_$(ECO))
 BASE_BUILD := build/$(DESIGN_NAME)
 BUILD := build/$(SIGNOFF_NAME)
 LOGS := $(BUILD)/logs
-DESIGN_JSON := $(if $(ECO),eco/design.json,design.json)
+DESIGN_JSON := $(if $(ECO),eco/$(ECO)/design.json,design.json)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FUNC := constraints/$(DESIGN_NAME).func.sdc
 SDC_SHIFT := constraints/$(DESIGN_NAME).shift.sdc
@@ -126,8 +126,7 @@ floorplan_image: $(FLOORPLAN_DEF) scripts/floorplan_image.py
 
 # Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
 # file beside the build.
-# The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv. The release
-# is signed off first, then its ECO on the release's database.
+# The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
 	tail -3 $(BUILD)/signoff.log
@@ -135,7 +134,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def
 	$(MAKE) worst_paths port_paths paths_refuse_bad
 	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad
-	$(if $(ECO),$(MAKE) check_abstract check_abstract_refuses_bad,$(MAKE) signoff ECO=eco1)
+	$(MAKE) check_abstract check_abstract_refuses_bad
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def

@@ -70,7 +70,8 @@
       "+test=ring_reset +seed=8",
       "+test=both_reset +seed=9",
       "+test=promote +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=queue_peak +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ module tuloma_config (
   input  logic [31:0]  write_data,
   output logic         write_ack,
   output logic         copy_request,
-  output logic [141:0] copy_bundle,
+  output logic [146:0] copy_bundle,
   input  logic         copy_ack,
   output logic         reset_level,
 
@@ -35,6 +35,8 @@ module tuloma_config (
   logic [31:0]  late_count;
   logic [31:0]  invalid_count;
   logic [11:0]  status;
+  logic [4:0]   queue_peak;
+  logic [4:0]   peak_value;
   logic         scratch_clk;
   logic         snapshot_clk;
   logic         done_clk;
@@ -166,6 +168,19 @@ module tuloma_config (
     end
   end
 
+  // queue peak
+  // the register lags the occupancy by one cycle, so the copy takes the larger of the two, and a write
+  // clears the register to let the peak restart from the occupancy after the write
+  assign peak_value = (queue_count > queue_peak) ? queue_count : queue_peak;
+
+  always_ff @(posedge clk) begin
+    if (rst | (apply & (write_address == 8'h07))) begin
+      queue_peak <= 5'd0;
+    end else begin
+      queue_peak <= peak_value;
+    end
+  end
+
   // copy to the ring, one snapshot per handshake
   assign status = {any_suspended, slot1_state, slot0_state, queue_count};
 
@@ -197,7 +212,7 @@ module tuloma_config (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    copy_bundle <= {invalid_count, late_count, done_count, status, scratch, control};
+    copy_bundle <= {peak_value, invalid_count, late_count, done_count, status, scratch, control};
   end
 
   always_ff @(posedge clk) begin

@@ -108,7 +108,7 @@ module tuloma_fft #(
   logic [31:0]  write_data;
   logic         write_ack;
   logic         copy_request;
-  logic [141:0] copy_bundle;
+  logic [146:0] copy_bundle;
   logic         copy_ack;
   logic         core_reset_level;
 

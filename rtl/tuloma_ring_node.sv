@@ -14,12 +14,12 @@ module tuloma_ring_node (
   output logic [31:0]  write_data,
   input  logic         write_ack,
   input  logic         copy_request,
-  input  logic [141:0] copy_bundle,
+  input  logic [146:0] copy_bundle,
   output logic         copy_ack,
   input  logic         core_reset_level
 );
 
-  localparam logic [31:0] IDENTITY = 32'h7F0F_0100;
+  localparam logic [31:0] IDENTITY = 32'h7F0F_0101;
   localparam logic [3:0]  NOT_READY = 4'hF;
 
   logic         in_valid;
@@ -55,6 +55,7 @@ module tuloma_ring_node (
   logic [31:0]  copy_done;
   logic [31:0]  copy_late;
   logic [31:0]  copy_invalid;
+  logic [4:0]   copy_peak;
 
   // pin registers
   always_ff @(posedge ring_clk) begin
@@ -82,6 +83,7 @@ module tuloma_ring_node (
       8'h04: read_value = copy_done;
       8'h05: read_value = copy_late;
       8'h06: read_value = copy_invalid;
+      8'h07: read_value = {27'd0, copy_peak};
       default: read_value = 32'd0;
     endcase
   end
@@ -188,6 +190,7 @@ module tuloma_ring_node (
     copy_done <= copy_bundle[77:46];
     copy_late <= copy_bundle[109:78];
     copy_invalid <= copy_bundle[141:110];
+    copy_peak <= copy_bundle[146:142];
   end
 
   // stale rule: two captures after the last event before reads are answered

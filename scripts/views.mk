@@ -35,7 +35,7 @@ VIEW_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_pin_order.txt \
     $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival $(DESIGN_NAME)_$(mode)_$(corner).sdc))
 
 .PHONY: views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
-  handoff
+  handoff check_abstract check_abstract_refuses_bad
 
 # abstract, pin order, and a timing view and hand-off constraints for each mode at each corner
 # Each view has a session of its own, because with several corners loaded the fast view takes the slow
@@ -157,6 +157,26 @@ check_pin_order:
 	  || { grep -E '^(FAIL|Error|Traceback)' $(CHECKS)/pin_order.log | head -20; exit 1; }
 	@tail -1 $(CHECKS)/pin_order.log | grep -q '^PASS' || { tail -5 $(CHECKS)/pin_order.log; echo "FAIL no PASS line"; exit 1; }
 	@grep -E '^([0-9]+ pins|PASS)' $(CHECKS)/pin_order.log
+
+# The outline and the pins stay those of the previous release, so the abstract must equal its abstract: for an ECO
+# the release's, built beside it, and for the release the committed abstract of the release before it.
+ABSTRACT_LEF ?= $(VIEWS)/$(DESIGN_NAME).lef
+ABSTRACT_REFERENCE ?= $(if $(ECO),$(BASE_BUILD)/views/$(DESIGN_NAME).lef,runs/abstract/$(DESIGN_NAME)_release_1_1.lef)
+check_abstract:
+	@mkdir -p $(CHECKS)
+	@test -s $(ABSTRACT_REFERENCE) || { echo "FAIL $(ABSTRACT_REFERENCE) is missing"; exit 1; }
+	@test -s $(ABSTRACT_LEF) || { echo "FAIL $(ABSTRACT_LEF) is missing"; exit 1; }
+	@if diff <(grep -v '^# ' $(ABSTRACT_REFERENCE)) <(grep -v '^# ' $(ABSTRACT_LEF)) > $(CHECKS)/abstract.diff; then \
+	  echo "PASS the abstract equals $(ABSTRACT_REFERENCE)"; \
+	else head -5 $(CHECKS)/abstract.diff; echo "FAIL the abstract differs from $(ABSTRACT_REFERENCE)"; exit 1; fi
+
+check_abstract_refuses_bad:
+	@mkdir -p $(CHECKS)/bad
+	python3 tests/cases/move_lef_pin.py $(ABSTRACT_REFERENCE) 'ring_out_data[3]' 0.144 $(CHECKS)/bad/moved_pin.lef
+	@if $(MAKE) -s check_abstract ABSTRACT_LEF=$(CHECKS)/bad/moved_pin.lef CHECKS=$(CHECKS)/bad > $(CHECKS)/bad/abstract.log 2>&1; then \
+	  echo "FAIL the abstract check passed a moved pin"; exit 1; fi
+	@grep -q '^FAIL the abstract differs' $(CHECKS)/bad/abstract.log || { tail -3 $(CHECKS)/bad/abstract.log; exit 1; }
+	@echo "PASS the abstract check refuses a moved pin"
 
 # two instances abutted in a column, timed with the views
 check_abutment:

@@ -82,3 +82,8 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 1.59
 max = 1.61
+
+# workload power at the typical corner, release 1.2
+[[goal]]
+figure = "power_mw"
+max = 50.0

@@ -479,6 +479,205 @@ module tuloma_fft_tb;
     end
   endfunction
 
+  // QUEUE_PEAK as the bench follows it. Each queue entry has a life from its insertion, a few cycles after its
+  // descriptor transfer, to its removal at its compute start, which the bench infers from the fetch and result ports
+  // and so knows to some cycles. A read is checked against the lowest and the highest peak that these ends allow
+  // between the start edge and the copy's launch edge. Where nothing enters or leaves the queue near the start edge
+  // and in the last cycles before the read, the two are equal and the check is exact.
+  localparam longint PEAK_FOREVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int PEAK_INSERT_SLACK = 8;
+  localparam int PEAK_REMOVE_SLACK = 32;
+  // a read returns a copy launched at most this many clk cycles before its response
+  localparam int PEAK_COPY_LAG = 160;
+  // a taken write to 0x07 is applied from this many cycles before its response to this many after
+  localparam int PEAK_WRITE_BEFORE = 30;
+  localparam int PEAK_WRITE_AFTER = 15;
+  // wait after the last queue change, so that the copy that a read returns holds it
+  localparam int PEAK_SETTLE = PEAK_COPY_LAG + PEAK_INSERT_SLACK + 40;
+
+  class peak_life;
+    window w;
+    longint in_lo;
+    longint in_hi;
+    longint out_lo;
+    longint out_hi;
+  endclass
+
+  peak_life peak_lives[$];
+  longint peak_start_lo = 0;
+  longint peak_start_hi = 0;
+  int peak_reads = 0;
+  int peak_exact_reads = 0;
+  int peak_widest = 0;
+  int peak_restarts = 0;
+  int last_peak_lo = 0;
+  int last_peak_hi = 0;
+  int last_peak_value = -1;
+
+  function automatic peak_life peak_life_of(window w);
+    for (int i = peak_lives.size() - 1; i >= 0; i--)
+      if (peak_lives[i].w == w)
+        return peak_lives[i];
+    return null;
+  endfunction
+
+  function automatic void peak_insert(window w);
+    peak_life life;
+    life = new();
+    life.w = w;
+    life.in_lo = w.accepted_cycle - 1;
+    life.in_hi = w.accepted_cycle + PEAK_INSERT_SLACK;
+    life.out_lo = PEAK_FOREVER;
+    life.out_hi = PEAK_FOREVER;
+    peak_lives.push_back(life);
+  endfunction
+
+  function automatic void peak_remove(window w, longint earliest, longint latest);
+    peak_life life;
+    life = peak_life_of(w);
+    if (life == null)
+      return;
+    life.out_lo = earliest;
+    life.out_hi = latest;
+  endfunction
+
+  // the bench started a window that in fact stayed queued
+  function automatic void peak_unremove(window w);
+    peak_life life;
+    life = peak_life_of(w);
+    if (life == null)
+      peak_insert(w);
+    else begin
+      life.out_lo = PEAK_FOREVER;
+      life.out_hi = PEAK_FOREVER;
+    end
+  endfunction
+
+  // The earliest removal of an entry still queued for the bench: a loaded control window can start at a stage
+  // boundary of the data transform, and two windows loaded together can start in either order, before the result
+  // port shows it.
+  function automatic longint peak_out_lo(peak_life life);
+    window w;
+    w = life.w;
+    if (life.out_lo != PEAK_FOREVER)
+      return life.out_lo;
+    if (w.state == WINDOW_LOADED && computing != null && computing != w &&
+        ((w.control && !computing.control) ||
+         (w.load_end_cycle >= computing.compute_start_cycle - ORDER_SLACK &&
+          w.load_end_cycle <= computing.compute_start_cycle + ORDER_SLACK)))
+      return w.load_end_cycle - PEAK_REMOVE_SLACK;
+    return PEAK_FOREVER;
+  endfunction
+
+  // occupancy at edge t that the lives make certain (high 0) or possible (high 1)
+  function automatic int peak_count(longint t, bit high, window raced);
+    int count;
+    count = 0;
+    foreach (peak_lives[i]) begin
+      if (high) begin
+        // a data window that a control window can still displace before it computes never left the queue
+        if (peak_lives[i].in_lo <= t && (t < peak_lives[i].out_hi || peak_lives[i].w == raced))
+          count++;
+      end
+      else if (peak_lives[i].in_hi <= t && t < peak_out_lo(peak_lives[i]))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // bounds of QUEUE_PEAK in a copy read now
+  function automatic void peak_bounds(output int lo, output int hi);
+    window raced;
+    longint top;
+    longint t;
+    int count;
+    raced = raced_data_window();
+    // highest: every occupancy from the earliest start edge up to now
+    hi = peak_count(peak_start_lo, 1, raced);
+    foreach (peak_lives[i]) begin
+      t = peak_lives[i].in_lo;
+      if (t > peak_start_lo && t <= cycle) begin
+        count = peak_count(t, 1, raced);
+        if (count > hi)
+          hi = count;
+      end
+    end
+    // lowest: the occupancy at the start edge, wherever it lies in its window...
+    lo = peak_count(peak_start_lo, 0, raced);
+    foreach (peak_lives[i]) begin
+      t = peak_out_lo(peak_lives[i]);
+      if (t > peak_start_lo && t <= peak_start_hi) begin
+        count = peak_count(t, 0, raced);
+        if (count < lo)
+          lo = count;
+      end
+    end
+    // the queue never holds more than its depth, which also bounds an arrival that waited for a removal
+    if (hi > QUEUE_DEPTH)
+      hi = QUEUE_DEPTH;
+    // ...and every occupancy from its latest place up to the oldest launch edge of the copy
+    top = cycle - PEAK_COPY_LAG;
+    if (top >= peak_start_hi) begin
+      count = peak_count(peak_start_hi, 0, raced);
+      if (count > lo)
+        lo = count;
+      foreach (peak_lives[i]) begin
+        t = peak_lives[i].in_hi;
+        if (t > peak_start_hi && t <= top) begin
+          count = peak_count(t, 0, raced);
+          if (count > lo)
+            lo = count;
+        end
+      end
+    end
+  endfunction
+
+  // a write to 0x07 taken by the ring node, whose response arrives now
+  function automatic void peak_write_taken();
+    peak_life kept[$];
+    peak_start_lo = cycle - PEAK_WRITE_BEFORE;
+    peak_start_hi = cycle + PEAK_WRITE_AFTER;
+    peak_restarts++;
+    foreach (peak_lives[i])
+      if (peak_lives[i].out_hi == PEAK_FOREVER || peak_lives[i].out_hi + 2000 > peak_start_lo)
+        kept.push_back(peak_lives[i]);
+    peak_lives = kept;
+    if (verbose)
+      $display("%0d: QUEUE_PEAK restarts between cycles %0d and %0d", cycle, peak_start_lo, peak_start_hi);
+  endfunction
+
+  // the queue is empty through a core reset, so the peak counts from 0 at its end
+  function automatic void peak_core_reset();
+    peak_lives.delete();
+    peak_start_lo = cycle;
+    peak_start_hi = cycle;
+  endfunction
+
+  // every valid read is checked where the bench knows the value
+  function automatic void check_read_value(int address, logic [31:0] data);
+    int lo;
+    int hi;
+    if (address == REG_ID && data !== ID_VALUE)
+      fail($sformatf("ID reads 0x%08h, expected 0x%08h", data, ID_VALUE));
+    if (address >= REG_FIRST_UNUSED && data !== 32'h0)
+      fail($sformatf("unused register 0x%02h reads 0x%08h", address, data));
+    // a read in the cycles after the core enters reset can still return the copy from before it
+    if (address == REG_QUEUE_PEAK && !core_reset_seen) begin
+      peak_bounds(lo, hi);
+      last_peak_lo = lo;
+      last_peak_hi = hi;
+      last_peak_value = int'(data);
+      peak_reads++;
+      if (lo == hi)
+        peak_exact_reads++;
+      if (hi - lo > peak_widest)
+        peak_widest = hi - lo;
+      if (data[31:5] !== '0 || int'(data[4:0]) < lo || int'(data[4:0]) > hi)
+        fail($sformatf("QUEUE_PEAK reads 0x%08h, expected %s", data,
+                       lo == hi ? $sformatf("%0d", lo) : $sformatf("%0d to %0d", lo, hi)));
+    end
+  endfunction
+
   // every queued or loaded window is lost in a core reset
   function automatic void model_core_reset();
     int keys[$];
@@ -495,6 +694,7 @@ module tuloma_fft_tb;
       live_by_key.delete(keys[i]);
     end
     model_queue.clear();
+    peak_core_reset();
     slot_window[0] = null;
     slot_window[1] = null;
     computing = null;
@@ -676,8 +876,10 @@ module tuloma_fft_tb;
     w.load_serial = -1;
     w.compute_start_cycle = -1;
     w.prior_priority = 0;
-    if (model_queue.find(w) < 0)
+    if (model_queue.find(w) < 0) begin
       model_queue.insert(w);
+      peak_unremove(w);
+    end
     else
       model_queue.set_tag(w, -1);
     try_compute_start();
@@ -823,6 +1025,7 @@ module tuloma_fft_tb;
     else begin
       best.compute_start_cycle = cycle;
       model_queue.remove(best);
+      peak_remove(best, cycle - PEAK_REMOVE_SLACK, cycle + PEAK_REMOVE_SLACK);
     end
     best.state = WINDOW_COMPUTING;
     computing = best;
@@ -872,6 +1075,7 @@ module tuloma_fft_tb;
         w.start_visible = 0;
         w.prior_priority = 3;
         model_queue.remove(w);
+        peak_remove(w, w.load_end_cycle - PEAK_REMOVE_SLACK, cycle);
           w.state = WINDOW_COMPUTING;
         computing = w;
       end
@@ -886,12 +1090,17 @@ module tuloma_fft_tb;
           computing.state = WINDOW_LOADED;
           model_queue.insert(computing);
           model_queue.set_tag(computing, computing.slot);
+          peak_unremove(computing);
             end
         if (w.state == WINDOW_SUSPENDED)
           w.resumed = 1;
         else begin
           w.compute_start_cycle = computing.compute_start_cycle;
           model_queue.remove(w);
+          peak_remove(w, computing.compute_start_cycle - PEAK_REMOVE_SLACK,
+                      (w.load_end_cycle > computing.compute_start_cycle ? w.load_end_cycle
+                                                                        : computing.compute_start_cycle) +
+                      PEAK_REMOVE_SLACK);
             end
         w.state = WINDOW_COMPUTING;
         computing = w;
@@ -901,6 +1110,7 @@ module tuloma_fft_tb;
                        computing == null ? "nothing" : computing.name()));
         if (w.state == WINDOW_QUEUED || w.state == WINDOW_LOADING) begin
           model_queue.remove(w);
+          peak_remove(w, w.accepted_cycle, cycle);
             end
         if (computing != null && computing != w)
           computing.state = WINDOW_LOADED;
@@ -1163,6 +1373,7 @@ module tuloma_fft_tb;
     end
     w.state = WINDOW_QUEUED;
     model_queue.insert(w);
+    peak_insert(w);
     if (verbose)
       $display("%0d: accepted %s", cycle, w.name());
   endfunction
@@ -1308,6 +1519,10 @@ module tuloma_fft_tb;
     head.done = 1;
     if (!ring_matches(head, response))
       fail($sformatf("ring response 0x%012h does not answer request 0x%012h", response, head.data));
+    else if (head.data[45:40] == {2'(OP_READ), 4'h0} && response[43:40] == 4'h0)
+      check_read_value(int'(head.data[39:32]), response[31:0]);
+    else if (head.data[45:40] == {2'(OP_WRITE), 4'h0} && head.data[39:32] == 8'(REG_QUEUE_PEAK) && response[0])
+      peak_write_taken();
     if (ring_cycle - head.sent != RING_LATENCY)
       fail($sformatf("ring response to 0x%012h after %0d cycles", head.data, ring_cycle - head.sent));
   endfunction
@@ -1451,6 +1666,18 @@ module tuloma_fft_tb;
       fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, seen, expected));
   endtask
 
+  task automatic peak_read_quiet();
+    ring_packet packet;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      packet = ring_queue(OP_READ, 0, REG_QUEUE_PEAK, 32'h0);
+      ring_wait(packet);
+      if (!packet.ignored && packet.response[43:40] == 4'h0)
+        return;
+      repeat (2) @(negedge ring_clk);
+    end
+    fail("QUEUE_PEAK read never became valid");
+  endtask
+
   task automatic check_counters();
     logic [31:0] seen;
     repeat (30) @(negedge ring_clk);
@@ -1458,6 +1685,9 @@ module tuloma_fft_tb;
     check_register(REG_INVALID_COUNT, expected_invalid, "INVALID_COUNT");
     check_register(REG_LATE_COUNT, expected_late, "LATE_COUNT");
     check_register(REG_STATUS, 0, "STATUS while idle");
+    // QUEUE_PEAK against the bench's occupancy since the last restart, read without drawing on the run's random
+    // source so that the traffic after it stays that of release 1.0
+    peak_read_quiet();
   endtask
 
   // traffic tasks
@@ -1609,6 +1839,8 @@ module tuloma_fft_tb;
     $display("windows delivered %0d, suspensions %0d, dropped loads %0d, saturated products %0d, rounding ties %0d",
              delivered_total, suspensions, drops, saturated_total, ties_total);
     $display("unsuspended 4096-point transforms timed %0d", measured4096);
+    $display("QUEUE_PEAK reads checked %0d, %0d of them exactly, widest range %0d, restarts by a write %0d, last %0d (%0d to %0d)",
+             peak_reads, peak_exact_reads, peak_widest, peak_restarts, last_peak_value, last_peak_lo, last_peak_hi);
     if (measured4096 > 0)
       $display("FIGURE compute4096_cycles %0d", max_compute4096);
     $display("FIGURE cycles %0d", cycle);

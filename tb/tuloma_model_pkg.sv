@@ -20,7 +20,11 @@ package tuloma_model_pkg;
   localparam int REG_DONE_COUNT = 8'h04;
   localparam int REG_LATE_COUNT = 8'h05;
   localparam int REG_INVALID_COUNT = 8'h06;
-  localparam logic [31:0] ID_VALUE = 32'h7F0F_0100;
+  localparam int REG_QUEUE_PEAK = 8'h07;
+  localparam int REG_FIRST_UNUSED = 8'h08;
+  // release 1.1, revision 0x01
+  localparam logic [31:0] ID_VALUE = 32'h7F0F_0101;
+  localparam int QUEUE_DEPTH = 24;
   localparam logic [31:0] CONTROL_RESET = 32'h3;
 
   // xorshift generator, so a seed gives the same run on every simulator
