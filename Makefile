@@ -73,7 +73,7 @@ place: $(BUILD)/3_place.def
 
 # clock tree, then setup and hold repair against it
 $(BUILD)/4_cts.stamp: $(BUILD)/3_place.def FORCE
-	$(call stamp,$(CTS_INPUTS),$(CORNERS) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_OFFSET) $(SRAM_CLOCK_BUFFERS))
+	$(call stamp,$(CTS_INPUTS),$(CORNERS) $(MACRO_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SRAM_CLOCK_OFFSET) $(SRAM_CLOCK_BUFFERS) $(SRAM_CLOCK_GATES) $(SRAM_CLOCK_LEVELS))
 
 $(BUILD)/4_cts.def: $(BUILD)/4_cts.stamp
 	STAGE_IN=$(abspath $(BUILD))/3_place.odb $(TIMING_ENV) $(call run_pnr,flow/cts.tcl,4_cts)
@@ -148,7 +148,7 @@ PLACED_DEF ?= $(BUILD)/3_place.def
 check_floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) openroad -threads 4 -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
 	  || { grep -E '^FAIL|^Error' $(LOGS)/check_floorplan.log | head -40; exit 1; }
-	grep -E '^(outline|utilization|port registers|region|chain|[0-9]+ checks)' $(LOGS)/check_floorplan.log
+	grep -E '^(outline|utilization|port registers|macro clock gates|region|chain|[0-9]+ checks)' $(LOGS)/check_floorplan.log
 
 ci: place equiv early check_floorplan
 

@@ -403,8 +403,9 @@ Bits not listed read 0 and ignore writes.
      - ``ID``
      - RO
      - 0x7F0F0101
-     - [7:0] revision, 0x00 in release 1.0 and 0x01 in release 1.1.
-       [31:8] constant 0x7F0F01.
+     - [7:0] revision of the function: 0x00 in release 1.0 and 0x01 from
+       release 1.1 on. Release 1.2 changes power, not function, and keeps
+       0x01. [31:8] constant 0x7F0F01.
    * - 0x01
      - ``CONTROL``
      - RW

@@ -178,6 +178,19 @@ the register snapshot) have no reset and no ``rst`` in their enable, so a reset
 never changes them. The test enable is ``scan_en``. Gated groups are 8 bits or
 wider. Registers that load every cycle take ``clk`` directly.
 
+From release 1.2 each SRAM macro's clock pin is also gated. The wrapper
+``tuloma_sram`` passes ``clk`` to its macro through a ``tuloma_icg`` whose enable
+is ``chip_enable | rst`` and whose test enable is ``scan_en``. ``chip_enable`` is
+the register that drives the macro's ``ce_in``: it is high in exactly the cycles
+that end on an edge at which the macro is read or written. The macro therefore
+takes an edge for every access, in every cycle of reset and of scan shift, and
+no other. An edge with ``ce_in`` low changes nothing in the macro but
+``rd_out``, which is read only in the cycle after a read (Bank mapping), so the
+gate changes no result, and the wrapper's latency and interface stay as they
+are. The enable comes from a register of the same clock and is settled a
+clock-to-output delay after the edge, well inside the low phase in which the
+gate's latch is open.
+
 Crossings
 ---------
 
@@ -328,6 +341,18 @@ into the tiers, their channels and the west column. The SRAM clock pins are
 sinks of the register tree, and any early offset given to them is documented in
 the clock tree script. ``ring_clk`` drives only the ring node in the south part
 of the column.
+
+From release 1.2 each SRAM clock pin sits behind its own clock gate, placed
+beside the pin (within 6 um, checked by the floorplan check). The tree builder
+would balance such a gate as a register, which puts the macro a gate delay
+after the registers: an ICGx1 driving the macro's 25 fF clock pin came 145 ps
+after the aim. The gates are therefore taken off the tree while it is built and
+then hung on it through a buffer of their own, and for each macro the clock
+tree script chooses the tree net that feeds the buffer (the net that feeds the
+nearest leaf buffer, or one of the two nets above it), the gate's size and the
+buffer's size, for the macro arrival nearest to 20 ps before the mean arrival
+of the registers at SS. The insertion and skew targets count the macro clock
+pins behind their gates.
 
 The targets at SS are 350 ps or less of insertion delay and 80 ps or less of
 skew over all registers and macro clock pins. Every port register is clocked
@@ -527,7 +552,8 @@ lane n & 3) is stored in::
 The project's model of the macro replaces the word on a write, where the
 platform's model ORs it into the old word. Like the platform's model it drives
 X on ``rd_out`` after an edge without ``ce_in``, so read data is captured in the
-cycle after the read.
+cycle after the read. With the macro clock gated (Clock gating), such an edge
+comes only in reset and in scan shift.
 
 The load port writes one word per cycle into the loading slot, window word j
 at row j >> 2 of bank(j). The compute port

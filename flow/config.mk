@@ -18,6 +18,8 @@ export UTILIZATION_TARGET = 53
 export PORT_FENCE_WIDTH = 8
 export PORT_FENCE_MARGIN = 2
 export PORT_REGISTER_REACH = 15
+# each SRAM's clock gate within this distance of the macro's clock pin, in um
+export SRAM_GATE_REACH = 6
 # west column units by side of the port fence, and the density range of each region of the floorplan, in %
 export COLUMN_UNITS = north u_queue,u_scheduler,u_desc_port south u_fetch,u_config,u_ring_node
 export REGION_DENSITY = north_tier:15:55 south_tier:15:55 middle_band:35:65 column_north:20:50 column_ports:20:60 column_south:8:30
@@ -41,9 +43,12 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 # the constraints' 8 ps and 10 ps more at the SRAM clock pins, in the repair on the global routes
 export SRAM_HOLD_UNCERTAINTY = 18
-# macro clock buffers, their early offset in ps and the sizes to choose from
+# macro clock buffers and gates, their early offset in ps, the sizes to choose from, and how many tree levels above
+# the nearest leaf buffer's feed a macro may be fed from
 export SRAM_CLOCK_OFFSET = 20
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_GATES = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export SRAM_CLOCK_LEVELS = 2
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

@@ -5,15 +5,26 @@ source $::env(FLOW_DIR)/timing.tcl
 
 set block [ord::get_db_block]
 
-# SRAM clock pins
-# The tree builder would give the macros a tree of their own, balanced apart from the registers. Their clock pins
-# are taken off before the tree and hung on the register tree after it.
+# SRAM clock gates
+# Each macro's clock passes a clock gate of its own, which the tree builder would treat as a sink balanced with the
+# registers. The gates' clock pins are taken off before the tree and hung on the register tree after it. The
+# placement put each gate beside its macro's clock pin.
 set sram_clocks {}
 set sram_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set pin [$inst findITerm clk]
-    lappend sram_clocks [list $pin [$pin getNet]]
+    set macro_pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$macro_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "the clock pin of [$inst getName] has no clock gate of its own"
+    }
+    set pin [$gate findITerm CLK]
+    lappend sram_clocks [list $pin [$pin getNet] $macro_pin]
     $pin disconnect
   }
 }
@@ -61,8 +72,8 @@ proc is_leaf {net} {
 # Each macro gets a buffer of its own at its pin, fed from the net that feeds the nearest leaf buffer.
 set index 0
 foreach entry $sram_clocks {
-  lassign $entry pin net
-  lassign [$pin getAvgXY] -> pin_x pin_y
+  lassign $entry pin net macro_pin
+  lassign [$macro_pin getAvgXY] -> pin_x pin_y
   set best ""
   set best_distance inf
   foreach candidate [tree_nets $net] {
@@ -87,7 +98,8 @@ foreach entry $sram_clocks {
       }
     }
   }
-  set macro [$pin getInst]
+  set macro [$macro_pin getInst]
+  set gate [$pin getInst]
   set box [$macro getBBox]
   set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
   set x [expr {$pin_x + $side * [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 1.0}]]}]
@@ -101,20 +113,34 @@ foreach entry $sram_clocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend sram_buffers $buffer
-  puts "[$macro getName] clock from [$best getName], its nearest leaf buffer [ord::dbu_to_microns $best_distance] um away"
+  puts "[$macro getName] clock gate [$gate getName] from [$best getName], its nearest leaf buffer [ord::dbu_to_microns $best_distance] um away"
   incr index
 }
 global_connect
 
 # A lightly loaded buffer is faster than a leaf buffer with its registers, and a macro on one came up to 65 ps
-# before the registers. Each macro buffer is sized to bring the macro nearest to SRAM_CLOCK_OFFSET before
-# the mean of the registers at the slow corner. That early offset covers part of the 50 ps of hold that the macro
-# inputs need at every corner, in place of hold buffers in the channels, and the paths into the macros have the
-# setup slack for it. Macros fed over a long wire still come a few picoseconds after the mean.
+# before the registers. Each macro is brought nearest to SRAM_CLOCK_OFFSET before the mean of the registers at the
+# slow corner. That early offset covers part of the 50 ps of hold that the macro inputs need at every corner, in
+# place of hold buffers in the channels, and the paths into the macros have the setup slack for it. The clock gate
+# in front of the macro adds its own delay: an ICGx1 driving the macro's 25 fF clock pin put the macro 145 ps after
+# that aim, and a larger gate fed from the net that feeds the nearest leaf buffer still 20 to 35 ps after it. So
+# the feed is chosen among that net and the nets above it (SRAM_CLOCK_LEVELS), and the gate among SRAM_CLOCK_GATES
+# and the buffer among SRAM_CLOCK_BUFFERS, for the arrival nearest the aim; at equal arrivals the smaller cells win.
 proc slow_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   regexp {r ([-0-9.]+):([-0-9.]+)} $text -> early late
   expr {($early + $late) / 2}
+}
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
 }
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -124,19 +150,43 @@ foreach macro [get_cells -hierarchical *u_macro] {
   dict set macro_clocks [string map {\\ {}} [get_name $macro]] [get_pins -of_objects $macro -filter "name == clk"]
 }
 foreach buffer $sram_buffers entry $sram_clocks {
-  set name [string map {\\ {}} [[[lindex $entry 0] getInst] getName]]
+  set name [string map {\\ {}} [[[lindex $entry 2] getInst] getName]]
+  set gate [[lindex $entry 0] getInst]
+  set input [$buffer findITerm A]
+  set feeds [list [$input getNet]]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set parent [parent_net [lindex $feeds end]]
+    if {$parent eq ""} {
+      break
+    }
+    lappend feeds $parent
+  }
   set best_gap inf
-  foreach master $::env(SRAM_CLOCK_BUFFERS) {
-    $buffer swapMaster [[ord::get_db] findMaster $master]
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
     estimate_parasitics -placement
-    set gap [expr {abs([slow_arrival [dict get $macro_clocks $name]] - $target)}]
-    if {$gap < $best_gap} {
-      set best_gap $gap
-      set chosen $master
+    foreach gate_master $::env(SRAM_CLOCK_GATES) {
+      $gate swapMaster [[ord::get_db] findMaster $gate_master]
+      foreach master $::env(SRAM_CLOCK_BUFFERS) {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set arrival [slow_arrival [dict get $macro_clocks $name]]
+        set gap [expr {abs($arrival - $target)}]
+        if {$gap < $best_gap - 0.5} {
+          set best_gap $gap
+          set chosen [list $feed $gate_master $master $arrival]
+        }
+      }
     }
   }
-  $buffer swapMaster [[ord::get_db] findMaster $chosen]
-  puts [format "%s clock buffer %s, %.1f ps from the aim of %.1f ps" $name $chosen $best_gap $target]
+  lassign $chosen feed gate_master master arrival
+  $input disconnect
+  $input connect $feed
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  puts [format "%s clock from %s through %s and %s, at %.1f ps for an aim of %.1f ps" $name [$feed getName] \
+    $master $gate_master [slow_arrival [dict get $macro_clocks $name]] $target]
 }
 
 # trunk rule

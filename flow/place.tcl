@@ -68,6 +68,38 @@ fence east_ports {res_*} east
 # port registers at their pins
 set pinned [concat [place_at_pins {desc_* fetch_*} west 3 1.62] [place_at_pins {res_*} east 3 1.62]]
 
+# SRAM clock gates at their macros' clock pins
+# The gate that stops a macro's clock stands just outside the macro's halo, level with its clock pin, where the
+# clock tree script hangs it on the register tree.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set macro_pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$macro_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "the clock pin of [$inst getName] has no clock gate of its own"
+  }
+  lassign [$macro_pin getAvgXY] -> pin_x pin_y
+  set box [$inst getBBox]
+  set master [$gate getMaster]
+  set gap [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 1.0}]]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {$pin_x - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {$pin_x + $gap}]
+  }
+  $gate setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $gate setPlacementStatus FIRM
+  lappend pinned $gate
+  puts "[$gate getName] at the clock pin of [$inst getName]"
+}
+
 # control units in the west column
 # The column is split at the fetch and descriptor fence. The descriptor side above it takes the units that the
 # descriptors pass through, and the fetch side below it the fetch unit, the context table and the ring node. Their

@@ -18,6 +18,7 @@ module tuloma_sram (
   logic         address_clock;
   logic         data_clock;
   logic         capture_clock;
+  logic         macro_clock;
 
   // macro pin registers
   always_ff @(posedge clk) begin
@@ -60,12 +61,22 @@ module tuloma_sram (
     data_in <= write_data;
   end
 
+  // The macro takes an edge only when it is accessed: chip_enable is high before exactly those edges, and an edge
+  // with chip_enable low changes nothing in the macro but its output, which is read only in the cycle after a read.
+  // Open in reset and in scan shift, like the other gates.
+  tuloma_icg u_macro_gate (
+    .clk(clk),
+    .enable(chip_enable | rst),
+    .test_enable(scan_en),
+    .gated_clk(macro_clock)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out(data_out),
     .addr_in(address),
     .we_in(write_enable),
     .wd_in(data_in),
-    .clk(clk),
+    .clk(macro_clock),
     .ce_in(chip_enable)
   );
 

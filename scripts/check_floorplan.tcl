@@ -101,6 +101,36 @@ dict for {index inst} $banks {
   }
 }
 
+# SRAM clock gates
+# Each macro's clock pin is driven by a clock gate of its own, with nothing else on the net, standing within
+# SRAM_GATE_REACH of the pin, centre to centre along x and y.
+set gate_reach [ord::microns_to_dbu $::env(SRAM_GATE_REACH)]
+set farthest 0
+dict for {index inst} $banks {
+  set macro_pin [$inst findITerm clk]
+  set net [$macro_pin getNet]
+  set gates {}
+  set loads 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+  }
+  check {[llength $gates] == 1 && $loads == 1} "the clock pin of bank $index has [llength $gates] clock gates and $loads loads on its net"
+  foreach gate $gates {
+    lassign [$macro_pin getAvgXY] -> x y
+    set box [$gate getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    check {$distance <= $gate_reach} "[$gate getName] is [um $distance] um from the clock pin of bank $index"
+  }
+}
+puts [format "macro clock gates: the farthest %.1f um from its clock pin" [um $farthest]]
+
 # keep-outs
 set intruders 0
 foreach inst $cells {
