@@ -130,6 +130,7 @@ floorplan_image: $(FLOORPLAN_DEF) scripts/floorplan_image.py
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
 	tail -3 $(BUILD)/signoff.log
+	$(MAKE) power_breakdown
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def
 	$(MAKE) worst_paths port_paths paths_refuse_bad

@@ -9,8 +9,10 @@ RESET_CHECK_RTL ?= $(RTL_FILES)
 CLOCK_SDC ?= constraints/$(DESIGN_NAME).func.sdc
 CLOCK_CORNERS ?= SS TT FF
 TIMEBASE_NETLIST ?= $(SCAN_NETLIST)
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 
-.PHONY: checks check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase checks_refuse_bad
+.PHONY: checks check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase checks_refuse_bad \
+  power_breakdown
 
 checks: check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase
 
@@ -65,6 +67,13 @@ check_timebase:
 	@tail -1 $(CHECKS)/timebase.log | grep '^PASS' || { tail -5 $(CHECKS)/timebase.log; echo "FAIL no PASS line"; exit 1; }
 
 # every check refuses its bad input, for the reason the input was made for
+# power by group, unit and cell class from a sign-off run's per-instance report
+power_breakdown:
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_breakdown.py $(POWER_RUN) > $(CHECKS)/power_breakdown.txt 2>&1 \
+	  || { grep -E '^(FAIL|Traceback)' $(CHECKS)/power_breakdown.txt; exit 1; }
+	@head -8 $(CHECKS)/power_breakdown.txt
+
 checks_refuse_bad:
 	@mkdir -p $(CHECKS)/bad
 	@for case in "chain 4:|check_scan_shift SCAN_NETLIST=tests/cases/scan_shift_bad.v" \
@@ -72,7 +81,8 @@ checks_refuse_bad:
 	  "SLVT share|check_vt_share CHECK_LAYOUT=tests/cases/vt_share_bad.def" \
 	  "skew|check_clock_tree CHECK_LAYOUT=tests/cases/clock_tree_bad.def CLOCK_SDC=tests/cases/clock_tree_bad.sdc CLOCK_CORNERS=SS" \
 	  "timebase_out\[1\] is driven|check_timebase TIMEBASE_NETLIST=tests/cases/timebase_bad.v" \
-	  "has no components|floorplan_image FLOORPLAN_DEF=tests/cases/floorplan_image_bad.def"; do \
+	  "has no components|floorplan_image FLOORPLAN_DEF=tests/cases/floorplan_image_bad.def" \
+	  "is not parsed|power_breakdown POWER_RUN=tests/cases/power_unparsed"; do \
 	  pattern=$${case%%|*}; \
 	  target=$${case#*|}; \
 	  name=$${target%% *}; \
