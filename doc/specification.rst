@@ -181,15 +181,16 @@ wider. Registers that load every cycle take ``clk`` directly.
 From release 1.2 each SRAM macro's clock pin is also gated. The wrapper
 ``tuloma_sram`` passes ``clk`` to its macro through a ``tuloma_icg`` whose enable
 is ``chip_enable | rst`` and whose test enable is ``scan_en``. ``chip_enable`` is
-the register that drives the macro's ``ce_in``: it is high in exactly the cycles
-that end on an edge at which the macro is read or written. The macro therefore
-takes an edge for every access, in every cycle of reset and of scan shift, and
-no other. An edge with ``ce_in`` low changes nothing in the macro but
-``rd_out``, which is read only in the cycle after a read (Bank mapping), so the
-gate changes no result, and the wrapper's latency and interface stay as they
-are. The enable comes from a register of the same clock and is settled a
-clock-to-output delay after the edge, well inside the low phase in which the
-gate's latch is open.
+the register that drives the macro's ``ce_in``, so it is high in exactly the
+cycles that end on an edge at which the macro is read or written. The macro
+therefore takes an edge for every access and in every cycle of reset and of
+scan shift, and no other. An edge with ``ce_in`` low changes nothing in the
+macro but ``rd_out``, which is read only in the cycle after a read (Bank
+mapping), so the gate changes no result, and the wrapper's latency and interface
+stay as they are. In ``func`` the enable comes from ``chip_enable`` and the
+domain's synchronous reset, both registers of ``clk``. With ``test_mode`` high
+``rst`` follows the ``rst_n`` pin. The clock gating setup and hold checks at
+the gate are timed in both modes.
 
 Crossings
 ---------
@@ -337,22 +338,24 @@ Clock tree
 
 The ``clk`` pin is at the centre of the west edge. Its trunk runs east along the
 middle band on upper layers under a non-default rule and branches north and south
-into the tiers, their channels and the west column. The SRAM clock pins are
-sinks of the register tree, and any early offset given to them is documented in
-the clock tree script. ``ring_clk`` drives only the ring node in the south part
-of the column.
+into the tiers, their channels and the west column. ``ring_clk`` drives only
+the ring node in the south part of the column.
 
-From release 1.2 each SRAM clock pin sits behind its own clock gate, placed
-beside the pin (within 6 um, checked by the floorplan check). The tree builder
-would balance such a gate as a register, which puts the macro a gate delay
-after the registers: an ICGx1 driving the macro's 25 fF clock pin came 145 ps
-after the aim. The gates are therefore taken off the tree while it is built and
-then hung on it through a buffer of their own, and for each macro the clock
-tree script chooses the tree net that feeds the buffer (the net that feeds the
-nearest leaf buffer, or one of the two nets above it), the gate's size and the
-buffer's size, for the macro arrival nearest to 20 ps before the mean arrival
-of the registers at SS. The insertion and skew targets count the macro clock
-pins behind their gates.
+Each SRAM clock pin sits behind its own clock gate (Clock gating), which the
+placement puts beside the pin, within 6 um of it. The tree builder would balance
+such a gate as a register, and the macro would then come a gate delay after the
+registers, so the gates are taken off the tree while it is built and hung on it
+afterwards, each through a buffer of its own. For each macro the clock tree
+script chooses the tree net that feeds the buffer (the net that feeds the
+nearest leaf buffer, or one of the three nets above it), the gate's size and the
+buffer's size, for the arrival nearest to 20 ps before the mean arrival of the
+registers at SS. Each buffer loads the net that feeds it, which moves the
+registers' mean, so the choice is made twice, and the script stops if a macro
+then comes after the register mean or more than 40 ps before it. The early offset covers part of the 50 ps of hold that the macro
+inputs need at every corner, in place of hold buffers in the channels, and the
+paths into the macros have the setup slack for it. Hold repair at FF takes the
+rest. Run record "Release 1.2: SRAM clock gates" gives the offsets at each
+corner.
 
 The targets at SS are 350 ps or less of insertion delay and 80 ps or less of
 skew over all registers and macro clock pins. Every port register is clocked
@@ -856,6 +859,14 @@ outputs are tied low in the RTL. Clock gates take ``scan_en`` as their test
 enable to let gated registers shift. A scan shift simulation runs a pattern through
 every chain and reports each chain's length.
 
+The SRAM clock gates are open in shift as well, and the macros then take an
+edge every cycle with ``ce_in``, ``we_in``, the address and the write data taken
+from shifting flops, so memory contents are undefined after a shift. For scan
+the macros are black boxes. The enable logic of each SRAM clock gate (the OR of
+``chip_enable`` and ``rst``, the gate's enable and output) drives only the macro,
+so its stuck-at faults cannot be observed by scan, about 14 per bank. A gate
+stuck closed is found by any functional test that reads a bank.
+
 Size
 ====
 
@@ -873,17 +884,20 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``09a2278``. From there an RTL change needs a reason
-from a report, a review or a failing test, and is recorded in ``runs/``.
+from a report, a review or a failing test, and is recorded in ``runs/``. Release
+1.1 added ``QUEUE_PEAK`` (Release 1.1), and release 1.2 gates the SRAM clocks
+for the power that the release 1.1 power report shows (Release 1.2).
 
 Release 1.1
 ===========
 
 Release 1.1 adds ``QUEUE_PEAK`` and the revision byte of ``ID`` (Tuloma-FFT
 interface, Register ring) as a functional ECO on the routed database of release
-1.0. The release's RTL, testbench, constraints and stage scripts are unchanged,
-so the build of release 1.0 still gives its own final layout. The RTL and
-testbench changes are patches in ``eco/``, applied to copies under the ECO's
-build folder, and the patched RTL is synthesized with the release's settings.
+1.0, built from commit ``9547295``. There the release's RTL, testbench,
+constraints and stage scripts were unchanged, and the RTL and testbench changes
+were patches applied to copies under the ECO's build folder. From release 1.2
+on, the change is part of the RTL and the testbench, and the ECO stage stays as
+the flow for the next functional change.
 
 The ECO stage compares the new netlist with the database's, register by register,
 by simulating both on the same random words with the registers, macros and ports
@@ -914,3 +928,33 @@ configuration's goals follow from it:
 
 The new registers lengthen two core chains to 646 flops, within 10% of the
 shortest (641), and the ring chain to 292 flops.
+
+Release 1.2
+===========
+
+Release 1.2 has the function and register map of release 1.1 and draws less
+power on the workload: 50 mW or less at the typical corner, against 61.21 mW for
+release 1.1 (run record "Release 1.1 as an ECO of release 1.0"). It is a new
+layout through the whole flow with the outline, macro places, pins, power grid,
+clocks, modes and constraints of release 1.1, so its LEF abstract equals that of
+release 1.1.
+
+The power report of release 1.1 gives the eight macros 23.3 mW at their view,
+of which 21.6 mW is internal power at the clock pins, besides the 2 mW per macro
+that sign-off adds. The ``fakeram_256x128`` view charges 1.345 pJ on each rising
+and each falling clock edge whether ``ce_in`` is high or not, so an ungated
+macro takes 2.69 mW at 1 GHz. With the clock gated (Clock gating) a bank takes
+2.69 mW times the share of cycles in which it is accessed. A bank of the
+computing slot is accessed in two cycles of each four-cycle frame (Bank
+mapping), and a bank of the loading slot in at most one cycle of four, since the
+load port writes one word a cycle across the four banks. With one slot computing
+and the other loading without a break, the eight macros take at most 4 x 2.69 x
+(1/2 + 1/4) = 8.1 mW, so the gates save at least 13.4 mW at any load. On the
+workload the engine waits for loads and results between transforms, and the
+banks are accessed in about a quarter of the cycles. The gates cost their own
+clock pins and the buffers that feed them, about 0.1 mW.
+
+The run record "Release 1.2: SRAM clock gates" gives the power by group before
+and after, the gain of each change, and the timing, clock tree and IR drop
+figures beside those of release 1.1.
+

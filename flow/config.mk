@@ -38,6 +38,9 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
+# Largest span of a leaf cluster, in um. Sign-off allows 60 ps of slew at the register clock pins at TT, and a leaf
+# of 21 registers spread over 45 x 42 um of the west column reached 70.8 ps there with the tree builder's own span.
+export CTS_CLUSTER_DIAMETER = 30
 export SETUP_SLACK_MARGIN = 0
 # margin on top of what each hold check asks, the large hold of the SRAM inputs included
 export HOLD_SLACK_MARGIN = 15
@@ -47,8 +50,9 @@ export SRAM_HOLD_UNCERTAINTY = 18
 # the nearest leaf buffer's feed a macro may be fed from
 export SRAM_CLOCK_OFFSET = 20
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export SRAM_CLOCK_GATES = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
-export SRAM_CLOCK_LEVELS = 2
+export SRAM_CLOCK_GATES = ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export SRAM_CLOCK_LEVELS = 3
+export SRAM_CLOCK_ROUNDS = 2
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

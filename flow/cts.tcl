@@ -34,6 +34,7 @@ clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none
 
 # clock nets from a driver to the cells that it feeds, through the tree's buffers and inverters
@@ -144,49 +145,65 @@ proc parent_net {net} {
 }
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
-set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
+foreach buffer $sram_buffers {
+  dict set leaf_feeds [$buffer getName] [[$buffer findITerm A] getNet]
+}
 foreach macro [get_cells -hierarchical *u_macro] {
   dict set macro_clocks [string map {\\ {}} [get_name $macro]] [get_pins -of_objects $macro -filter "name == clk"]
 }
-foreach buffer $sram_buffers entry $sram_clocks {
-  set name [string map {\\ {}} [[[lindex $entry 2] getInst] getName]]
-  set gate [[lindex $entry 0] getInst]
-  set input [$buffer findITerm A]
-  set feeds [list [$input getNet]]
-  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
-    set parent [parent_net [lindex $feeds end]]
-    if {$parent eq ""} {
-      break
+
+# A buffer on a net above the leaves loads that net and moves the registers' mean, so the aim is taken again and
+# the choice made again, for SRAM_CLOCK_ROUNDS rounds in all.
+for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
+  set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+  set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
+  foreach buffer $sram_buffers entry $sram_clocks {
+    set name [string map {\\ {}} [[[lindex $entry 2] getInst] getName]]
+    set gate [[lindex $entry 0] getInst]
+    set input [$buffer findITerm A]
+    set feeds [list [dict get $leaf_feeds [$buffer getName]]]
+    for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+      set parent [parent_net [lindex $feeds end]]
+      if {$parent eq ""} {
+        break
+      }
+      lappend feeds $parent
     }
-    lappend feeds $parent
-  }
-  set best_gap inf
-  foreach feed $feeds {
-    $input disconnect
-    $input connect $feed
-    estimate_parasitics -placement
-    foreach gate_master $::env(SRAM_CLOCK_GATES) {
-      $gate swapMaster [[ord::get_db] findMaster $gate_master]
-      foreach master $::env(SRAM_CLOCK_BUFFERS) {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        set arrival [slow_arrival [dict get $macro_clocks $name]]
-        set gap [expr {abs($arrival - $target)}]
-        if {$gap < $best_gap - 0.5} {
-          set best_gap $gap
-          set chosen [list $feed $gate_master $master $arrival]
+    set best_gap inf
+    foreach feed $feeds {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      foreach gate_master $::env(SRAM_CLOCK_GATES) {
+        $gate swapMaster [[ord::get_db] findMaster $gate_master]
+        foreach master $::env(SRAM_CLOCK_BUFFERS) {
+          $buffer swapMaster [[ord::get_db] findMaster $master]
+          set gap [expr {abs([slow_arrival [dict get $macro_clocks $name]] - $target)}]
+          if {$gap < $best_gap - 0.5} {
+            set best_gap $gap
+            set chosen [list $feed $gate_master $master]
+          }
         }
       }
     }
+    lassign $chosen feed gate_master master
+    $input disconnect
+    $input connect $feed
+    $gate swapMaster [[ord::get_db] findMaster $gate_master]
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    puts [format "round %d: %s clock from %s through %s and %s, at %.1f ps for an aim of %.1f ps" $round $name \
+      [$feed getName] $master $gate_master [slow_arrival [dict get $macro_clocks $name]] $target]
   }
-  lassign $chosen feed gate_master master arrival
-  $input disconnect
-  $input connect $feed
-  $gate swapMaster [[ord::get_db] findMaster $gate_master]
-  $buffer swapMaster [[ord::get_db] findMaster $master]
-  estimate_parasitics -placement
-  puts [format "%s clock from %s through %s and %s, at %.1f ps for an aim of %.1f ps" $name [$feed getName] \
-    $master $gate_master [slow_arrival [dict get $macro_clocks $name]] $target]
+}
+
+set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+dict for {name pin} $macro_clocks {
+  set offset [expr {$mean - [slow_arrival $pin]}]
+  puts [format "%s clock %.1f ps before the register mean of %.1f ps" $name $offset $mean]
+  if {$offset < 0 || $offset > 2 * $::env(SRAM_CLOCK_OFFSET)} {
+    error "$name clock is [format %.1f $offset] ps before the register mean, outside 0 to [expr {2 * $::env(SRAM_CLOCK_OFFSET)}] ps"
+  }
 }
 
 # trunk rule
