@@ -1,5 +1,7 @@
 module tuloma_butterfly (
   input  logic         clk,
+  input  logic         scan_en,
+  input  logic [1:0]   stage_valid,
   input  logic         radix2,
   input  logic [1:0]   shift,
   input  logic [127:0] samples,
@@ -14,6 +16,8 @@ module tuloma_butterfly (
   logic signed [16:0] difference_imag [2];
   logic signed [17:0] real_out [4];
   logic signed [17:0] imag_out [4];
+  logic               sum_clock;
+  logic               shift_clock;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -23,7 +27,14 @@ module tuloma_butterfly (
   end
 
   // first adder level: pairs (x0, x2) and (x1, x3), or (x0, x1) and (x2, x3) for radix 2
-  always_ff @(posedge clk) begin
+  tuloma_icg u_sum_gate (
+    .clk(clk),
+    .enable(stage_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     sum_real[0] <= 17'(real_in[0]) + 17'(radix2 ? real_in[1] : real_in[2]);
     sum_imag[0] <= 17'(imag_in[0]) + 17'(radix2 ? imag_in[1] : imag_in[2]);
     difference_real[0] <= 17'(real_in[0]) - 17'(radix2 ? real_in[1] : real_in[2]);
@@ -59,7 +70,14 @@ module tuloma_butterfly (
   end
 
   // stage shift, which never overflows 16 bits
-  always_ff @(posedge clk) begin
+  tuloma_icg u_shift_gate (
+    .clk(clk),
+    .enable(stage_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
     for (int lane = 0; lane < 4; lane++) begin
       outputs[32 * lane +: 16] <= 16'(real_out[lane] >>> shift);
       outputs[32 * lane + 16 +: 16] <= 16'(imag_out[lane] >>> shift);

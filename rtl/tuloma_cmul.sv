@@ -1,5 +1,7 @@
 module tuloma_cmul (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic [2:0]  stage_valid,
   input  logic [31:0] value,
   input  logic [31:0] factor,
   input  logic        bypass,
@@ -41,6 +43,11 @@ module tuloma_cmul (
   logic               bypass_second;
   logic signed [15:0] round_real;
   logic signed [15:0] round_imag;
+  logic               product_clock;
+  logic               pass_first_clock;
+  logic               sum_clock;
+  logic               pass_second_clock;
+  logic               result_clock;
 
   // round half to even at bit 15, then saturate to 16 bits
   function automatic logic signed [15:0] round_saturate(input logic signed [32:0] full);
@@ -68,8 +75,19 @@ module tuloma_cmul (
   assign factor_imag_high = factor[31:24];
   assign factor_imag_low = {1'b0, factor[23:16]};
 
+  // stage_valid[k] is high while stage k holds a valid operand (value and factor, then the first registers, then the
+  // second). A bypassed operand loads only the pass registers and a multiplied one only the product registers, so
+  // bypass_first and bypass_second stay on clk to choose between them.
+
   // byte products
-  always_ff @(posedge clk) begin
+  tuloma_icg u_product_gate (
+    .clk(clk),
+    .enable(stage_valid[0] & ~bypass),
+    .test_enable(scan_en),
+    .gated_clk(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     real_real_low_low <= value[7:0] * factor[7:0];
     real_real_low_high <= value_real_low * factor_real_high;
     real_real_high_low <= value_real_high * factor_real_low;
@@ -86,12 +104,32 @@ module tuloma_cmul (
     imag_real_low_high <= value_imag_low * factor_real_high;
     imag_real_high_low <= value_imag_high * factor_real_low;
     imag_real_high_high <= value_imag_high * factor_real_high;
+  end
+
+  tuloma_icg u_pass_first_gate (
+    .clk(clk),
+    .enable(stage_valid[0] & bypass),
+    .test_enable(scan_en),
+    .gated_clk(pass_first_clock)
+  );
+
+  always_ff @(posedge pass_first_clock) begin
     pass_first <= value;
+  end
+
+  always_ff @(posedge clk) begin
     bypass_first <= bypass;
   end
 
   // full products, real part a*c - b*d and imaginary part a*d + b*c
-  always_ff @(posedge clk) begin
+  tuloma_icg u_sum_gate (
+    .clk(clk),
+    .enable(stage_valid[1] & ~bypass_first),
+    .test_enable(scan_en),
+    .gated_clk(sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     sum_real <= (33'(real_real_high_high) <<< 16) - (33'(imag_imag_high_high) <<< 16)
               + (33'(real_real_low_high) <<< 8) + (33'(real_real_high_low) <<< 8)
               - (33'(imag_imag_low_high) <<< 8) - (33'(imag_imag_high_low) <<< 8)
@@ -100,14 +138,35 @@ module tuloma_cmul (
               + (33'(real_imag_low_high) <<< 8) + (33'(real_imag_high_low) <<< 8)
               + (33'(imag_real_low_high) <<< 8) + (33'(imag_real_high_low) <<< 8)
               + 33'({1'b0, real_imag_low_low}) + 33'({1'b0, imag_real_low_low});
+  end
+
+  tuloma_icg u_pass_second_gate (
+    .clk(clk),
+    .enable(stage_valid[1] & bypass_first),
+    .test_enable(scan_en),
+    .gated_clk(pass_second_clock)
+  );
+
+  always_ff @(posedge pass_second_clock) begin
     pass_second <= pass_first;
+  end
+
+  always_ff @(posedge clk) begin
     bypass_second <= bypass_first;
   end
 
   assign round_real = round_saturate(sum_real);
   assign round_imag = round_saturate(sum_imag);
 
-  always_ff @(posedge clk) begin
+  // rounded or passed result
+  tuloma_icg u_result_gate (
+    .clk(clk),
+    .enable(stage_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk(result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     product <= bypass_second ? pass_second : {round_imag, round_real};
   end
 

@@ -55,6 +55,8 @@ module tuloma_engine (
   logic         tag_first [3];
   logic         tag_last [3];
   logic [9:0]   butterfly_next;
+  logic         butterfly_next_valid;
+  logic         select_valid;
   logic         sample_valid;
   logic [1:0]   sample_cycle;
   logic [1:0]   sample_base;
@@ -78,6 +80,10 @@ module tuloma_engine (
   logic         write_valid;
   logic         large_any;
   logic         medium_any;
+  logic         tag_clock;
+  logic         address_clock;
+  logic         factor_clock;
+  logic         side_clock;
 
   tuloma_sequencer u_sequencer (
     .clk(clk),
@@ -146,7 +152,14 @@ module tuloma_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tuloma_icg u_tag_gate (
+    .clk(clk),
+    .enable(launch_valid | tag_valid[0] | tag_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
     tag_frame[0] <= launch_frame;
     tag_base[0] <= launch_base;
     tag_first[0] <= launch_first;
@@ -172,6 +185,8 @@ module tuloma_engine (
     .frame_last(tag_last[2]),
     .read_words(read_words),
     .butterfly_next(butterfly_next),
+    .butterfly_next_valid(butterfly_next_valid),
+    .select_valid(select_valid),
     .sample_valid(sample_valid),
     .sample_cycle(sample_cycle),
     .sample_base(sample_base),
@@ -187,6 +202,8 @@ module tuloma_engine (
 
   tuloma_butterfly u_butterfly (
     .clk(clk),
+    .scan_en(scan_en),
+    .stage_valid({side_valid[0], sample_valid}),
     .radix2(radix2),
     .shift(shift),
     .samples(samples),
@@ -194,13 +211,25 @@ module tuloma_engine (
   );
 
   // twiddle index (butterfly number << (10 - p)) mod 1024, ready with the butterfly outputs
-  always_ff @(posedge clk) begin
+  tuloma_icg u_address_gate (
+    .clk(clk),
+    .enable(butterfly_next_valid),
+    .test_enable(scan_en),
+    .gated_clk(address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     twiddle_address <= butterfly_next << (4'd10 - position);
+  end
+
+  always_ff @(posedge clk) begin
     twiddle_zero <= {twiddle_zero[0], twiddle_address == 10'd0};
   end
 
   tuloma_twiddle_rom u_twiddle (
     .clk(clk),
+    .scan_en(scan_en),
+    .stage_valid({sample_valid, select_valid}),
     .address(twiddle_address),
     .twiddle1(twiddle[1]),
     .twiddle2(twiddle[2]),
@@ -209,7 +238,14 @@ module tuloma_engine (
 
   // multiplier factors
   // output 0 and every W^0 pass unchanged, while the last stage rotates all four by the coefficient
-  always_ff @(posedge clk) begin
+  tuloma_icg u_factor_gate (
+    .clk(clk),
+    .enable(side_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(factor_clock)
+  );
+
+  always_ff @(posedge factor_clock) begin
     for (int lane = 1; lane < 4; lane++) begin
       twiddle_factor[lane] <= final_stage ? coefficient : twiddle[lane];
     end
@@ -227,6 +263,8 @@ module tuloma_engine (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     tuloma_cmul u_cmul (
       .clk(clk),
+      .scan_en(scan_en),
+      .stage_valid(side_valid[3:1]),
       .value(butterfly_out[32 * lane +: 32]),
       .factor(factor[lane]),
       .bypass(bypass[lane]),
@@ -244,7 +282,14 @@ module tuloma_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tuloma_icg u_side_gate (
+    .clk(clk),
+    .enable(sample_valid | side_valid[0] | side_valid[1] | side_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk(side_clock)
+  );
+
+  always_ff @(posedge side_clock) begin
     side_cycle[0] <= sample_cycle;
     side_base[0] <= sample_base;
     side_first[0] <= sample_first;

@@ -11,6 +11,8 @@ module tuloma_transpose (
   input  logic         frame_last,
   input  logic [511:0] read_words,
   output logic [9:0]   butterfly_next,
+  output logic         butterfly_next_valid,
+  output logic         select_valid,
   output logic         sample_valid,
   output logic [1:0]   sample_cycle,
   output logic [1:0]   sample_base,
@@ -28,7 +30,9 @@ module tuloma_transpose (
   localparam logic [1:0] STRADDLED = 2'd1;
 
   logic       frame_clock;
-  logic       select_valid;
+  logic       select_clock;
+  logic       sample_clock;
+  logic       source_clock;
   logic [1:0] select_cycle;
   logic [7:0] held_frame;
   logic [1:0] held_base;
@@ -62,6 +66,7 @@ module tuloma_transpose (
   assign cycle_next = frame_valid ? 2'd0 : select_cycle + 2'd1;
   assign base_next = frame_valid ? frame_base : held_base;
   assign butterfly_next = {frame_valid ? frame_number : held_frame, cycle_next};
+  assign butterfly_next_valid = frame_valid | (select_valid & (select_cycle != 2'd3));
 
   always_comb begin
     for (int input_index = 0; input_index < 4; input_index++) begin
@@ -94,12 +99,19 @@ module tuloma_transpose (
       select_cycle <= 2'd0;
     end
     else begin
-      select_valid <= frame_valid | (select_valid & (select_cycle != 2'd3));
+      select_valid <= butterfly_next_valid;
       select_cycle <= cycle_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  tuloma_icg u_select_gate (
+    .clk(clk),
+    .enable(butterfly_next_valid),
+    .test_enable(scan_en),
+    .gated_clk(select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
     select <= select_next;
   end
 
@@ -113,7 +125,14 @@ module tuloma_transpose (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tuloma_icg u_sample_gate (
+    .clk(clk),
+    .enable(select_valid),
+    .test_enable(scan_en),
+    .gated_clk(sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     sample_cycle <= select_cycle;
     sample_base <= held_base;
     sample_first <= held_first;
@@ -160,7 +179,14 @@ module tuloma_transpose (
     end
   end
 
-  always_ff @(posedge clk) begin
+  tuloma_icg u_source_gate (
+    .clk(clk),
+    .enable(result_valid),
+    .test_enable(scan_en),
+    .gated_clk(source_clock)
+  );
+
+  always_ff @(posedge source_clock) begin
     source <= source_next;
   end
 
