@@ -192,6 +192,84 @@ domain's synchronous reset, both registers of ``clk``. With ``test_mode`` high
 ``rst`` follows the ``rst_n`` pin. The clock gating setup and hold checks at
 the gate are timed in both modes.
 
+The data registers of the compute engine are gated by the valid bits of its
+pipeline. These registers have no reset, and every use of their contents is
+qualified by a valid bit one stage further on: the next gated group, the
+write-back gather of the transpose buffer, the peak registers (``write_valid``)
+and ``res_data`` (loaded on ``beat_valid``). A group's enable is high in every
+cycle that ends on an edge at which the group captures data that is used later,
+so each register holds, whenever it is read, the value it would hold on ``clk``.
+In the other cycles it keeps stale data that nothing reads. Results, latency and
+interfaces are therefore unchanged. The valid bits, the registers with a reset,
+``twiddle_zero``, and each multiplier's ``bypass_first`` and ``bypass_second``
+stay on ``clk``. Every enable is a register or an AND or OR of a few, and is
+settled early in the low phase of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Instance
+     - Registers
+     - Enable
+   * - ``u_engine``
+     - ``tag_frame``, ``tag_base``, ``tag_first``, ``tag_last``
+     - ``launch_valid | tag_valid[0] | tag_valid[1]``
+   * - ``u_engine.u_transpose``
+     - ``select``
+     - ``butterfly_next_valid``
+   * - ``u_engine``
+     - ``twiddle_address``
+     - ``butterfly_next_valid``
+   * - ``u_engine.u_transpose``
+     - ``samples``, ``sample_cycle``, ``sample_base``, ``sample_first``,
+       ``sample_last``
+     - ``select_valid``
+   * - ``u_engine.u_twiddle``
+     - ``quarter``, ``bank1`` to ``bank3``
+     - ``select_valid``
+   * - ``u_engine.u_twiddle``
+     - ``twiddle1`` to ``twiddle3``
+     - ``sample_valid``
+   * - ``u_engine.u_butterfly``
+     - First adder level
+     - ``sample_valid``
+   * - ``u_engine.u_butterfly``
+     - ``outputs``
+     - ``side_valid[0]``
+   * - ``u_engine``
+     - ``twiddle_factor``, ``bypass``
+     - ``side_valid[0]``
+   * - ``u_engine``
+     - ``side_cycle``, ``side_base``, ``side_first``, ``side_last``
+     - ``sample_valid | side_valid[0] | side_valid[1] | side_valid[2]``
+   * - ``u_engine.g_lane[*].u_cmul``
+     - Byte products
+     - ``side_valid[1] & ~bypass``
+   * - ``u_engine.g_lane[*].u_cmul``
+     - ``pass_first``
+     - ``side_valid[1] & bypass``
+   * - ``u_engine.g_lane[*].u_cmul``
+     - ``sum_real``, ``sum_imag``
+     - ``side_valid[2] & ~bypass_first``
+   * - ``u_engine.g_lane[*].u_cmul``
+     - ``pass_second``
+     - ``side_valid[2] & bypass_first``
+   * - ``u_engine.g_lane[*].u_cmul``
+     - ``product``
+     - ``side_valid[3]``
+   * - ``u_engine.u_transpose``
+     - ``source``
+     - ``result_valid``
+
+``butterfly_next_valid`` is ``frame_valid | (select_valid & (select_cycle !=
+3))``, the next value of ``select_valid``, and is high in the cycle before each
+butterfly's read select and twiddle address are used. A multiplier lane loads
+its byte products and full products only for an operand that is multiplied, and
+its pass registers only for one that bypasses the multiplier, because the
+output takes one or the other on ``bypass_second``. Lane 0 bypasses in every
+inner stage, so its product registers take edges only in the last stage.
+
 Crossings
 ---------
 
