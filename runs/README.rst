@@ -157,6 +157,17 @@ sign-off report where sign-off ran.
      - 8,046
      - SIGNOFF PASS for both, release bars on the ECO, release 1.0 final DEF
        identical
+   * - Valid gating of the engine data path
+     - ``7128e87``
+     - die 153.9 x 246.24
+     - power, slack, clocks and electrical sign-off
+     - +30.2
+     - 0
+     - +12.0
+     - not checked
+     - not checked
+     - not checked
+     - the four checks passed, ``power_mw`` 42.46
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
