@@ -56,6 +56,10 @@ export SRAM_CLOCK_ROUNDS = 2
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25
+# margins of the repair on the extracted routing: hold in ps, slew in % of the limit (extraction left scan enable
+# pins 2.8% over the slew limit at SS)
+export ROUTED_HOLD_MARGIN = 5
+export ROUTED_SLEW_MARGIN = 10
 
 # fill
 # each row segment takes fillers of its neighbours' threshold voltage
