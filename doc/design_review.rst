@@ -11,7 +11,8 @@ that is fixed in it. C5 and C6 were found while the testbench and the RTL were
 brought together, and were fixed in the same way. No target was relaxed. E1 to
 E5 were found when the release 1.1 change (``QUEUE_PEAK`` and the revision in
 ``ID``) was reviewed with only the requirements, the specification and the RTL
-change in hand.
+change in hand. P1 to P8 were found in the same way in the release 1.2 change
+that gates the SRAM clocks, with the placement and clock tree scripts in hand.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +267,67 @@ change in hand.
        ``STATUS`` occupancy, and that two reads can return different copies.
      - ``test=queue_peak`` fill and drain, peak and ``STATUS`` read at each
        step
+   * - P1
+     - The placement puts each SRAM clock gate off the row grid and fixes it,
+       and a fixed cell off the grid is not legalized.
+     - none
+     - No change. The gates join the port registers that are released for
+       legalization before the first detailed placement.
+     - ``check_placement`` in the placement, clock tree and route stages of
+       the release build, and the floorplan check on the final layout (every
+       gate within 6 um of its pin)
+   * - P2
+     - The clock tree script may size a gate up to ICGx8DC, which keeps its
+       origin and grows 0.63 um into the macro halo on west-facing pins.
+     - none
+     - No change. The clock tree stage legalizes after sizing, and the
+       floorplan check counts cells inside a halo on the final layout.
+     - floorplan check on the final layout of the release (no cell inside a
+       halo)
+   * - P3
+     - The macro arrival is aimed at SS, while hold at the macro inputs binds
+       at FF, where the macro's 50 ps hold stays and the registers get faster.
+     - low
+     - The aim stays at SS, and hold repair at FF takes what the offset
+       leaves. The run record gives the macro offsets and the hold at the
+       macro inputs at FF.
+     - sign-off ``slack`` at FF on the release layout, run record "Release
+       1.2: SRAM clock gates"
+   * - P4
+     - The script took the register mean once, while the buffers it hangs
+       on nets above the leaves move that mean, and it never checked the
+       result.
+     - medium
+     - The choice is made in two rounds, each with the mean taken again, and
+       the stage stops if a macro comes after the mean or more than 40 ps
+       before it. A first layout had the north macros 9 to 16 ps early where
+       20 was aimed at.
+     - clock tree stage log of the release build (offsets 18.9 to 21.5 ps)
+   * - P5
+     - The enable logic of each SRAM clock gate drives only the macro, a
+       black box for scan, so its stuck-at faults cannot be observed.
+     - low
+     - The Test section states it, and that the macros are written at random
+       during shift. A gate stuck closed is found by any functional read.
+     - none for scan (listed as open in the README)
+   * - P6
+     - The text said that the gate's enable comes from one register and
+       named the wrong clock phase.
+     - low
+     - The Clock gating section names both sources of the enable and the
+       clock gating checks.
+     - sign-off ``slack`` (clock gating checks in both modes)
+   * - P7
+     - The Clock tree section still called the macro pins sinks of the
+       register tree, and gave figures without a run.
+     - low
+     - The section was rewritten, with the figures from the run record.
+     - run record "Release 1.2: SRAM clock gates"
+   * - P8
+     - The release was not described and its reason was not given.
+     - medium
+     - The specification's Release 1.2 section derives the saving from the
+       access pattern, and the README's release table gives the commit from
+       which each release builds.
+     - run record "Release 1.2: SRAM clock gates"
+
