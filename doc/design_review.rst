@@ -12,7 +12,12 @@ brought together, and were fixed in the same way. No target was relaxed. E1 to
 E5 were found when the release 1.1 change (``QUEUE_PEAK`` and the revision in
 ``ID``) was reviewed with only the requirements, the specification and the RTL
 change in hand. P1 to P8 were found in the same way in the release 1.2 change
-that gates the SRAM clocks, with the placement and clock tree scripts in hand.
+that gates the SRAM clocks, with the placement and clock tree scripts in hand,
+and Q1 to Q4 in the release 1.2 change that gates the engine's data path. That
+review compared the gated engine with the ungated one cycle by cycle over 160
+transforms of every size, with suspends and core resets in mid-transform, and
+with every gated register made unknown while its gate was closed, and found no
+difference.
 
 .. list-table::
    :header-rows: 1
@@ -330,4 +335,31 @@ that gates the SRAM clocks, with the placement and clock tree scripts in hand.
        access pattern, and the README's release table gives the commit from
        which each release builds.
      - run record "Release 1.2: SRAM clock gates"
+   * - Q1
+     - The RTL freeze and Release 1.2 sections gave no reason or figure for
+       the gating of the engine's data path.
+     - low
+     - Both sections name the change, its reason and its run record.
+     - run record "Valid gating of the engine data path"
+   * - Q2
+     - The list of uses qualified by a valid bit left out registers and gate
+       enables that read gated data without one.
+     - low
+     - The Clock gating section lists them and says why stale data in them
+       changes no result.
+     - the testbench's 12 runs on the gated RTL and netlists
+   * - Q3
+     - The text said that lane 0's product registers take edges only in the
+       last stage, which is true of its byte products and sums, not of its
+       ``product`` register.
+     - low
+     - The sentence was corrected.
+     - none needed
+   * - Q4
+     - A gate that opens more often than needed changes no result, so no
+       functional test catches it, and the testbench checks results, not that
+       each gated register holds its ungated value when read.
+     - low
+     - No change. The gates' effect is measured by the power check.
+     - listed as open in the README
 

@@ -268,7 +268,15 @@ butterfly's read select and twiddle address are used. A multiplier lane loads
 its byte products and full products only for an operand that is multiplied, and
 its pass registers only for one that bypasses the multiplier, because the
 output takes one or the other on ``bypass_second``. Lane 0 bypasses in every
-inner stage, so its product registers take edges only in the last stage.
+inner stage, so its byte products and sums take edges only in the last stage,
+while its ``product`` register takes one for every valid operand.
+
+A few registers and gate enables read gated data without a valid bit of their
+own: ``twiddle_zero``, ``bypass_first`` and ``bypass_second``, the enables of
+the multiplier lanes' gates, and ``frame_done``, ``beat_first`` and
+``beat_last``. Each of them either stays on ``clk`` and is used only together
+with a valid bit, or feeds a gate whose register is then read only under one,
+so stale data in them changes no result.
 
 Crossings
 ---------
@@ -964,7 +972,8 @@ RTL freeze
 The RTL is frozen at commit ``09a2278``. From there an RTL change needs a reason
 from a report, a review or a failing test, and is recorded in ``runs/``. Release
 1.1 added ``QUEUE_PEAK`` (Release 1.1), and release 1.2 gates the SRAM clocks
-for the power that the release 1.1 power report shows (Release 1.2).
+and the compute engine's data path registers for the power that the release
+1.1 power report shows (Release 1.2).
 
 Release 1.1
 ===========
@@ -1028,9 +1037,18 @@ mapping), and a bank of the loading slot in at most one cycle of four, since the
 load port writes one word a cycle across the four banks. With one slot computing
 and the other loading without a break, the eight macros take at most 4 x 2.69 x
 (1/2 + 1/4) = 8.1 mW, so the gates save at least 13.4 mW at any load. On the
-workload the engine waits for loads and results between transforms, and the
-banks are accessed in about a quarter of the cycles. The gates cost their own
-clock pins and the buffers that feed them, about 0.1 mW.
+workload the engine carries valid data in 93.5% of the cycles, the two slots
+take turns at computing, and the loading slot takes a word in a few percent of
+the cycles, so a bank is accessed in about a quarter of the cycles and the
+eight macros take about 5.2 mW at their view. The gates cost their own clock
+pins and the buffers that feed them, about 0.1 mW.
+
+The compute engine's data path registers are gated by the valid bits of its
+pipeline (Clock gating). Because the engine is busy in most cycles, most of
+that gain comes from the multiplier lanes, whose product registers load only
+for operands that are multiplied and whose pass registers load only for
+operands that bypass the multiplier (run record "Valid gating of the engine
+data path").
 
 The run record "Release 1.2: SRAM clock gates" gives the power by group before
 and after, the gain of each change, and the timing, clock tree and IR drop

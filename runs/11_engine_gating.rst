@@ -2,11 +2,59 @@ Valid gating of the engine data path
 ====================================
 
 The data path registers of the compute engine were moved behind clock gates
-enabled by the valid bits of the pipeline (commit ``7128e87``, groups and
-enables in the specification, section Clock gating). The layout was rebuilt
+enabled by the valid bits of the pipeline (commit ``f52fe1a``, on the layout
+flow of commit ``5945e6d``, groups and enables in the Tuloma-FFT
+specification, Clock gating). The layout was rebuilt
 from synthesis with the flow settings unchanged, and the ``power``, ``slack``,
 ``clocks`` and ``electrical`` checks of sign-off ran on it. The ``lock``,
 ``design``, ``bench``, ``coverage`` and ``mutants`` checks ran on the RTL.
+The layout of commit ``5945e6d`` was rebuilt in the same way for comparison,
+and only its ``power`` check was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power (mW)
+     - ``5945e6d``
+     - ``f52fe1a``
+     - Change
+   * - ``power_mw``
+     - 44.131
+     - 42.460
+     - -1.671
+   * - Flip-flops
+     - 8.688
+     - 7.383
+     - -1.305
+   * - Clock (tree buffers and gates)
+     - 3.128
+     - 3.285
+     - +0.157
+   * - Clock gates (104 and 135)
+     - 0.277
+     - 0.535
+     - +0.258
+   * - Combinational
+     - 9.839
+     - 9.309
+     - -0.530
+   * - Flip-flops of ``u_engine.g_lane[*].u_cmul``
+     - 3.716
+     - 2.530
+     - -1.186
+   * - Flip-flops of ``u_engine.u_twiddle``
+     - 0.764
+     - 0.739
+     - -0.025
+   * - Flip-flops of ``u_engine.u_butterfly``
+     - 0.677
+     - 0.665
+     - -0.012
+   * - Flip-flops of ``u_engine.u_transpose``
+     - 0.798
+     - 0.763
+     - -0.035
 
 Results
 -------

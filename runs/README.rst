@@ -158,7 +158,7 @@ sign-off report where sign-off ran.
      - SIGNOFF PASS for both, release bars on the ECO, release 1.0 final DEF
        identical
    * - Valid gating of the engine data path
-     - ``7128e87``
+     - ``f52fe1a``
      - die 153.9 x 246.24
      - power, slack, clocks and electrical sign-off
      - +30.2
@@ -167,7 +167,7 @@ sign-off report where sign-off ran.
      - not checked
      - not checked
      - not checked
-     - the four checks passed, ``power_mw`` 42.46
+     - the four checks passed, ``power_mw`` 42.46 against 44.13 for ``5945e6d``
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
