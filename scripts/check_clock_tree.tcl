@@ -186,6 +186,12 @@ dict for {clock entries} $arrivals {
 
   puts [format "%-8s %5d pins (%d macro), insertion %.1f ps, earliest %.1f ps, skew %.1f ps, mean %.1f ps" $clock \
     [llength $values] [expr {[llength $values] - [llength $register_values]}] $latest $earliest $skew $mean]
+  foreach entry $entries {
+    lassign $entry name kind arrival
+    if {$kind ne "register"} {
+      puts [format "%-8s macro pin %s at %.1f ps, %.1f ps before the mean" $clock $name $arrival [expr {$mean - $arrival}]]
+    }
+  }
   set worst_port [expr {$worst_name eq "" ? "" : [dict get $port_registers $worst_name]}]
   puts [format "%-8s %5d port registers, worst %+.1f ps from the mean (%s at %s)" $clock $port_count $worst_offset \
     $worst_name $worst_port]
