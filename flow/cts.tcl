@@ -14,16 +14,7 @@ set sram_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     set macro_pin [$inst findITerm clk]
-    set gate ""
-    foreach iterm [[$macro_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate eq ""} {
-      error "the clock pin of [$inst getName] has no clock gate of its own"
-    }
-    set pin [$gate findITerm CLK]
+    set pin [[macro_clock_gate $inst] findITerm CLK]
     lappend sram_clocks [list $pin [$pin getNet] $macro_pin]
     $pin disconnect
   }

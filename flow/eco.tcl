@@ -325,17 +325,7 @@ foreach name [lsort -unique $touched_nets] {
     incr rerouted
   }
 }
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-  }
-}
+incr rerouted [unroute_cells [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [continue] : $inst}}]]
 puts "eco: wires of $rerouted nets taken out"
 foreach {inst status} $release_cells {
   $inst setDoNotTouch 0

@@ -37,3 +37,29 @@ if {[info exists ::env(CORNERS)]} {
 
 # flops without a scan twin, latches and the kit's weak cells
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# the clock gate in front of an SRAM's clock pin
+proc macro_clock_gate {macro} {
+  foreach iterm [[[$macro findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "the clock pin of [$macro getName] has no clock gate of its own"
+}
+
+# takes the wires off every signal net of the given cells, and returns how many
+proc unroute_cells {insts} {
+  set count 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+

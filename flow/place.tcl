@@ -76,15 +76,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set macro_pin [$inst findITerm clk]
-  set gate ""
-  foreach iterm [[$macro_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-      set gate [$iterm getInst]
-    }
-  }
-  if {$gate eq ""} {
-    error "the clock pin of [$inst getName] has no clock gate of its own"
-  }
+  set gate [macro_clock_gate $inst]
   lassign [$macro_pin getAvgXY] -> pin_x pin_y
   set box [$inst getBBox]
   set master [$gate getMaster]

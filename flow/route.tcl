@@ -66,18 +66,7 @@ foreach {inst status} $routed_cells {
 }
 check_placement -verbose
 set routed [dict create {*}$routed_cells]
-set rerouted 0
-foreach inst [$block getInsts] {
-  if {![dict exists $routed $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-  }
-}
+set rerouted [unroute_cells [lmap inst [$block getInsts] {expr {[dict exists $routed $inst] ? [continue] : $inst}}]]
 puts "repair on the extracted routing: [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, wires of $rerouted nets taken out"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_route_congestion.rpt
 detailed_route -output_drc $::env(STAGE_DIR)/5_route_drc.rpt -verbose 1
