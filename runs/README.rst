@@ -168,6 +168,19 @@ sign-off report where sign-off ran.
      - not checked
      - not checked
      - the four checks passed, ``power_mw`` 42.46 against 44.13 for ``5945e6d``
+   * - Release 1.2: SRAM clock gates
+     - ``8ad0462``
+     - die 153.9 x 246.24
+     - recorded sign-off, release sign-off, own and view checks, hand-off,
+       clean rebuilds of ``8ad0462`` and ``0de7777``
+     - +47.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,218
+     - SIGNOFF PASS, ``power_mw`` 42.33 against 61.21 for release 1.1, final
+       DEF identical from both clean rebuilds
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
