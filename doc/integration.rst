@@ -44,9 +44,9 @@ Clocks and resets
 
 ``clk`` enters at the centre of the west edge and ``ring_clk`` beside it. Port
 budgets count from the mean clock arrival at the block's registers, which is
-222.0 ps at SS, 162.3 ps at TT and 128.6 ps at FF (run record "Release
-1.0"). The chip balances the four instances to that figure, and every port
-register is within 9 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
+236.2 ps at SS, 172.0 ps at TT and 135.7 ps at FF (run record "Release 1.2:
+SRAM clock gates"). The chip balances the four instances to that figure, and
+every port register is within 19 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either may be asserted at any
 time, and both are synchronized inside the block.
 
@@ -63,7 +63,7 @@ Test
 ====
 
 ``scan_in[15:0]`` and ``scan_out[15:0]`` are on the east edge. Chains 0 to 14
-run on ``clk`` with 641 or 642 flops each, and chain 15 on ``ring_clk`` with 287.
+run on ``clk`` with 641 or 642 flops each, and chain 15 on ``ring_clk`` with 292.
 Every flop has only an inverting output, so a chain inverts at each hop, and
 the number of inversions between pins depends on the chain. Shift with
 ``scan_en`` and ``test_mode`` at 1 and both clocks at 100 MHz.
@@ -72,11 +72,11 @@ Views
 =====
 
 ``make handoff`` collects the views in ``build/tuloma_fft/handoff`` and fails
-if any of them is missing or empty. The views of release 1.1 have the same
-names and lie in ``build/tuloma_fft_eco1/handoff`` (``make handoff ECO=eco1``).
-Its abstract and pin order equal those of release 1.0, so a floorplan built
-for release 1.0 takes release 1.1 unchanged. The GDS, netlist, parasitics,
-timing models and constraints are replaced.
+if any of them is missing or empty. The abstract and pin order of release 1.2
+equal those of releases 1.0 and 1.1, so a floorplan built for an earlier
+release takes release 1.2 unchanged. The GDS, netlist, parasitics, timing
+models and constraints are replaced, and the chip's power budget takes the
+block's lower power (the README's figures).
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ Port budgets
 Each port budget of the interface is met on the release layout. The table
 names the path that limits each budget, from ``make port_paths`` on the
 sign-off netlist and parasitics with the functional constraints (run record
-"Release 1.0"), setup at SS and hold at FF. The full list is
+"Release 1.2: SRAM clock gates"), setup at SS and hold at FF. The full list is
 ``runs/port_paths.txt``.
 
 .. list-table::
@@ -196,60 +196,60 @@ sign-off netlist and parasitics with the functional constraints (run record
      - Hold at FF, limiting path
      - Slack (ps)
    * - Descriptor in
-     - ``desc_data[63]`` to ``u_desc_port.port_data[63]``
-     - 351.9
-     - ``desc_data[70]`` to ``u_desc_port.port_data[70]``
-     - 19.9
+     - ``desc_data[0]`` to ``u_desc_port.port_data[0]``
+     - 362.0
+     - ``desc_data[23]`` to ``u_desc_port.port_data[23]``
+     - 13.7
    * - Descriptor out
      - ``u_desc_port.desc_ready`` to ``desc_ready``
-     - 312.5
+     - 309.1
      - ``desc_ready``
-     - 91.6
+     - 93.2
    * - Fetch in
-     - ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[10]``
-     - 61.8
-     - ``fetch_rsp_valid`` to ``u_fetch.response_valid``
-     - 18.9
+     - ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[0]``
+     - 51.3
+     - ``fetch_rsp_data[15]`` to ``u_fetch.response_data[15]``
+     - 14.4
    * - Fetch out
      - ``u_fetch.fetch_req_addr[10]`` to ``fetch_req_addr[10]``
-     - 117.3
-     - ``fetch_req_addr[2]``
-     - 60.8
+     - 116.8
+     - ``fetch_req_addr[6]``
+     - 58.8
    * - Result out
-     - ``u_result.res_data[7]`` to ``res_data[7]``
-     - 295.0
-     - ``res_data[124]``
-     - 63.3
+     - ``u_result.res_exponent[3]`` to ``res_exponent[3]``
+     - 301.1
+     - ``res_data[120]``
+     - 60.4
    * - Timebase in
-     - ``timebase_in[2]`` to ``u_timebase.timebase[2]``
-     - 98.0
-     - ``timebase_in[9]``
-     - 30.3
+     - ``timebase_in[19]`` to ``u_timebase.timebase[19]``
+     - 116.9
+     - ``timebase_in[14]`` to ``u_timebase.timebase[14]``
+     - 27.9
    * - Timebase out
-     - ``u_timebase.timebase[10]`` to ``timebase_out[10]``
-     - 127.2
-     - ``timebase_out[19]``
-     - 57.5
+     - ``u_timebase.timebase[18]`` to ``timebase_out[18]``
+     - 119.6
+     - ``timebase_out[3]``
+     - 60.5
    * - Ring in
-     - ``ring_in_data[43]`` to ``u_ring_node.in_data[43]``
-     - 4480.5
-     - ``ring_in_data[13]``
-     - 45.6
+     - ``ring_in_data[10]`` to ``u_ring_node.in_data[10]``
+     - 4548.5
+     - ``ring_in_data[25]`` to ``u_ring_node.in_data[25]``
+     - 35.6
    * - Ring out
-     - ``u_ring_node.ring_out_data[14]`` to ``ring_out_data[14]``
-     - 4654.1
-     - ``ring_out_data[32]``
-     - 79.6
+     - ``u_ring_node.ring_out_data[37]`` to ``ring_out_data[37]``
+     - 4680.5
+     - ``ring_out_data[0]``
+     - 71.0
    * - Scan in
-     - ``scan_in[3]`` to ``u_fetch.first_address[0]``
-     - 222.6
-     - ``scan_in[10]`` to ``u_engine.u_butterfly.outputs[56]``
-     - 17.2
+     - ``scan_in[4]`` to ``u_fetch.load_data[66]``
+     - 189.6
+     - ``scan_in[10]`` to ``u_engine.g_lane[0].u_cmul.sum_imag[24]``
+     - 21.0
    * - Scan out
-     - ``u_engine.u_banks.read_words[252]`` to ``scan_out[3]``
-     - 161.4
-     - ``scan_out[1]``
-     - 66.1
+     - ``u_engine.u_transpose.g_gather[4].gathered[20]`` to ``scan_out[6]``
+     - 153.3
+     - ``scan_out[4]``
+     - 65.7
 
 The fetch budget is the tightest: ``fetch_req_ready`` reaches the request
 address registers through one multiplexer level, as the interface allows. The
@@ -293,7 +293,7 @@ Column timing
 A column of four routed instances, each with its extracted parasitics and the
 block's constraints on the outer ports, meets setup and hold in both modes at
 SS, TT and FF, and its worst paths are those of the block alone (run record
-"Release 1.0"). Every instance takes the same clock edge at its ``clk`` and
+"Release 1.2: SRAM clock gates"). Every instance takes the same clock edge at its ``clk`` and
 ``ring_clk`` pins, so skew between adjacent instances comes out of the chained
 margins below. The lower instance's clock may arrive later than the upper
 one's by less than the hold margin, and earlier by less than the setup margin.
@@ -306,10 +306,10 @@ one's by less than the hold margin, and earlier by less than the setup margin.
      - TT
      - FF
    * - Timebase
-     - 591.3 / 188.3
-     - 693.4 / 140.1
-     - 748.5 / 110.2
+     - 588.1 / 177.6
+     - 692.1 / 133.9
+     - 746.0 / 108.0
    * - Register ring
-     - 9223.1 / 302.8
-     - 9483.8 / 210.2
-     - 9626.9 / 154.9
+     - 9259.4 / 254.1
+     - 9501.2 / 179.0
+     - 9633.8 / 133.2
