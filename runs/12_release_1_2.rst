@@ -128,8 +128,8 @@ Recorded sign-off
       setup_slack_ns=0.046985 hold_slack_ns=0.012125 ... die_aspect=1.6 core_utilization_pct=53.759
 
 A clean clone of ``8ad0462`` rebuilt the same final DEF (SHA-256
-``909cac91...``), and so did a clean clone of ``0de7777``, which folds two
-repeated blocks of the stage scripts into procedures. Every own check passed,
+``909cac91...``), and so did a clean clone with the stage scripts of
+``9c6a6ef``, which fold two repeated blocks into procedures. Every own check passed,
 and each failed on its bad input: the power breakdown, scan shift through all
 16 chains, the four-state reset, SLVT share, clock tree, timebase structure,
 floorplan and scan (every macro clock gate within 4.4 um of its pin), worst

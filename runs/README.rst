@@ -172,7 +172,7 @@ sign-off report where sign-off ran.
      - ``8ad0462``
      - die 153.9 x 246.24
      - recorded sign-off, release sign-off, own and view checks, hand-off,
-       clean rebuilds of ``8ad0462`` and ``0de7777``
+       clean rebuilds of ``8ad0462`` and of the stage scripts of ``9c6a6ef``
      - +47.0
      - 0
      - +12.1
