@@ -4,7 +4,7 @@ require_inputs $::env(NETLIST)
 read_kit_views SS
 read_verilog $::env(NETLIST)
 link_design $design
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 
 proc repeater_kind {pin} {
   set cell [get_property [get_cells -of_objects $pin] liberty_cell]

@@ -235,7 +235,7 @@ checks_views_refuse_bad:
 	  $(BAD)/handoff_budget/$(DESIGN_NAME)_func_SS.sdc
 	cp $(SDC_FUNC) $(BAD)/handoff_sourced/$(DESIGN_NAME)_func_SS.sdc
 	python3 tests/cases/move_lef_pin.py $(VIEWS)/$(DESIGN_NAME).lef 'timebase_out[3]' 0.144 $(BAD)/$(DESIGN_NAME).lef
-	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(BAD)/column_fast_clock.sdc
+	sed 's/^create_clock -name clk -period 909 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(BAD)/column_fast_clock.sdc
 	grep -q -- '-period 350 ' $(BAD)/column_fast_clock.sdc
 	@for case in \
 	  "liberty_func|func SS setup timebase_in\[3\]|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=func VIEW_CORNERS=SS" \

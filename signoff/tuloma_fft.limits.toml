@@ -12,13 +12,14 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeram_256x128 = 2.0
 
-# core and register ring clocks
+# core clock at 1.1 GHz
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
+# register ring clock
 [[timing.clock]]
 name = ["ring_clk"]
 modes = ["func"]
@@ -83,7 +84,7 @@ value = "die_height_um / die_width_um"
 min = 1.59
 max = 1.61
 
-# workload power at the typical corner, release 1.2
+# workload power at the typical corner, at the core clock
 [[goal]]
 figure = "power_mw"
 max = 50.0
