@@ -37,8 +37,22 @@ module tuloma_cmul (
   logic signed [15:0] imag_real_high_high;
   logic [31:0]        pass_first;
   logic               bypass_first;
-  logic signed [32:0] sum_real;
-  logic signed [32:0] sum_imag;
+  logic [8:0][32:0]   terms_real;
+  logic [8:0][32:0]   terms_imag;
+  logic [32:0]        saved_real [2];
+  logic [32:0]        saved_imag [2];
+  logic [15:0]        low_real;
+  logic [15:0]        low_imag;
+  logic [17:0]        high_sum_real;
+  logic [17:0]        high_carry_real;
+  logic               low_carry_real;
+  logic               round_bit_real;
+  logic               sticky_real;
+  logic [17:0]        high_sum_imag;
+  logic [17:0]        high_carry_imag;
+  logic               low_carry_imag;
+  logic               round_bit_imag;
+  logic               sticky_imag;
   logic [31:0]        pass_second;
   logic               bypass_second;
   logic signed [15:0] round_real;
@@ -49,18 +63,43 @@ module tuloma_cmul (
   logic               pass_second_clock;
   logic               result_clock;
 
-  // round half to even at bit 15, then saturate to 16 bits
-  function automatic logic signed [15:0] round_saturate(input logic signed [32:0] full);
-    logic signed [17:0] whole;
+  // carry-save adder: three words in, a sum word and a carry word out, modulo 2^33
+  function automatic logic [65:0] save_carry(input logic [32:0] first, input logic [32:0] second, input logic [32:0] third);
+    logic [32:0] sum;
+    logic [32:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // nine words to two, in four levels of carry-save adders
+  function automatic logic [65:0] reduce(input logic [8:0][32:0] terms);
+    logic [32:0] level1 [6];
+    logic [32:0] level2 [4];
+    logic [32:0] level3 [3];
+    {level1[1], level1[0]} = save_carry(terms[0], terms[1], terms[2]);
+    {level1[3], level1[2]} = save_carry(terms[3], terms[4], terms[5]);
+    {level1[5], level1[4]} = save_carry(terms[6], terms[7], terms[8]);
+    {level2[1], level2[0]} = save_carry(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = save_carry(level1[3], level1[4], level1[5]);
+    {level3[1], level3[0]} = save_carry(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    return save_carry(level3[0], level3[1], level3[2]);
+  endfunction
+
+  // round half to even at bit 15 and saturate to 16 bits, from the high part of the sum in carry-save form and the
+  // carry, round bit and sticky bit of the low part
+  // The exact product lies within +-2^31, so the high part plus the increment fits its 18 bits without wrapping.
+  function automatic logic signed [15:0] round_saturate(input logic [17:0] high_sum, input logic [17:0] high_carry,
+                                                       input logic low_carry, input logic round_bit, input logic sticky);
     logic               increment;
-    logic signed [18:0] rounded;
-    whole = full[32:15];
-    increment = full[14] & ((full[13:0] != 14'd0) | whole[0]);
-    rounded = 19'(whole) + 19'(increment);
-    if (rounded > 19'sd32767) begin
+    logic signed [17:0] rounded;
+    increment = round_bit & (sticky | (high_sum[0] ^ high_carry[0] ^ low_carry));
+    rounded = high_sum + high_carry + 18'(low_carry) + 18'(increment);
+    if (rounded > 18'sd32767) begin
       return 16'sh7fff;
     end
-    else if (rounded < -19'sd32768) begin
+    else if (rounded < -18'sd32768) begin
       return 16'sh8000;
     end
     return rounded[15:0];
@@ -121,7 +160,7 @@ module tuloma_cmul (
     bypass_first <= bypass;
   end
 
-  // full products, real part a*c - b*d and imaginary part a*d + b*c
+  // full products, real part a*c - b*d and imaginary part a*d + b*c, in carry-save form
   tuloma_icg u_sum_gate (
     .clk(clk),
     .enable(stage_valid[1] & ~bypass_first),
@@ -129,15 +168,46 @@ module tuloma_cmul (
     .gated_clk(sum_clock)
   );
 
+  // Subtracted products enter inverted, and the constant 4 completes their four negations.
+  assign terms_real[0] = 33'(real_real_high_high) <<< 16;
+  assign terms_real[1] = ~(33'(imag_imag_high_high) <<< 16);
+  assign terms_real[2] = 33'(real_real_low_high) <<< 8;
+  assign terms_real[3] = 33'(real_real_high_low) <<< 8;
+  assign terms_real[4] = ~(33'(imag_imag_low_high) <<< 8);
+  assign terms_real[5] = ~(33'(imag_imag_high_low) <<< 8);
+  assign terms_real[6] = 33'({1'b0, real_real_low_low});
+  assign terms_real[7] = ~33'({1'b0, imag_imag_low_low});
+  assign terms_real[8] = 33'd4;
+
+  assign terms_imag[0] = 33'(real_imag_high_high) <<< 16;
+  assign terms_imag[1] = 33'(imag_real_high_high) <<< 16;
+  assign terms_imag[2] = 33'(real_imag_low_high) <<< 8;
+  assign terms_imag[3] = 33'(real_imag_high_low) <<< 8;
+  assign terms_imag[4] = 33'(imag_real_low_high) <<< 8;
+  assign terms_imag[5] = 33'(imag_real_high_low) <<< 8;
+  assign terms_imag[6] = 33'({1'b0, real_imag_low_low});
+  assign terms_imag[7] = 33'({1'b0, imag_real_low_low});
+  assign terms_imag[8] = 33'd0;
+
+  assign {saved_real[1], saved_real[0]} = reduce(terms_real);
+  assign {saved_imag[1], saved_imag[0]} = reduce(terms_imag);
+
+  // The low 15 bits are added here for the rounding, and the high part is kept as sum and carry, so that the carry
+  // chain of the full width is not in this stage.
+  assign low_real = {1'b0, saved_real[0][14:0]} + {1'b0, saved_real[1][14:0]};
+  assign low_imag = {1'b0, saved_imag[0][14:0]} + {1'b0, saved_imag[1][14:0]};
+
   always_ff @(posedge sum_clock) begin
-    sum_real <= (33'(real_real_high_high) <<< 16) - (33'(imag_imag_high_high) <<< 16)
-              + (33'(real_real_low_high) <<< 8) + (33'(real_real_high_low) <<< 8)
-              - (33'(imag_imag_low_high) <<< 8) - (33'(imag_imag_high_low) <<< 8)
-              + 33'({1'b0, real_real_low_low}) - 33'({1'b0, imag_imag_low_low});
-    sum_imag <= (33'(real_imag_high_high) <<< 16) + (33'(imag_real_high_high) <<< 16)
-              + (33'(real_imag_low_high) <<< 8) + (33'(real_imag_high_low) <<< 8)
-              + (33'(imag_real_low_high) <<< 8) + (33'(imag_real_high_low) <<< 8)
-              + 33'({1'b0, real_imag_low_low}) + 33'({1'b0, imag_real_low_low});
+    high_sum_real <= saved_real[0][32:15];
+    high_carry_real <= saved_real[1][32:15];
+    low_carry_real <= low_real[15];
+    round_bit_real <= low_real[14];
+    sticky_real <= low_real[13:0] != 14'd0;
+    high_sum_imag <= saved_imag[0][32:15];
+    high_carry_imag <= saved_imag[1][32:15];
+    low_carry_imag <= low_imag[15];
+    round_bit_imag <= low_imag[14];
+    sticky_imag <= low_imag[13:0] != 14'd0;
   end
 
   tuloma_icg u_pass_second_gate (
@@ -155,8 +225,8 @@ module tuloma_cmul (
     bypass_second <= bypass_first;
   end
 
-  assign round_real = round_saturate(sum_real);
-  assign round_imag = round_saturate(sum_imag);
+  assign round_real = round_saturate(high_sum_real, high_carry_real, low_carry_real, round_bit_real, sticky_real);
+  assign round_imag = round_saturate(high_sum_imag, high_carry_imag, low_carry_imag, round_bit_imag, sticky_imag);
 
   // rounded or passed result
   tuloma_icg u_result_gate (
