@@ -58,10 +58,11 @@ set_output_delay {*}$core_outside -max 450 [get_ports res_*]
 set_output_delay {*}$core_outside -min 0 [get_ports res_*]
 
 # timebase chain
-# held to 650 ps, tighter than the specification's budget, so two abutted instances close with half a cycle each
-set_input_delay {*}$core_outside -max 650 [get_ports {timebase_in[*]}]
+# held to 450 ps, tighter than the specification's budget, so that each side of an abutment keeps under half of the
+# 909 ps cycle less uncertainty and two abutted instances close
+set_input_delay {*}$core_outside -max 450 [get_ports {timebase_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {timebase_in[*]}]
-set_output_delay {*}$core_outside -max 650 [get_ports {timebase_out[*]}]
+set_output_delay {*}$core_outside -max 450 [get_ports {timebase_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {timebase_out[*]}]
 
 # register ring

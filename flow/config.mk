@@ -42,8 +42,10 @@ export CTS_MAX_SKEW = 30
 # of 21 registers spread over 45 x 42 um of the west column reached 70.8 ps there with the tree builder's own span.
 export CTS_CLUSTER_DIAMETER = 30
 export SETUP_SLACK_MARGIN = 0
-# margin on top of what each hold check asks, the large hold of the SRAM inputs included
-export HOLD_SLACK_MARGIN = 15
+# Margin on top of what each hold check asks, the large hold of the SRAM inputs included. At 15 ps the hold buffers
+# took 400 um2 and two of them stood on fetch_req_ready, 81 ps of its 229 ps at SS. The repair on the extracted
+# routing keeps ROUTED_HOLD_MARGIN behind it.
+export HOLD_SLACK_MARGIN = 8
 # the constraints' 8 ps and 10 ps more at the SRAM clock pins, in the repair on the global routes
 export SRAM_HOLD_UNCERTAINTY = 18
 # macro clock buffers and gates, their early offset in ps, the sizes to choose from, and how many tree levels above
