@@ -63,3 +63,11 @@ proc unroute_cells {insts} {
   return $count
 }
 
+# hold repair
+# The kit's delay cells give more hold delay for their area than buffers do, so hold repair alone may take them.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}

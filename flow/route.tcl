@@ -20,7 +20,7 @@ set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) \
   [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+repair_hold $::env(ROUTED_HOLD_MARGIN)
 foreach {inst status} $routed_cells {
   $inst setPlacementStatus LOCKED
 }
