@@ -17,7 +17,15 @@ and Q1 to Q4 in the release 1.2 change that gates the engine's data path. That
 review compared the gated engine with the ungated one cycle by cycle over 160
 transforms of every size, with suspends and core resets in mid-transform, and
 with every gated register made unknown while its gate was closed, and found no
-difference.
+difference. S1 was found in the release 1.3 change, which splits the
+multiplier's full-product sum between its second and third stages for the
+1.1 GHz clock. That review worked each case through the new multiplier beside
+the old one: bit-exactness against the number formats over full-scale corners,
+every exact half of either sign and 1.28 million random products in the
+simulator, alternating bypass, suspension, back-to-back windows of 128, 2,048
+and 4,096 points, the compute cycles, a core reset in mid-transform, the
+four-state reset and the order of bank writes and reads, and found the RTL
+equal in result and cycle to the old one.
 
 .. list-table::
    :header-rows: 1
@@ -362,4 +370,13 @@ difference.
      - low
      - No change. The gates' effect is measured by the power check.
      - listed as open in the README
-
+   * - S1
+     - The specification bounded the magnitude of the full product below 2^31, but
+       (-32768 - j32768) x (-32768 - j32768) gives an imaginary part of
+       exactly 2^31, whose high part is 65536.
+     - low
+     - The Data path section bounds it by 2^31 and the rounded high part by
+       [-65535, 65536], which still fits the 18-bit sum. The RTL needed no
+       change.
+     - the review's corner run, and the testbench's 12 runs on the RTL and
+       netlists

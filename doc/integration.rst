@@ -35,9 +35,10 @@ power straps to those above, with no routing.
      - A register at each pin. A request with hop count h is executed by the
        (h + 1)th node it reaches.
 
-The chained ports are constrained to 650 ps (timebase) and 5 ns (ring) on each
-side, half of the cycle, which is tighter than the 350 ps and 4 ns budgets of
-the specification, so that any two abutted instances close.
+The chained ports are constrained to 450 ps (timebase) and 5 ns (ring) on each
+side, which leaves each side under half of the cycle and is tighter than the
+350 ps and 4 ns budgets of the specification, so that any two abutted instances
+close.
 
 Clocks and resets
 =================

@@ -29,8 +29,8 @@ Ports
      - 1
      -
      - west
-     - Core clock at the centre of the edge, 1.0 ns in ``func``, 10 ns in
-       ``shift``
+     - Core clock at the centre of the edge, 909 ps in ``func`` (1.1 GHz,
+       which also serves a 1.0 GHz chip), 10 ns in ``shift``
    * - ``ring_clk``
      - in
      - 1

@@ -7,8 +7,8 @@ window descriptors from the symbol timing unit, orders them by deadline with
 control windows first, fetches each window from the modem's sample buffer into
 one of two SRAM slots, transforms it in place with a radix-4 unit and streams
 the bins, with a block exponent, to the resource demapper. It is hardened in
-ASAP7 as one flat block, ``tuloma_fft``, at 1.0 GHz at the SS corner (0.63 V,
-100 C). The modem stacks four instances in a column, one per antenna. The ports,
+ASAP7 as one flat block, ``tuloma_fft``, at 1.1 GHz at the SS corner (0.63 V,
+100 C), and from release 1.3 it serves both the 1.1 GHz and the 1.0 GHz product. The modem stacks four instances in a column, one per antenna. The ports,
 the descriptor and result formats and the register ring are given in the
 Tuloma-FFT interface.
 
@@ -80,7 +80,7 @@ Clocks, resets and modes
      - Period in ``shift``
      - Drives
    * - ``clk``
-     - 1.0 ns
+     - 909 ps
      - 10 ns
      - Core logic and the core side of both crossings
    * - ``ring_clk``
@@ -250,7 +250,8 @@ settled early in the low phase of ``clk``.
      - ``pass_first``
      - ``side_valid[1] & bypass``
    * - ``u_engine.g_lane[*].u_cmul``
-     - ``sum_real``, ``sum_imag``
+     - Full products in carry-save form (``high_sum_*``, ``high_carry_*``,
+       ``low_carry_*``, ``round_bit_*``, ``sticky_*``)
      - ``side_valid[2] & ~bypass_first``
    * - ``u_engine.g_lane[*].u_cmul``
      - ``pass_second``
@@ -406,16 +407,22 @@ Port registers are placed next to their pins, and the fetch, descriptor and
 result flops within 15 um, measured from pin centre to flop centre along x and
 y. Each of these registers is placed at the free slot nearest its pin, in three
 columns against the core edge of its pins, before global placement. The
-fetch budget leaves 1,000 - 650 - 30 = 320 ps between pin and flop each way, of
-which about 250 ps is left for buffers and wire once setup or clock-to-output,
-5% OCV and the 40 ps clock window of the port registers are taken.
-``fetch_req_ready`` reaches the request registers through one multiplexer level.
-The descriptor port has 570 ps and the result port 520 ps from flop to pin.
+fetch budget leaves 909 - 650 - 30 = 229 ps between pin and flop each way, of
+which about 150 ps is left for buffers and wire once setup or clock-to-output,
+5% OCV on about 240 ps of clock path at each end and the 40 ps clock window of
+the port registers are taken. ``fetch_req_ready`` reaches the request registers
+through one multiplexer level, and its hold repair must stay small, since a
+hold buffer sized at the fast corner costs about 40 ps at SS. The descriptor
+port has 479 ps and the result port 429 ps from flop to pin.
 
 Chained ports need margin on both sides of an abutment, since an instance could
-pass alone with 620 ps (timebase) or 6 ns (ring) on its side and still fail next
-to another. The constraints therefore set 650 ps of input and output delay on
-the timebase ports and 5 ns on the ring ports, half the cycle each side.
+pass alone with 909 - 350 - 30 = 529 ps (timebase) or 6 ns (ring) on its side
+and still fail next to another. The constraints therefore set 450 ps of input
+and output delay on the timebase ports, which leaves each side 429 ps, under
+half of the 879 ps that the cycle less uncertainty gives two sides, and 5 ns on
+the ring ports, half the cycle each side. Release 1.2 set 650 ps on the
+timebase ports at 1.0 GHz. At 909 ps that left 229 ps from the north pin to a
+register a block height away, which missed by 24 ps after the clock tree.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -520,6 +527,20 @@ rounded and saturated component by component::
    q   = floor(p / 2^15)           rem = p - q * 2^15     (0 <= rem < 2^15)
    if rem > 2^14 or (rem == 2^14 and q is odd):  q = q + 1
    result = min(max(q, -32768), 32767)
+
+Each multiplier lane takes three register stages. The first holds the 16 byte
+products of the four operand parts. The second reduces the eight byte products of
+each component, with the subtracted ones inverted and a constant 4 that completes
+their negation, to a sum word and a carry word modulo 2^33 in four levels of
+carry-save adders. It adds only their low 15 bits, and keeps the carry out of bit
+14, bit 14 itself (the round bit) and whether bits 13 to 0 are all zero (the
+sticky bit), besides the 18 high bits of both words. The third adds the high
+parts and the carry, increments by the rounding decision and saturates. q is the
+high part, and q is odd when the sum's bit 15, the exclusive OR of the two words'
+bit 15 and the carry, is 1. Because p lies within +-2^31, q plus the increment
+lies in [-65535, 65536], so the 18-bit sum never wraps. This keeps the full
+carry chain out of the second stage, which at 909 ps was the slowest of the
+three (Release 1.3).
 
 Saturation is needed because a shifted value times a twiddle can exceed 16
 bits. In stage 0 of a 4,096-point transform, the butterfly at r = 512 with
@@ -973,7 +994,9 @@ The RTL is frozen at commit ``09a2278``. From there an RTL change needs a reason
 from a report, a review or a failing test, and is recorded in ``runs/``. Release
 1.1 added ``QUEUE_PEAK`` (Release 1.1), and release 1.2 gates the SRAM clocks
 and the compute engine's data path registers for the power that the release
-1.1 power report shows (Release 1.2).
+1.1 power report shows (Release 1.2). Release 1.3 splits the multiplier's
+full-product sum between its second and third stages for the 1.1 GHz clock
+(Release 1.3).
 
 Release 1.1
 ===========
@@ -1054,3 +1077,70 @@ The run record "Release 1.2: SRAM clock gates" gives the power by group before
 and after, the gain of each change, and the timing, clock tree and IR drop
 figures beside those of release 1.1.
 
+Release 1.3
+===========
+
+Release 1.3 is the 1.1 GHz speed grade. It has the function, register map,
+cycle counts and ``ID`` of release 1.2, and a new layout through the whole flow
+with the outline, macro places, pins and power grid of release 1.2, so its LEF
+abstract equals that of release 1.1. The core clock period in ``func`` is
+909 ps. Uncertainty, derates, the port budgets, insertion delay, skew, the
+SLVT share, IR drop, the layers and the power goal of 50 mW are those of
+release 1.2 in absolute terms. A block signed off at 909 ps also serves the
+1.0 GHz product.
+
+Timed at 909 ps with its own parasitics, the release 1.2 layout had 112 failing
+setup endpoints at SS in ``func`` and none at TT or FF or in ``shift``
+(``runs/timing_classes_release_1_2_at_909ps.txt``, from
+``scripts/timing_classes.tcl``). They fell into four classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+     - Cause
+   * - Multiplier sum stage
+     - 29
+     - -44.0
+     - A 33-bit carry chain behind four levels of carry-save adders, 14 to 24
+       cells deep.
+   * - ``fetch_req_ready`` to the request registers
+     - 13
+     - -39.7
+     - Two hold buffers (81 ps at SS) ahead of the port buffer, an AND3 and an
+       OA332, with the register clocked early.
+   * - Multiplier byte products
+     - 69
+     - -30.0
+     - Booth selects with a fanout of 40 ahead of 8 x 8 partial product trees,
+       18 to 24 cells deep.
+   * - Descriptor register to the queue
+     - 1
+     - -4.7
+     - 17 of 18 cells in RVT.
+
+The sum stage is long in logic, so the RTL was changed there (Data path). It
+keeps the product in carry-save form with the low 15 bits added, and the third
+stage, which had 173 ps of slack, adds the high part. The multiplier keeps its
+three stages, so no stage turnaround, cycle count, bank write order or
+suspension point moves, and the byte products, request registers and queue
+path were left to synthesis and repair at the new period. The hold repair was
+the largest part of the fetch input path. Its margin ahead of routing is 8 ps in
+place of 15, with the repair on the extracted routing behind it, and it may
+take the kit's delay cells, which give more delay for their area than
+buffers. Synthesis of the new RTL at 909 ps gave 191 um2 more than that of
+release 1.2 at 1 ns, and the delay
+cells took back 58 um2 of hold buffers, which keeps the core utilization within
+the floorplan's range.
+
+The timebase ports were constrained to 650 ps at 1.0 GHz, which left 229 ps at
+909 ps from a north pin to a register a block height away. They are now
+constrained to 450 ps, under half of the cycle on each side of an abutment
+(Floorplan).
+
+The run record "Release 1.3: 1.1 GHz" gives the layouts that decided these
+changes, the timing, clock tree, IR drop, SLVT share, cells and area beside
+those of release 1.2, and the power by group.
