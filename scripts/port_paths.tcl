@@ -5,13 +5,7 @@ require_inputs $::env(NETLIST) $::env(SPEF) $::env(SDC)
 set delay [dict get {setup max hold min} $check]
 read_kit_views $corner
 
-# routed netlist, parasitics and constraints
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN_NAME)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_routed_design $::env(NETLIST) $::env(SPEF) $::env(SDC)
 
 # limiting path of each port budget, as {slack port internal_point}
 # Every path group gives its own worst path, so the least slack over the groups is kept.

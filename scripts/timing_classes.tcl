@@ -4,12 +4,7 @@ source [file dirname [info script]]/timing_common.tcl
 require_inputs $::env(NETLIST) $::env(SPEF) $::env(SDC)
 read_kit_views $corner [expr {[info exists ::env(KIT_SEQUENTIAL)] ? $::env(KIT_SEQUENTIAL) : ""}]
 
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN_NAME)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_routed_design $::env(NETLIST) $::env(SPEF) $::env(SDC)
 
 # unit of a pin: the instance path without the cell, cut after the first level below a generate block
 proc unit_of {name} {
@@ -107,4 +102,4 @@ set worst_hold [worst_path -path_delay min]
 puts "mode $mode corner $corner endpoints with hold slack under 0 ps: [llength $hold_ends], worst hold [lindex $worst_hold 0] ps at [lindex $worst_hold 1]"
 set worst_setup [worst_path -path_delay max]
 puts "mode $mode corner $corner worst setup [lindex $worst_setup 0] ps at [lindex $worst_setup 1]"
-puts "PASS timing classes"
+puts "end of the timing classes"

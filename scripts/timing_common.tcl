@@ -44,3 +44,13 @@ proc worst_path {args} {
   }
   return $worst
 }
+
+# routed netlist, parasitics and constraints, with the clocks propagated
+proc read_routed_design {netlist spef sdc} {
+  read_verilog $netlist
+  link_design $::env(DESIGN_NAME)
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
