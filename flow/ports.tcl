@@ -1,4 +1,4 @@
-# A port register is the flop that a port net reaches through buffers and inverters.
+# A port register is the flop that a port net reaches through buffers, inverters and the delay cells of hold repair.
 proc port_registers {patterns} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -21,7 +21,7 @@ proc port_registers {patterns} {
           if {[[$iterm getMTerm] getName] in {D QN} && $inst ni $found} {
             lappend found $inst
           }
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
           set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
           if {$next ne "NULL" && $next ni $seen} {
             lappend nets $next

@@ -218,8 +218,8 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 check {abs($y - $middle) <= [ord::microns_to_dbu 1.0]} "clk is [um [expr {$y - $middle}]] um from the centre of the west edge"
 
 # port registers at their pins
-# A port register is the flop that the port net reaches through buffers and inverters, found as the flow finds
-# it. Its distance is taken from the pin's centre to the flop's centre, along x and y.
+# A port register is the flop that the port net reaches through buffers, inverters and delay cells, found as the
+# flow finds it. Its distance is taken from the pin's centre to the flop's centre, along x and y.
 source [file dirname [info script]]/../flow/ports.tcl
 set reach [ord::microns_to_dbu $::env(PORT_REGISTER_REACH)]
 foreach {port patterns} {"fetch and descriptor" {desc_* fetch_*} result {res_*}} {
@@ -354,7 +354,7 @@ proc sinks {net} {
       lappend found [list port $bterm]
     }
     foreach iterm [load_pins $net] {
-      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       } else {
         lappend found [list pin $iterm]
@@ -399,7 +399,7 @@ proc flop_before {iterm} {
     if {[regexp {^(SDFH|DFFHQN)} $master]} {
       return $driver
     }
-    if {![regexp {^(BUF|INV)} $master]} {
+    if {![regexp {^(BUF|INV|HB)} $master]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
@@ -471,7 +471,7 @@ while {[llength $nets]} {
   set nets [lassign $nets net]
   foreach iterm [load_pins $net] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       lappend nets [[$inst findITerm Y] getNet]
     } elseif {[[$iterm getMTerm] getName] in {SE}} {
       incr enable_pins
