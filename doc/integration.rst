@@ -45,9 +45,9 @@ Clocks and resets
 
 ``clk`` enters at the centre of the west edge and ``ring_clk`` beside it. Port
 budgets count from the mean clock arrival at the block's registers, which is
-236.2 ps at SS, 172.0 ps at TT and 135.7 ps at FF (run record "Release 1.2:
-SRAM clock gates"). The chip balances the four instances to that figure, and
-every port register is within 19 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
+256.2 ps at SS, 187.2 ps at TT and 148.2 ps at FF (run record "Release 1.3:
+1.1 GHz"). The chip balances the four instances to that figure, and
+every port register is within 24 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either may be asserted at any
 time, and both are synchronized inside the block.
 
@@ -64,7 +64,7 @@ Test
 ====
 
 ``scan_in[15:0]`` and ``scan_out[15:0]`` are on the east edge. Chains 0 to 14
-run on ``clk`` with 641 or 642 flops each, and chain 15 on ``ring_clk`` with 292.
+run on ``clk`` with 645 or 646 flops each, and chain 15 on ``ring_clk`` with 292.
 Every flop has only an inverting output, so a chain inverts at each hop, and
 the number of inversions between pins depends on the chain. Shift with
 ``scan_en`` and ``test_mode`` at 1 and both clocks at 100 MHz.
@@ -73,11 +73,13 @@ Views
 =====
 
 ``make handoff`` collects the views in ``build/tuloma_fft/handoff`` and fails
-if any of them is missing or empty. The abstract and pin order of release 1.2
-equal those of releases 1.0 and 1.1, so a floorplan built for an earlier
-release takes release 1.2 unchanged. The GDS, netlist, parasitics, timing
-models and constraints are replaced, and the chip's power budget takes the
-block's lower power (the README's figures).
+if any of them is missing or empty. The abstract and pin order of release 1.3
+equal those of releases 1.0 to 1.2, so a floorplan built for an earlier
+release takes release 1.3 unchanged. The GDS, netlist, parasitics, timing
+models and constraints are replaced. The timing models and hand-off
+constraints are characterized at 1.1 GHz (909 ps) and serve a 1.0 GHz chip as
+they are, with more slack than they show. The chip's power budget takes the
+README's figure, which is measured at 1.1 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +186,7 @@ Port budgets
 Each port budget of the interface is met on the release layout. The table
 names the path that limits each budget, from ``make port_paths`` on the
 sign-off netlist and parasitics with the functional constraints (run record
-"Release 1.2: SRAM clock gates"), setup at SS and hold at FF. The full list is
+"Release 1.3: 1.1 GHz"), setup at SS and hold at FF. The full list is
 ``runs/port_paths.txt``.
 
 .. list-table::
@@ -197,63 +199,65 @@ sign-off netlist and parasitics with the functional constraints (run record
      - Hold at FF, limiting path
      - Slack (ps)
    * - Descriptor in
-     - ``desc_data[0]`` to ``u_desc_port.port_data[0]``
-     - 362.0
-     - ``desc_data[23]`` to ``u_desc_port.port_data[23]``
-     - 13.7
+     - ``desc_data[4]`` to ``u_desc_port.port_data[4]``
+     - 275.4
+     - ``desc_data[28]`` to ``u_desc_port.port_data[28]``
+     - 15.8
    * - Descriptor out
      - ``u_desc_port.desc_ready`` to ``desc_ready``
-     - 309.1
+     - 230.5
      - ``desc_ready``
-     - 93.2
+     - 88.4
    * - Fetch in
-     - ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[0]``
-     - 51.3
-     - ``fetch_rsp_data[15]`` to ``u_fetch.response_data[15]``
+     - ``fetch_rsp_data[8]`` to ``u_fetch.response_data[8]``
+     - 23.2
+     - ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[11]``
      - 14.4
    * - Fetch out
-     - ``u_fetch.fetch_req_addr[10]`` to ``fetch_req_addr[10]``
-     - 116.8
-     - ``fetch_req_addr[6]``
-     - 58.8
+     - ``u_fetch.fetch_req_addr[11]`` to ``fetch_req_addr[11]``
+     - 75.5
+     - ``fetch_req_addr[4]``
+     - 44.7
    * - Result out
-     - ``u_result.res_exponent[3]`` to ``res_exponent[3]``
-     - 301.1
-     - ``res_data[120]``
-     - 60.4
+     - ``u_result.res_data[57]`` to ``res_data[57]``
+     - 209.3
+     - ``res_data[126]``
+     - 59.8
    * - Timebase in
-     - ``timebase_in[19]`` to ``u_timebase.timebase[19]``
-     - 116.9
-     - ``timebase_in[14]`` to ``u_timebase.timebase[14]``
-     - 27.9
+     - ``timebase_in[17]`` to ``u_timebase.timebase[17]``
+     - 172.1
+     - ``timebase_in[9]`` to ``u_timebase.timebase[9]``
+     - 49.0
    * - Timebase out
-     - ``u_timebase.timebase[18]`` to ``timebase_out[18]``
-     - 119.6
-     - ``timebase_out[3]``
-     - 60.5
+     - ``u_timebase.timebase[8]`` to ``timebase_out[8]``
+     - 162.0
+     - ``timebase_out[18]``
+     - 67.0
    * - Ring in
-     - ``ring_in_data[10]`` to ``u_ring_node.in_data[10]``
-     - 4548.5
-     - ``ring_in_data[25]`` to ``u_ring_node.in_data[25]``
-     - 35.6
+     - ``ring_in_data[29]`` to ``u_ring_node.in_data[29]``
+     - 4533.6
+     - ``ring_in_data[11]`` to ``u_ring_node.in_data[11]``
+     - 44.9
    * - Ring out
-     - ``u_ring_node.ring_out_data[37]`` to ``ring_out_data[37]``
-     - 4680.5
-     - ``ring_out_data[0]``
-     - 71.0
+     - ``u_ring_node.ring_out_data[16]`` to ``ring_out_data[16]``
+     - 4651.2
+     - ``ring_out_data[34]``
+     - 72.9
    * - Scan in
-     - ``scan_in[4]`` to ``u_fetch.load_data[66]``
-     - 189.6
-     - ``scan_in[10]`` to ``u_engine.g_lane[0].u_cmul.sum_imag[24]``
-     - 21.0
+     - ``scan_in[3]`` to ``u_config.copy_bundle[111]``
+     - 111.1
+     - ``scan_in[10]`` to ``u_engine.g_lane[1].u_cmul.high_sum_imag[16]``
+     - 20.3
    * - Scan out
-     - ``u_engine.u_transpose.g_gather[4].gathered[20]`` to ``scan_out[6]``
-     - 153.3
-     - ``scan_out[4]``
-     - 65.7
+     - ``u_queue.select_descriptor[1]`` to ``scan_out[10]``
+     - 133.0
+     - ``scan_out[6]``
+     - 56.8
 
-The fetch budget is the tightest: ``fetch_req_ready`` reaches the request
-address registers through one multiplexer level, as the interface allows. The
+The fetch budget is the tightest. Its inputs pass the port buffer and the
+delay cells of hold repair, which cost more at SS than at FF, and
+``fetch_req_ready`` reaches the request address registers through one
+multiplexer level, as the interface allows. The
 scan rows are timed against the functional budgets of the scan ports, and the
 timebase and ring rows against the half-cycle budgets of the constraints.
 

@@ -181,6 +181,62 @@ sign-off report where sign-off ran.
      - 8,218
      - SIGNOFF PASS, ``power_mw`` 42.33 against 61.21 for release 1.1, final
        DEF identical from both clean rebuilds
+   * - Release 1.2 layout timed at 909 ps
+     - ``8ec4df5`` (constraints), layout of ``8ad0462``
+     - die 153.9 x 246.24
+     - timing of the routed layout with its sign-off parasitics
+     - -44.0
+     - not summed (112 endpoints)
+     - +12.1
+     - as release 1.2
+     - as release 1.2
+     - 8,218
+     - failing classes: multiplier sum and byte products, fetch input, one
+       queue path
+   * - Release 1.3, A: multiplier sum in carry-save form
+     - ``b437f88``
+     - die 153.9 x 246.24
+     - clock tree
+     - -23.6
+     - -145.0
+     - +15.0
+     - not routed
+     - not routed
+     - 8,315 (router)
+     - only the timebase inputs fail, at 650 ps of input delay
+   * - Release 1.3, A': as A with a hold margin of 8 ps
+     - ``b437f88``, ``HOLD_SLACK_MARGIN=8``
+     - die 153.9 x 246.24
+     - clock tree
+     - -23.5
+     - -144.2
+     - +8.0
+     - not routed
+     - not routed
+     - 8,234 (router)
+     - 81 um2 fewer hold buffers, setup unchanged
+   * - Release 1.3, B: timebase ports at 450 ps
+     - ``0f353f6``
+     - die 153.9 x 246.24
+     - sign-off
+     - +33.0
+     - 0
+     - +8.5
+     - 1 track at global route, 0 after detailed routing
+     - 0
+     - 8,307.7
+     - ``goals`` failed, utilization 54.008% (and ``record``)
+   * - Release 1.3, C: delay cells for hold repair
+     - ``a08844d``
+     - die 153.9 x 246.24
+     - sign-off, then the own checks stopped at the floorplan check
+     - +24.3
+     - 0
+     - +8.3
+     - 1 track at global route, 0 after detailed routing
+     - 0
+     - 8,243.7
+     - SIGNOFF PASS; the floorplan check did not follow the delay cells
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
