@@ -298,7 +298,7 @@ Column timing
 A column of four routed instances, each with its extracted parasitics and the
 block's constraints on the outer ports, meets setup and hold in both modes at
 SS, TT and FF, and its worst paths are those of the block alone (run record
-"Release 1.2: SRAM clock gates"). Every instance takes the same clock edge at its ``clk`` and
+"Release 1.3: 1.1 GHz"). Every instance takes the same clock edge at its ``clk`` and
 ``ring_clk`` pins, so skew between adjacent instances comes out of the chained
 margins below. The lower instance's clock may arrive later than the upper
 one's by less than the hold margin, and earlier by less than the setup margin.
@@ -311,10 +311,10 @@ one's by less than the hold margin, and earlier by less than the setup margin.
      - TT
      - FF
    * - Timebase
-     - 588.1 / 177.6
-     - 692.1 / 133.9
-     - 746.0 / 108.0
+     - 364.1 / 256.9
+     - 517.5 / 189.5
+     - 602.7 / 145.2
    * - Register ring
-     - 9259.4 / 254.1
-     - 9501.2 / 179.0
-     - 9633.8 / 133.2
+     - 9254.7 / 286.5
+     - 9504.4 / 198.9
+     - 9642.3 / 147.3

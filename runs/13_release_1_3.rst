@@ -96,7 +96,8 @@ Before and after
 
 Release 1.2 from its run record "Release 1.2: SRAM clock gates" at 1.0 GHz;
 release 1.3 from ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
-``e466d7e``.
+``a08844d``, whose layout a clean clone of ``e466d7e`` rebuilt identically, and
+from the own checks of ``e466d7e`` on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +196,42 @@ the macro's typical-only view.
 Sign-off
 --------
 
-FILLED IN FROM THE RECORDED RUN
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of ``a08844d`` gave::
+
+    SIGNOFF PASS tuloma_fft: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_compute4096_cycles=6232 bench_cycles=56284 synth_cells=46358 die_area_um2=37896
+      core_area_um2=36186 cell_area_um2=8243.7 wire_length_um=5.6161e+05 power_mw=44.478 period_ns=0.909
+      setup_slack_ns=0.024344 hold_slack_ns=0.008264 ... die_aspect=1.6 core_utilization_pct=53.831
+
+The clone has no locked limits beside it, so ``lock`` had nothing to compare
+there. The power breakdown, scan shift through all 16 chains (645 to 646 flops
+in the core chains, 292 in the ring chain), four-state reset, SLVT share (8.0%),
+clock tree and timebase structure passed, and the floorplan check then failed:
+it found no register behind 203 ports and broken chains, because it followed
+only buffers and inverters from a pin, and the hold repair's delay cells now
+stand between. With ``e466d7e`` it follows them (1,836 checks, 0 failed, every
+macro clock gate within 4.6 um of its pin), and on the same layout the
+floorplan picture, worst paths (``runs/worst_paths.rst``), port budget paths
+(``runs/port_paths.txt``), model accuracy, hand-off constraints, pin order,
+abutment, the column of four and the abstract passed, and each refused its
+bad input. The models agree with flat timing within 0.83, 0.53 and 0.54 ps in
+``func`` and 3.84, 6.06 (1.9%) and 1.83 ps in ``shift`` at SS, TT and FF. Two
+abutted instances keep +365.9 ps of timebase setup at SS, and the column of
+four +364.1 ps of timebase setup at SS and +145.2 ps of hold at FF.
+
+With this ``runs/signoff.csv`` committed (``55ed125``), ``signoff run
+signoff/tuloma_fft.toml --release`` in the project on the same layout applied
+the release bars with nothing open::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tuloma_fft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` then wrote the 19 views. A clean clone of ``e466d7e`` rebuilt
+the same final DEF (SHA-256 ``4b043962...``) as the clone of ``a08844d``.
+Its own ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS with the same
+figures (an identical ``runs/signoff.csv``) and passed every own check and view
+check, in 100 minutes beside other runs.
 
 What was not run
 ----------------

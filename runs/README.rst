@@ -237,6 +237,17 @@ sign-off report where sign-off ran.
      - 0
      - 8,243.7
      - SIGNOFF PASS; the floorplan check did not follow the delay cells
+   * - Release 1.3: 1.1 GHz
+     - ``e466d7e`` (layout of ``a08844d``, identical from a clean clone)
+     - die 153.9 x 246.24
+     - recorded sign-off, release sign-off, own and view checks, hand-off
+     - +24.3
+     - 0
+     - +8.3
+     - 1 track at global route, 0 after detailed routing
+     - 0
+     - 8,243.7
+     - SIGNOFF PASS, release bars, ``power_mw`` 44.48, utilization 53.83%
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
