@@ -18,8 +18,9 @@ SDC_FUNC := constraints/$(DESIGN_NAME).func.sdc
 SDC_SHIFT := constraints/$(DESIGN_NAME).shift.sdc
 
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-# the reference needs the kit cells that the RTL instantiates, besides the flops
-EQUIV_CELLS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz)
+# the reference needs the kit cells that the RTL instantiates, besides the flops (the revision ties are RVT)
+EQUIV_CELLS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz) \
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_2*.lib.gz)
 EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(DESIGN_NAME)/equiv

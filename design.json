@@ -19,6 +19,7 @@
     "rtl/tuloma_result.sv",
     "rtl/tuloma_timebase.sv",
     "rtl/tuloma_config.sv",
+    "rtl/tuloma_revision.sv",
     "rtl/tuloma_ring_node.sv",
     "rtl/tuloma_fft.sv"
   ],

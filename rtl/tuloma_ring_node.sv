@@ -19,7 +19,8 @@ module tuloma_ring_node (
   input  logic         core_reset_level
 );
 
-  localparam logic [31:0] IDENTITY = 32'h7F0F_0101;
+  localparam logic [23:0] IDENTITY = 24'h7F0F_01;
+  localparam logic [7:0]  REVISION = 8'h01;
   localparam logic [3:0]  NOT_READY = 4'hF;
 
   logic         in_valid;
@@ -37,6 +38,7 @@ module tuloma_ring_node (
   logic         write_taken;
   logic         write_waiting;
   logic [31:0]  read_value;
+  logic [7:0]   revision;
   logic [45:0]  out_next;
   logic         out_clk;
   logic         payload_clk;
@@ -73,10 +75,17 @@ module tuloma_ring_node (
   assign read_execute = execute & ~opcode[0];
   assign write_execute = execute & opcode[0];
 
+  // revision byte in metal
+  tuloma_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // register file as seen from the ring
   always_comb begin
     case (address)
-      8'h00: read_value = IDENTITY;
+      8'h00: read_value = {IDENTITY, revision};
       8'h01: read_value = {30'd0, copy_control};
       8'h02: read_value = copy_scratch;
       8'h03: read_value = {20'd0, copy_status};
