@@ -32,6 +32,9 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# both ties of every revision bit, the unread one included
+set_dont_touch [get_cells -hierarchical u_ring_node.u_revision.*]
+
 synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage
