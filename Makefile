@@ -38,7 +38,7 @@ endef
 
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FUNC) flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(BUILD)/2_floorplan.def $(SDC_FUNC) flow/kit.tcl tools/pnr_settings.tcl flow/place.tcl flow/ports.tcl flow/units.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/2_floorplan.def $(SDC_FUNC) flow/kit.tcl tools/pnr_settings.tcl flow/place.tcl flow/ports.tcl flow/units.tcl flow/scan_stitch.tcl flow/spares.tcl
 CTS_INPUTS = $(BUILD)/3_place.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/cts.tcl
 ROUTE_INPUTS = $(BUILD)/4_cts.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/route.tcl
 FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/final.tcl
@@ -65,7 +65,7 @@ floorplan: $(BUILD)/2_floorplan.def
 
 # global placement, scan stitching and legal placement
 $(BUILD)/3_place.stamp: $(BUILD)/2_floorplan.def FORCE
-	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PORT_FENCE_WIDTH) $(PORT_FENCE_MARGIN) $(PORT_REGISTER_REACH) $(COLUMN_UNITS) $(CORE_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PORT_FENCE_WIDTH) $(PORT_FENCE_MARGIN) $(PORT_REGISTER_REACH) $(COLUMN_UNITS) $(CORE_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_CELLS) $(SPARE_GRID) $(SPARE_TILE_CELLS) $(SPARE_TILE_SPLIT) $(SPARE_COVER))
 
 $(BUILD)/3_place.def: $(BUILD)/3_place.stamp
 	STAGE_IN=$(abspath $(BUILD))/2_floorplan.odb $(call run_pnr,flow/place.tcl,3_place)
@@ -150,7 +150,7 @@ PLACED_DEF ?= $(BUILD)/3_place.def
 check_floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) openroad -threads 4 -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
 	  || { grep -E '^FAIL|^Error' $(LOGS)/check_floorplan.log | head -40; exit 1; }
-	grep -E '^(outline|utilization|port registers|macro clock gates|region|chain|[0-9]+ checks)' $(LOGS)/check_floorplan.log
+	grep -E '^(outline|utilization|port registers|macro clock gates|region|chain|spare|revision|[0-9]+ checks)' $(LOGS)/check_floorplan.log
 
 ci: place equiv early check_floorplan
 

@@ -31,6 +31,17 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 
+# spare cells
+# Cell mix of a cluster as kind:cell:count, the tile size, the cells that earn a tile one cluster and two, the reach
+# in um that every register must be within and the tighter reach to which the placement covers them.
+export SPARE_CELLS = dff:SDFHx1_ASAP7_75t_R:1 inv:INVx1_ASAP7_75t_R:2 buf:BUFx3_ASAP7_75t_R:1 delay:HB1xp67_ASAP7_75t_R:1 nand:NAND2x1_ASAP7_75t_R:1 nor:NOR2x1_ASAP7_75t_R:1 andor:AO21x1_ASAP7_75t_R:1 orand:OA21x2_ASAP7_75t_R:1 xor:XOR2x2_ASAP7_75t_R:1 select:AO22x1_ASAP7_75t_R:1 tielow:TIELOx1_ASAP7_75t_R:1 tiehigh:TIEHIx1_ASAP7_75t_R:1
+export SPARE_GRID = 30
+export SPARE_TILE_CELLS = 300
+export SPARE_TILE_SPLIT = 3000
+export SPARE_REACH = 30
+export SPARE_COVER = 27
+export SPARE_CLUSTERS = 42
+
 # clock tree and repair
 # CORNERS reaches the stages from the clock tree on, which time the slow and the fast corner together
 CORNERS = slow fast
@@ -49,12 +60,12 @@ export HOLD_SLACK_MARGIN = 8
 # the constraints' 8 ps and 10 ps more at the SRAM clock pins, in the repair on the global routes
 export SRAM_HOLD_UNCERTAINTY = 18
 # macro clock buffers and gates, their early offset in ps, the sizes to choose from, and how many tree levels above
-# the nearest leaf buffer's feed a macro may be fed from
+# the nearest leaf buffer's feed a macro may be fed from, and the most rounds of that choice
 export SRAM_CLOCK_OFFSET = 20
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_GATES = ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS = 3
-export SRAM_CLOCK_ROUNDS = 2
+export SRAM_CLOCK_ROUNDS = 4
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

@@ -143,8 +143,26 @@ foreach macro [get_cells -hierarchical *u_macro] {
   dict set macro_clocks [string map {\\ {}} [get_name $macro]] [get_pins -of_objects $macro -filter "name == clk"]
 }
 
+proc macro_offsets {} {
+  set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+  set offsets {}
+  dict for {name pin} $::macro_clocks {
+    dict set offsets $name [expr {$mean - [slow_arrival $pin]}]
+  }
+  return [list $mean $offsets]
+}
+proc offsets_inside {offsets} {
+  dict for {name offset} $offsets {
+    if {$offset < 0 || $offset > 2 * $::env(SRAM_CLOCK_OFFSET)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A buffer on a net above the leaves loads that net and moves the registers' mean, so the aim is taken again and
-# the choice made again, for SRAM_CLOCK_ROUNDS rounds in all.
+# the choice made again, up to SRAM_CLOCK_ROUNDS rounds, until every macro lies in its window. A macro hung on the
+# root net in one round moved the mean by 14 ps once it left in the next.
 for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
   set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
   set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
@@ -186,11 +204,13 @@ for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
     puts [format "round %d: %s clock from %s through %s and %s, at %.1f ps for an aim of %.1f ps" $round $name \
       [$feed getName] $master $gate_master [slow_arrival [dict get $macro_clocks $name]] $target]
   }
+  if {$round >= 2 && [offsets_inside [lindex [macro_offsets] 1]]} {
+    break
+  }
 }
 
-set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
-dict for {name pin} $macro_clocks {
-  set offset [expr {$mean - [slow_arrival $pin]}]
+lassign [macro_offsets] mean offsets
+dict for {name offset} $offsets {
   puts [format "%s clock %.1f ps before the register mean of %.1f ps" $name $offset $mean]
   if {$offset < 0 || $offset > 2 * $::env(SRAM_CLOCK_OFFSET)} {
     error "$name clock is [format %.1f $offset] ps before the register mean, outside 0 to [expr {2 * $::env(SRAM_CLOCK_OFFSET)}] ps"
@@ -262,5 +282,6 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+check_spares cts
 write_db $::env(STAGE_DIR)/4_cts.odb
 write_def $::env(STAGE_DIR)/4_cts.def

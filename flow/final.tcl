@@ -10,6 +10,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+check_spares final
 write_db $::env(STAGE_DIR)/6_final.odb
 write_def $::env(STAGE_DIR)/6_final.def
 write_verilog $::env(STAGE_DIR)/6_final.v

@@ -71,3 +71,48 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
 }
+
+# spare cells and revision ties
+# The place stage records every spare and revision tie, and each later stage stops if a repair, the clock tree,
+# the router or fill removed, moved, resized or rewired one.
+proc spare_entry {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName]=[$net getName]
+    }
+  }
+  lassign [$inst getLocation] x y
+  return [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus] [lsort $pins]]
+}
+
+proc check_spares {stage} {
+  set block [ord::get_db_block]
+  set file [open $::env(STAGE_DIR)/spares.txt]
+  set recorded [split [string trim [read $file]] \n]
+  close $file
+  set counts {}
+  set changed {}
+  foreach entry $recorded {
+    set inst [$block findInst [lindex $entry 0]]
+    if {$inst eq "NULL"} {
+      lappend changed "[lindex $entry 0] removed"
+      continue
+    }
+    set now [spare_entry $inst]
+    if {$now ne $entry} {
+      lappend changed "[lindex $entry 0] was {$entry}, is {$now}"
+    }
+    dict incr counts [[$inst getMaster] getName]
+  }
+  set extra [llength [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]]
+  set spares [llength [lmap entry $recorded {expr {[string match spare_* [lindex $entry 0]] ? $entry : [continue]}}]]
+  if {$extra != $spares} {
+    lappend changed "[expr {$extra - $spares}] spare cells more than recorded"
+  }
+  puts "spares after $stage: [join [lmap {master count} $counts {expr {"$count $master"}}] {, }]"
+  if {[llength $changed]} {
+    error "spares changed in $stage: [join [lrange $changed 0 9] {; }]"
+  }
+}

@@ -130,6 +130,10 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # placement with the chains
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# spare cells and revision ties, fixed where the logic stands
+source $::env(FLOW_DIR)/spares.tcl
+
 # released for legalization and repair
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
@@ -148,7 +152,34 @@ check_placement -verbose
 # every endpoint and port must be constrained, every register clocked and no loop left
 set gaps $::env(STAGE_DIR)/3_place_constraint_gaps.rpt
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -generated_clocks -loops > $gaps
-if {[file size $gaps]} {
+# Spare registers keep their clock pins tied low until a metal fix uses them, so they are set aside here and
+# checked on their own in the floorplan check.
+set file [open $gaps]
+set report [split [string trimright [read $file]] \n]
+close $file
+set kept {}
+set section {}
+set spare_pins 0
+set set_aside 0
+foreach line [concat $report {{}}] {
+  if {![string match { *} $line]} {
+    if {[llength $section] > 1 || ([llength $section] == 1 && !$set_aside)} {
+      lappend kept {*}$section
+    }
+    set section [expr {$line eq "" ? {} : [list $line]}]
+    set set_aside 0
+  } elseif {[regexp {^\s+spare_c\d+_dff\d+/CLK$} $line]} {
+    incr spare_pins
+    set set_aside 1
+  } else {
+    lappend section $line
+  }
+}
+puts "constraint gaps: $spare_pins spare register clock pins set aside"
+if {[llength $kept]} {
+  set file [open $gaps w]
+  puts $file [join $kept \n]
+  close $file
   error "constraint gaps, listed in $gaps"
 }
 check_power_grid -net VDD
@@ -161,6 +192,7 @@ report_worst_slack -max
 report_tns
 report_design_area
 
+check_spares place
 write_db $::env(STAGE_DIR)/3_place.odb
 write_def $::env(STAGE_DIR)/3_place.def
 write_verilog $::env(STAGE_DIR)/3_place.v

@@ -72,5 +72,6 @@ global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_route_
 detailed_route -output_drc $::env(STAGE_DIR)/5_route_drc.rpt -verbose 1
 check_antennas -report_file $::env(STAGE_DIR)/5_route_antenna.rpt
 
+check_spares route
 write_db $::env(STAGE_DIR)/5_route.odb
 write_def $::env(STAGE_DIR)/5_route.def
