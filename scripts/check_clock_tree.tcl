@@ -127,9 +127,15 @@ foreach bterm [$block getBTerms] {
 # arrivals at register and macro clock pins, by clock
 set arrivals {}
 set unclocked 0
+set spare_registers 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
+  # spare registers are on no clock net by design, and scripts/check_spares.tcl checks them
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_registers
+    continue
+  }
   set clock [clock_root [$iterm getNet]]
   set arrival [get_property $pin arrival_max_rise]
   if {$clock eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -151,7 +157,7 @@ set insertion_limit 350
 set skew_limit 80
 set window_limit 40
 
-puts "corner $corner, parasitics $parasitics, nominal delays"
+puts "corner $corner, parasitics $parasitics, nominal delays, $spare_registers spare registers set aside"
 if {$unclocked} {
   fail "$unclocked register clock pins have no clock arrival"
 }

@@ -406,7 +406,10 @@ proc flop_before {iterm} {
   }
   return ""
 }
-set scan_flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+# spare flops are on no chain and no clock net by design, and scripts/check_spares.tcl checks them
+set scan_flops [lmap inst [$block getInsts] {
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+}]
 set seen {}
 set core_lengths {}
 for {set k 0} {$k <= $::env(CORE_CHAINS)} {incr k} {
@@ -473,13 +476,16 @@ while {[llength $nets]} {
     set inst [$iterm getInst]
     if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[[$iterm getMTerm] getName] in {SE}} {
+    } elseif {[[$iterm getMTerm] getName] in {SE} && ![string match spare_* [$inst getName]]} {
+      # spare flops are on no chain by design, and scripts/check_spares.tcl checks their enables
       incr enable_pins
     }
   }
 }
 set icgs [llength [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
 check {$enable_pins == [llength $scan_flops] + $icgs} "scan_en reaches $enable_pins enable pins of [expr {[llength $scan_flops] + $icgs}]"
+
+source [file dirname [info script]]/check_spares.tcl
 
 puts "$checks checks, $failures failed"
 if {$failures} {

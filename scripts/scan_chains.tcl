@@ -48,8 +48,15 @@ proc sinks {net} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  # spare flops are on no chain and no clock net by design, and scripts/check_spares.tcl checks them
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -112,4 +119,4 @@ if {$chained != $scan_flops} {
 if {$failures} {
   exit 1
 }
-puts "traced $chained scan flops on $chains chains"
+puts "traced $chained scan flops on $chains chains, $spare_flops spare flops set aside"
