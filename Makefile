@@ -136,7 +136,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def
 	$(MAKE) worst_paths port_paths paths_refuse_bad
 	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad
-	$(MAKE) check_abstract check_abstract_refuses_bad
+	$(MAKE) check_abstract check_abstract_refuses_bad spare_inventory_refuses_bad
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def

@@ -29,6 +29,10 @@ PIN_GROUPS = [
 ]
 
 NO_UNIT_COLOR = 0xd0d0d0
+SPARE_COLOR = 0xffd000
+REVISION_COLOR = 0x00e0ff
+SPARE_NAME = re.compile(r"spare_c(\d+)_")
+REVISION_NAME = re.compile(r"u_ring_node\.u_revision\.")
 LOGIC_NAME = re.compile(r"(_\d+_|remap\d+|eco\d+_cell_\d+)$")
 FLOW_NAME = re.compile(r"(clkbuf_|clkload\d|hold\d|rebuffer\d|split\d|input\d|output\d|load_slew\d|wire\d|max_length\d|"
                        r"scan_enable_buffer_|scan_in_buffer_|scan_out_buffer_|sram_clock_buffer_)")
@@ -75,6 +79,7 @@ class Design:
         self.pins = None
         self.nets = None
         self.regions = []
+        self.fences = set()
 
 
 def read_lefs(paths):
@@ -197,6 +202,8 @@ def read_def(path, masters, with_nets):
         elif section == "REGIONS":
             numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
             design.regions.append((words[1], numbers[:4]))
+            if "FENCE" in words:
+                design.fences.add(words[1])
         elif section == "NETS":
             connections = []
             for at, word in enumerate(words):
@@ -263,6 +270,12 @@ def classify(design, max_unknown):
             continue
         else:
             component.role = "cell"
+        if SPARE_NAME.match(component.name):
+            component.role = "spare"
+            continue
+        if REVISION_NAME.match(component.name):
+            component.role = "revision"
+            continue
         prefix = unit_prefix(component.name)
         if prefix is not None:
             if prefix in UNIT_OF_PREFIX:
@@ -497,6 +510,26 @@ def draw(design, macros, halo, logic_counts, path, height_pixels):
             box = db.DBox(x - mark_width / 2, die[3] - mark_length / 2, x + mark_width / 2, die[3] + mark_length)
         pin_shapes[pin_group(name)].insert(box)
 
+    # spare clusters and revision ties
+    # A cluster is two rows high and the ties are smaller still, so each mark is grown to a few pixels around its cells.
+    def mark(boxes):
+        x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+        x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+        grow_x, grow_y = max(0.0, 5 * pixel - (x1 - x0)) / 2, max(0.0, 5 * pixel - (y1 - y0)) / 2
+        return db.DBox(x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y)
+
+    clusters = {}
+    for component in design.components:
+        if component.role == "spare":
+            clusters.setdefault(SPARE_NAME.match(component.name).group(1), []).append(component.box())
+    revision = [component.box() for component in design.components if component.role == "revision"]
+    spare_shapes = layer(50, SPARE_COLOR, 0x000000, 0, 1)
+    for boxes in clusters.values():
+        spare_shapes.insert(mark(boxes))
+    revision_shapes = layer(51, REVISION_COLOR, 0x000000, 0, 1)
+    if revision:
+        revision_shapes.insert(mark(revision))
+
     # title and legend
     text = layer(7, 0x000000, 0x000000, 1, 0)
     title = f"{design.name} floorplan, {os.path.basename(design.path)}, die {die_width:.2f} x {die_height:.2f} um"
@@ -538,6 +571,10 @@ def draw(design, macros, halo, logic_counts, path, height_pixels):
     entry(core_outline, "core")
     if design.regions:
         entry(fences, "port register fences")
+    if clusters:
+        entry(spare_shapes, f"Spare cluster ({len(clusters)})")
+    if revision:
+        entry(revision_shapes, "Revision ties")
 
     view.select_cell(top.cell_index(), 0)
     for number, fill, frame, dither, width, line_style in styles:
@@ -568,6 +605,14 @@ def halo_setting(arguments):
     raise Fail("no macro halo in --halo, MACRO_HALO or flow/config.mk")
 
 
+def kit_lefs(lefs):
+    if lefs:
+        return lefs
+    if "FLOW_HOME" not in os.environ:
+        raise Fail("FLOW_HOME is not set and no --lef is given")
+    return sorted(glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef", "*.lef")))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan picture and region densities of a placed or routed DEF")
     parser.add_argument("def_path", metavar="DEF")
@@ -583,12 +628,7 @@ def main():
     if not arguments.image and not arguments.region and not arguments.regions:
         parser.error("give --image, --region or --regions")
 
-    lefs = arguments.lef
-    if not lefs:
-        if "FLOW_HOME" not in os.environ:
-            raise Fail("FLOW_HOME is not set and no --lef is given")
-        lefs = sorted(glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef", "*.lef")))
-    masters = read_lefs(lefs)
+    masters = read_lefs(kit_lefs(arguments.lef))
     halo = halo_setting(arguments)
 
     design = read_def(arguments.def_path, masters, bool(arguments.image))
@@ -611,6 +651,13 @@ def main():
         for index, (name, _, _) in enumerate(UNITS):
             print(f"  {name:<16}{counts[index]:>7}")
         print(f"macros: {len(macros)}, pins: {len(design.pins)}")
+        spares = [component for component in design.components if component.role == "spare"]
+        if spares:
+            clusters = {SPARE_NAME.match(component.name).group(1) for component in spares}
+            print(f"spares: {len(spares)} cells in {len(clusters)} clusters")
+        revision = sum(component.role == "revision" for component in design.components)
+        if revision:
+            print(f"revision ties: {revision}")
         draw(design, macros, halo, counts, arguments.image, arguments.height)
         print(f"wrote {arguments.image}")
 

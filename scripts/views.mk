@@ -35,7 +35,7 @@ VIEW_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_pin_order.txt \
     $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival $(DESIGN_NAME)_$(mode)_$(corner).sdc))
 
 .PHONY: views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
-  handoff check_abstract check_abstract_refuses_bad
+  handoff check_abstract check_abstract_refuses_bad spare_inventory spare_inventory_refuses_bad
 
 # abstract, pin order, and a timing view and hand-off constraints for each mode at each corner
 # Each view has a session of its own, because with several corners loaded the fast view takes the slow
@@ -257,14 +257,38 @@ checks_views_refuse_bad:
 	done
 	@echo "PASS every view check refuses its bad input"
 
+# spare cells and revision ties of the routed layout
+SPARE_LIST := $(VIEWS)/$(DESIGN_NAME)_spares.txt
+$(SPARE_LIST): $(BUILD)/6_final.def scripts/spare_inventory.py scripts/floorplan_image.py
+	@mkdir -p $(VIEWS) $(LOGS)
+	python3 scripts/spare_inventory.py $< --cells "$(SPARE_CELLS)" -o $@ > $(LOGS)/spare_list.log 2>&1 \
+	  || { grep -E '^(FAIL|Traceback)' $(LOGS)/spare_list.log; exit 1; }
+	@grep -E '^(spares|revision)' $(LOGS)/spare_list.log
+
+# spare table of the integration notes
+SPARE_DOC ?= doc/integration.rst
+spare_inventory: $(BUILD)/6_final.def
+	python3 scripts/spare_inventory.py $< --cells "$(SPARE_CELLS)" --rst $(SPARE_DOC)
+
+spare_inventory_refuses_bad: $(BUILD)/6_final.def
+	@mkdir -p $(CHECKS)/bad
+	python3 tests/cases/remove_component.py $< spare_c03_nand0 $(CHECKS)/bad/spare_removed.def
+	@if python3 scripts/spare_inventory.py $(CHECKS)/bad/spare_removed.def --cells "$(SPARE_CELLS)" \
+	  > $(CHECKS)/bad/spare_inventory.log 2>&1; then \
+	  echo "FAIL the spare inventory passed a layout without spare_c03_nand0"; exit 1; fi
+	@grep '^FAIL cluster c03 lacks spare_c03_nand0' $(CHECKS)/bad/spare_inventory.log \
+	  || { tail -3 $(CHECKS)/bad/spare_inventory.log; echo "FAIL the spare inventory failed for another reason"; exit 1; }
+	@echo "PASS the spare inventory refuses a layout without spare_c03_nand0"
+
 # hand-off views in one folder
 # The netlist is the sign-off one, which the parasitics were extracted from and which leaves out the fill cells.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES = $(BUILD)/6_final.gds=$(DESIGN_NAME).gds $(SIGNOFF_LAYOUT)=$(DESIGN_NAME).v \
   $(foreach view,$(filter-out %.arrival,$(VIEW_FILES)),$(VIEWS)/$(view)=$(view)) \
-  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_PARASITICS)/$(corner).spef=$(DESIGN_NAME)_$(corner).spef)
+  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_PARASITICS)/$(corner).spef=$(DESIGN_NAME)_$(corner).spef) \
+  $(SPARE_LIST)=$(DESIGN_NAME)_spares.txt
 
-handoff: views
+handoff: views $(SPARE_LIST)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@for pair in $(HANDOFF_FILES); do \
