@@ -12,7 +12,7 @@ TIMEBASE_NETLIST ?= $(SCAN_NETLIST)
 POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 
 .PHONY: checks check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase checks_refuse_bad \
-  power_breakdown
+  power_breakdown check_spare_record_refuses_bad
 
 checks: check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase
 
@@ -73,6 +73,19 @@ power_breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN) > $(CHECKS)/power_breakdown.txt 2>&1 \
 	  || { grep -E '^(FAIL|Traceback)' $(CHECKS)/power_breakdown.txt; exit 1; }
 	@head -8 $(CHECKS)/power_breakdown.txt
+
+# The flow's spare record must stop a stage that moved, resized or removed a spare.
+check_spare_record_refuses_bad:
+	@mkdir -p $(CHECKS)/bad
+	@test -f $(BUILD)/3_place.odb || { echo "FAIL $(BUILD)/3_place.odb does not exist"; exit 1; }
+	@if FLOW_DIR=$(abspath flow) STAGE_DIR=$(abspath $(BUILD)) STAGE_IN=$(abspath $(BUILD))/3_place.odb \
+	  $(PNR_TOOL) -threads 4 -exit tests/cases/spares_changed.tcl > $(CHECKS)/bad/spares_changed.log 2>&1; then \
+	  echo "FAIL the spare record passed a layout with changed spares"; exit 1; fi
+	@for change in "spare_c00_nand0 was" "spare_c01_dff0 was" "spare_c02_xor0 removed"; do \
+	  grep -q "spares changed in test:.*$$change" $(CHECKS)/bad/spares_changed.log \
+	    || { tail -3 $(CHECKS)/bad/spares_changed.log; echo "FAIL the spare record did not report: $$change"; exit 1; }; \
+	done
+	@echo "PASS the spare record refuses a moved, a resized and a removed spare"
 
 checks_refuse_bad:
 	@mkdir -p $(CHECKS)/bad
