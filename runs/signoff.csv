@@ -1,21 +1,21 @@
 name,figure,value
 tuloma_fft,bench_compute4096_cycles,6232
 tuloma_fft,bench_cycles,56284
-tuloma_fft,cell_area_um2,8243.66
+tuloma_fft,cell_area_um2,8256.19
 tuloma_fft,core_area_um2,36186.4
-tuloma_fft,core_utilization_pct,53.831
+tuloma_fft,core_utilization_pct,53.8656
 tuloma_fft,die_area_um2,37896.3
 tuloma_fft,die_aspect,1.6
 tuloma_fft,excepted_endpoints,780
 tuloma_fft,exceptions,14
-tuloma_fft,hold_slack_ns,0.008264
+tuloma_fft,hold_slack_ns,0.007967
 tuloma_fft,max_delays_ns,0.909
 tuloma_fft,period_ns,0.909
-tuloma_fft,power_mw,44.478
-tuloma_fft,setup_slack_ns,0.024344
-tuloma_fft,synth_cells,46358
+tuloma_fft,power_mw,44.236
+tuloma_fft,setup_slack_ns,0.019999
+tuloma_fft,synth_cells,45284
 tuloma_fft,timed_endpoints,42800
-tuloma_fft,wire_length_um,561611
+tuloma_fft,wire_length_um,553343
 tuloma_fft_eco1,bench_compute4096_cycles,6232
 tuloma_fft_eco1,bench_cycles,116058
 tuloma_fft_eco1,cell_area_um2,8046.4
