@@ -27,6 +27,17 @@ and 4,096 points, the compute cycles, a core reset in mid-transform, the
 four-state reset and the order of bank writes and reads, and found the RTL
 equal in result and cycle to the old one.
 
+T1 to T7 were found in the release 1.4 change, which adds spare clusters and
+the revision byte in metal, by a review with the requirements, the
+specification and the change in hand. It worked cases through the routed
+layout: 34 trial selects built from spares in front of registers and timed
+at SS, a register added to the ring node's read path, a revision step traced
+track by track, each flow stage against the placement record, the spare
+registers' clock pins, the spares' leakage (0.061 uW at TT, 0.84 uW at SS) and
+the routing use over each cluster. Every register was within 26.3 um of a
+cluster, every record entry matched the final layout, and only the 42 spare
+clock pins were unclocked.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 29 28
@@ -380,3 +391,60 @@ equal in result and cycle to the old one.
        change.
      - the review's corner run, and the testbench's 12 runs on the RTL and
        netlists
+   * - T1
+     - The own checks cannot tell a spare in use from an idle one. A fix that
+       clocks a spare register from a ring leaf and stitches it into chain 15
+       fails the spare check on every used pin and the chain count, and the
+       clock tree check never times its clock pin.
+     - medium
+     - No change in release 1.4, whose spares are all idle. The metal fix that
+       first uses a spare must declare it, and the scan and clock tree checks
+       must then set aside only spare registers still clocked from their tie.
+     - listed as open in the README
+   * - T2
+     - The text said that a revision step changes only V1 and M2. For bits 1
+       and 6 of the routed layout no M2 track of the read net crosses the
+       unread tie's pin, so the step needs V2 and an M3 jog.
+     - medium
+     - The Release 1.4 section and the integration notes give the layers bit
+       by bit. The routing was not changed.
+     - the review's track trace of the routed layout, not a project test
+   * - T3
+     - The budget's 26.7 + 2.94 d ps model underrates a select: trial selects
+       cost 31.5 + 3.43 d ps, 134.4 ps at the 30 um reach, which leaves 8.2 ps
+       at the lowest 10th-percentile slack in place of 27.7 ps.
+     - low
+     - The Release 1.4 section gives the measured cost, and the integration
+       notes give 135 ps. The reach stands.
+     - the review's 34 trial selects, not a project test
+   * - T4
+     - The tightest multiplier product registers (23.7 ps) miss with a select
+       at their nearest cluster, 12 um away, by about 50 ps. The text named
+       only the port fences as exceptions.
+     - low
+     - The Release 1.4 section names them and sends such a fix to the input
+       side of the stage.
+     - the review's trial select on ``real_imag_high_high[14]`` of lane 3
+   * - T5
+     - The text said that the spares hold more than one change of release
+       1.1's size. The whole block holds 84 buffers and delay cells, enough
+       for one, and only three clusters lie within 30 um of the ring node.
+     - low
+     - The Release 1.4 section gives what each region holds and that a local
+       change larger than that needs longer reach or new base layers.
+     - the spare inventory's table by region
+   * - T6
+     - Cluster c21 lies under the most crowded routing of any cluster (M5 84%
+       and M7 90% of tracks within 2 um, three of the six overflow markers of
+       the global route within 2.3 um), so a fix there may find no free track.
+     - low
+     - No change in release 1.4. The cluster search does not weigh
+       congestion.
+     - listed as open in the README
+   * - T7
+     - The text gave a cluster 14 cells and 73 sites and placed the clusters
+       after the first global placement. It holds 13 cells and 92 sites, and
+       they are placed after the second, which follows scan stitching.
+     - low
+     - The text was corrected.
+     - none needed

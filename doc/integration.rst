@@ -69,13 +69,269 @@ Every flop has only an inverting output, so a chain inverts at each hop, and
 the number of inversions between pins depends on the chain. Shift with
 ``scan_en`` and ``test_mode`` at 1 and both clocks at 100 MHz.
 
+Spare cells
+===========
+
+The block contains clusters of spare cells for metal-only fixes and a revision
+byte whose bits are tied in metal. The hand-off list
+``tuloma_fft_spares.txt`` gives the cell, origin, orientation and cluster of
+every spare cell, and the bit, place and use of every revision tie.
+
+A metal-only fix connects spares with new wires and vias on M2 to M7 and V1 to
+V6. The cells with their M1 pins, the M1 rails and the M8 and M9 grid with its
+vias stay as built, so the base layers and the abstract are those of release
+1.4. A fix takes the inputs that it uses off the cluster's tie net
+(``spare_c07_low`` for cluster c07) and leaves the rest on it. A spare register
+has no clock until a fix connects its clock pin to a leaf net of its domain's
+tree, and it stays off the scan chains unless the fix stitches it in. The
+Tuloma-FFT specification, Release 1.4, gives the budget that the clusters
+serve: every register lies within 30 um of a cluster, and a select made of
+spares at that distance adds about 135 ps at SS to the path it joins.
+
+Bit i of the revision byte of ``ID`` comes from one of the two abutting ties
+``u_ring_node.u_revision.g_bit[i].u_high`` (TIEHIx1) and ``.u_low``
+(TIELOx1). Release 1.4 reads 0x01, with bit 0 on its high tie and bits 1 to 7
+on their low ties. A fix steps the revision by moving a bit's net from the
+output pin of one tie to that of the other. For bits 0, 2, 3, 4, 5 and 7 that
+changes V1 and M2 beside the pair. For bits 1 and 6 the read net has no M2 on
+a track over the other pin, and the step adds V2 and a short M3 jog.
+
+.. spare inventory begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 16 56
+
+   * - Cluster
+     - Place (um)
+     - Region
+     - Cells
+   * - c00
+     - 23.2, 86.1
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c01
+     - 17.8, 106.1
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c02
+     - 16.7, 140.9
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c03
+     - 10.4, 167.1
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c04
+     - 24.7, 167.1
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c05
+     - 17.8, 195.2
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c06
+     - 42.9, 88.6
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c07
+     - 39.1, 109.6
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c08
+     - 54.5, 106.1
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c09
+     - 41.2, 135.0
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c10
+     - 55.1, 137.7
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c11
+     - 37.9, 165.2
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c12
+     - 36.5, 195.5
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c13
+     - 71.3, 49.4
+     - south tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c14
+     - 72.4, 77.5
+     - south tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c15
+     - 68.5, 107.5
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c16
+     - 84.1, 108.3
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c17
+     - 74.8, 136.4
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c18
+     - 72.3, 170.1
+     - north tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c19
+     - 71.6, 197.4
+     - north tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c20
+     - 72.0, 219.0
+     - north tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c21
+     - 119.3, 82.3
+     - south tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c22
+     - 107.7, 107.2
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c23
+     - 107.9, 138.5
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c24
+     - 119.3, 166.6
+     - north tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c25
+     - 119.2, 193.9
+     - north tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c26
+     - 127.7, 54.0
+     - south tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c27
+     - 130.5, 81.5
+     - south tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c28
+     - 129.2, 106.7
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c29
+     - 143.7, 105.6
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c30
+     - 134.5, 136.4
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c31
+     - 128.9, 165.5
+     - north tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c32
+     - 127.8, 191.7
+     - north tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c33
+     - 12.5, 113.7
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c34
+     - 12.5, 126.1
+     - west column
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c35
+     - 141.6, 118.5
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c36
+     - 141.6, 128.0
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c37
+     - 77.3, 31.1
+     - south tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c38
+     - 95.3, 88.8
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c39
+     - 87.1, 154.2
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c40
+     - 118.9, 35.1
+     - south tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c41
+     - 94.5, 125.0
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+
+The 42 clusters hold 546 cells: 42 SDFHx1, 84 INVx1, 42 BUFx3, 42 HB1xp67,
+42 NAND2x1, 42 NOR2x1, 42 AO21x1, 42 OA21x2, 42 XOR2x2, 42 AO22x1, 42 TIELOx1,
+42 TIEHIx1.
+
+The table is written by ``scripts/spare_inventory.py`` from the final database.
+
+.. spare inventory end
+
 Views
 =====
 
 ``make handoff`` collects the views in ``build/tuloma_fft/handoff`` and fails
-if any of them is missing or empty. The abstract and pin order of release 1.3
-equal those of releases 1.0 to 1.2, so a floorplan built for an earlier
-release takes release 1.3 unchanged. The GDS, netlist, parasitics, timing
+if any of them is missing or empty. The abstract and pin order of release 1.4
+equal those of releases 1.0 to 1.3, so a floorplan built for an earlier
+release takes release 1.4 unchanged. The GDS, netlist, parasitics, timing
 models and constraints are replaced. The timing models and hand-off
 constraints are characterized at 1.1 GHz (909 ps) and serve a 1.0 GHz chip as
 they are, with more slack than they show. The chip's power budget takes the
@@ -106,6 +362,8 @@ README's figure, which is measured at 1.1 GHz.
      - Constraints of scan shift at each corner
    * - ``tuloma_fft_SS.spef``, ``_TT``, ``_FF``
      - Extracted parasitics
+   * - ``tuloma_fft_spares.txt``
+     - Spare cells and revision ties (section "Spare cells")
 
 Timing models
 -------------

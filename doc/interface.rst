@@ -404,8 +404,9 @@ Bits not listed read 0 and ignore writes.
      - RO
      - 0x7F0F0101
      - [7:0] revision of the function: 0x00 in release 1.0 and 0x01 from
-       release 1.1 on. Release 1.2 changes power, not function, and keeps
-       0x01. [31:8] constant 0x7F0F01.
+       release 1.1 on. Releases 1.2 to 1.4 change power, speed and layout,
+       not function, and keep 0x01. From release 1.4 the byte comes from tie
+       cells that a metal fix can reconnect. [31:8] constant 0x7F0F01.
    * - 0x01
      - ``CONTROL``
      - RW

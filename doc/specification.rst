@@ -1144,3 +1144,252 @@ constrained to 450 ps, under half of the cycle on each side of an abutment
 The run record "Release 1.3: 1.1 GHz" gives the layouts that decided these
 changes, the timing, clock tree, IR drop, SLVT share, cells and area beside
 those of release 1.2, and the power by group.
+
+Release 1.4
+===========
+
+Release 1.4 is the base for metal-only fixes. It has the function, register
+map, ``ID``, cycle counts and every target of release 1.3 at 909 ps, on the
+same outline, pins, macro places and power grid, and adds spare cells and a
+revision byte that the metal layers alone can step. A fix found after
+tape-out then reconnects spares with new wires and vias on M2 to M7 (V1 to
+V6), and the base layers, the cells' own M1 and the M8 and M9 grid stay as
+they are.
+
+Spare budget
+------------
+
+The budget is derived from three measurements of the routed release 1.3
+layout, made by ``scripts/spare_budget.py`` (``runs/spare_budget_release_1_3.txt``).
+
+The largest change so far, that of release 1.1, took 15 registers, 57 gates
+and 48 buffers, 16 of them for hold (run record "Release 1.1 as an ECO of
+release 1.0"). A metal-only fix can add no cell, so the spares must hold a
+change of that size, buffers and delay cells included, in the region where it
+falls.
+
+A spare is useful only if the wire to it leaves the path within the clock. A
+two-pin net driven by an x1 RVT gate costs 26.7 ps plus 1.47 ps per um of
+Manhattan distance at SS with the 5% late derate, over 7,273 nets, and its
+route is 1.01 times that distance. A spare at distance d from the register
+whose path it joins lengthens the path by its own delay and by a detour of at
+most 2d, so by 26.7 + 2.94 d ps. The registers' setup slack at SS is, by
+region of the floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 18 20
+
+   * - Region
+     - Registers
+     - Worst (ps)
+     - 10th percentile (ps)
+     - Median (ps)
+   * - West column, north part
+     - 2,237
+     - 58.9
+     - 167.2
+     - 231.6
+   * - West column beside the fence
+     - 100
+     - 136.1
+     - 158.3
+     - 194.6
+   * - West column, south part
+     - 623
+     - 111.1
+     - 302.6
+     - 507.7
+   * - West port fence (fetch, descriptor)
+     - 217
+     - 23.2
+     - 38.8
+     - 51.6
+   * - East port fence (result)
+     - 158
+     - 216.8
+     - 350.8
+     - 526.3
+   * - Middle band (engine)
+     - 4,451
+     - 38.5
+     - 196.7
+     - 377.9
+   * - North tier channels
+     - 1,071
+     - 40.9
+     - 142.6
+     - 256.9
+   * - South tier channels
+     - 822
+     - 33.4
+     - 142.9
+     - 317.2
+
+The lowest 10th percentile outside the west port fence is 142.6 ps. A reach of
+30 um costs 26.7 + 2.94 x 30 = 114.9 ps, which leaves 27.7 ps there, so nine
+paths in ten in every such region close with a spare at the reach, and more
+with a nearer one. Every functional register must therefore lie within 30 um
+of a cluster (``SPARE_REACH``), measured from the register's centre to the
+centre of the cluster along x and y.
+
+The model is fitted over two-pin nets, most of them driven by inverters, and
+underrates the slower spares. Trial selects (the spare AO22x1 with its
+inverter in front of a register) on the routed release 1.4 layout, timed with
+estimated parasitics, cost 31.5 + 3.43 d ps, 134.4 ps at 30 um. That still
+leaves 8.2 ps at the 10th percentile of the north tier channels, so the reach
+stands, with less margin than the model gives.
+
+The fetch and descriptor registers are the exception. Their median slack is
+51.6 ps, and a spare just outside the fence, 10 um or so from them, costs
+about 56 ps, so a fix in front of one of these registers closes only on the
+few paths with more slack. A fix there must take its spares on the core side
+of the register, where the logic has the slack of the west column. The
+tightest multiplier product registers are the other exception (23.7 ps on
+``real_imag_high_high`` of lane 3 in the review's timing of the release 1.4
+layout). A select in front of one of
+them misses at any distance, so a fix there goes on the input side of the
+stage. The result registers have 350.8 ps at the 10th percentile and take
+spares in front of them freely.
+
+Release 1.3 left 61.1 um2 of cells to the top of the floorplan's utilization
+range of 54%, and its hold repair took 3,544 delay cells of 212.9 um2. The
+spares must fit in that space without moving the outline.
+
+Cell mix
+--------
+
+A cluster holds 13 cells, 92 sites or 1.341 um2, in two rows of at most 71
+sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - The design's register (8,766 of its 9,974 flops in release 1.3). It
+       serves as a plain register with SE tied low, and can join a chain in
+       the same fix.
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - Polarity, the most used gate, and the complement of a select.
+   * - ``BUFx3_ASAP7_75t_R``
+     - 1
+     - The most used buffer of the logic, for a new connection of more than
+       about 20 um.
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - The delay cell of hold repair, for a fix that makes a short path.
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - Gating, enables and the usual two-input fixes.
+   * - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
+     - 1 each
+     - AND-OR and OR-AND, at the sizes that the logic uses most.
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - Exclusive OR, for a parity, compare or sign fix.
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - A 2:1 select with one of the inverters. The kit has no multiplexer
+       cell, and synthesis builds selects from AND-OR cells.
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - The low tie holds every input of the cluster, and the high tie gives a
+       fix a constant 1.
+
+Every spare is RVT, the Vt of 83% of the logic and the one that leaks least.
+A cluster gives a fix one register, eight gates and two buffers or delay cells.
+The release 1.4 layout has 42 clusters, which hold this much by region (the
+region of a cluster's centre, port fence clusters counted with the column or
+the band beside them):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 24 22
+
+   * - Region
+     - Clusters
+     - Registers
+     - Gates (with inverters)
+     - Buffers and delay cells
+   * - West column
+     - 12
+     - 12
+     - 72 (96)
+     - 24
+   * - Middle band (engine)
+     - 16
+     - 16
+     - 96 (128)
+     - 32
+   * - North tier channels
+     - 7
+     - 7
+     - 42 (56)
+     - 14
+   * - South tier channels
+     - 7
+     - 7
+     - 42 (56)
+     - 14
+   * - Whole block
+     - 42
+     - 42
+     - 252 (336)
+     - 84
+
+A change of release 1.1's size (15 registers, 57 gates, 48 buffers) fits the
+whole block once, and fits the middle band in registers and gates but not in
+buffers. Within 30 um of the ring node, where the release 1.1 change fell, lie
+three clusters, enough for three registers and 18 gates. A larger local change
+needs the clusters of the neighbouring regions, at a longer reach, or new
+base layers.
+
+Placement
+---------
+
+The clusters are placed after the second global placement, which follows
+scan stitching, once the logic has found its place, and are fixed before
+legalization. The core is divided into
+tiles of 30 um, the reach. A tile that holds 300 cells or more gets a cluster
+at the centre of its logic, and one of more than 3,000 cells gets two, at the
+centres of its west and east halves, so that clusters are densest where the
+logic is. Each port fence gets two clusters against its inner edge, a quarter
+of its height from either end. Then every register that no cluster reaches
+within 27 um gets a cluster at its own place, until none is left. The 3 um
+below the reach is kept for the moves of legalization and repair. Each cluster
+takes the free spot of two rows nearest its aim, outside the macro halos, the
+fences and the fixed cells, found by search and never by typed coordinates.
+Spare names begin with ``spare_c`` and the cluster's number (``spare_c07_dff0``,
+``spare_c07_low`` for the tie net).
+
+The low tie of a cluster drives every spare input of it, the clock, data,
+scan and enable pins of the register included, and every other output is left
+open. No spare is on a scan chain or a clock net, and a spare register has no
+clock until a fix gives it one. The gates, ties and tie nets carry
+``dont_touch``. A register under ``dont_touch`` stops the clock tree builder,
+so the spare registers are held by their fixed placement and by the flow's
+count instead. The place stage records every spare with its cell, place,
+orientation and pins, and the clock tree, route and final stages stop if a
+spare was removed, moved, resized or rewired. The floorplan check in CI holds
+the count by cell, the reach of every register, the tie-offs, the open outputs
+and the revision ties.
+
+Revision in metal
+-----------------
+
+``ID[7:0]`` comes from ``tuloma_revision``, which gives each bit a high and a
+low tie of the kit and connects the bit to one of them. Synthesis keeps both
+ties of every bit, the unread one included, and the read path stays as it was,
+so ``ID`` reads 0x7F0F0101 as before. The eight pairs are placed after global
+placement next to the read logic, in two rows of four, each pair abutting. A
+metal fix steps the revision by moving a bit's net from one tie's output pin to
+the other's, and leaves the unread tie open as before. On the release 1.4
+layout that is a change of V1 and M2 beside the pair for bits 0, 2, 3, 4, 5
+and 7. For bits 1 and 6 no M2 track of the read net crosses the unread pin,
+so the step also needs V2 and a short M3 jog.
