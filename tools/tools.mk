@@ -11,7 +11,7 @@ endef
 # router's own settings, which the stage scripts source once the design is loaded.
 PNR_TOOL = laypnr
 define run_pnr
-	FLOW_DIR=$(abspath flow) STAGE_DIR=$(abspath $(BUILD)) SDC_FUNC=$(SDC_FUNC) PNR_SETTINGS=$(abspath tools/pnr_settings.tcl) \
+	FLOW_DIR=$(abspath flow) STAGE_DIR=$(abspath $(BUILD)) SDC_FUNC=$(SDC_FUNC) PNR_SETTINGS=$(abspath tools/pnr_settings.tcl) MODEL_SETTINGS=$(abspath tools/model_settings.tcl) \
 	laypnr -threads $(or $(3),$(PNR_THREADS)) -exit $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 	$(call check_pnr_log,$(LOGS)/$(2).log)
 endef
