@@ -32,9 +32,8 @@ foreach clock {clk ring_clk} {
 }
 close $arrival
 
-# The router's timer adds a delay where inputs of one gate carry the same signal, which sign-off does not. On the
-# AO332 of fetch_req_ready that made the model 6.4 ps slower than sign-off's timing, so the model is written without.
-set_joint_inputs 0
+# the router's settings for timing models
+source $::env(MODEL_SETTINGS)
 write_timing_model -library_name $name $views/$name.lib
 if {[info exists ::env(VIEWS_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
