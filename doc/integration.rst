@@ -45,9 +45,9 @@ Clocks and resets
 
 ``clk`` enters at the centre of the west edge and ``ring_clk`` beside it. Port
 budgets count from the mean clock arrival at the block's registers, which is
-256.2 ps at SS, 187.2 ps at TT and 148.2 ps at FF (run record "Release 1.3:
-1.1 GHz"). The chip balances the four instances to that figure, and
-every port register is within 24 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
+235.5 ps at SS, 172.0 ps at TT and 136.2 ps at FF (run record "Release 1.4:
+base for metal-only fixes"). The chip balances the four instances to that
+figure, and every port register is within 15 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either may be asserted at any
 time, and both are synchronized inside the block.
 
@@ -444,8 +444,8 @@ Port budgets
 Each port budget of the interface is met on the release layout. The table
 names the path that limits each budget, from ``make port_paths`` on the
 sign-off netlist and parasitics with the functional constraints (run record
-"Release 1.3: 1.1 GHz"), setup at SS and hold at FF. The full list is
-``runs/port_paths.txt``.
+"Release 1.4: base for metal-only fixes"), setup at SS and hold at FF. The
+full list is ``runs/port_paths.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -457,60 +457,60 @@ sign-off netlist and parasitics with the functional constraints (run record
      - Hold at FF, limiting path
      - Slack (ps)
    * - Descriptor in
-     - ``desc_data[4]`` to ``u_desc_port.port_data[4]``
-     - 275.4
-     - ``desc_data[28]`` to ``u_desc_port.port_data[28]``
-     - 15.8
+     - ``desc_data[44]`` to ``u_desc_port.port_data[44]``
+     - 290.8
+     - ``desc_data[52]`` to ``u_desc_port.port_data[52]``
+     - 17.6
    * - Descriptor out
      - ``u_desc_port.desc_ready`` to ``desc_ready``
-     - 230.5
+     - 248.7
      - ``desc_ready``
-     - 88.4
+     - 78.9
    * - Fetch in
-     - ``fetch_rsp_data[8]`` to ``u_fetch.response_data[8]``
-     - 23.2
+     - ``fetch_rsp_data[90]`` to ``u_fetch.response_data[90]``
+     - 21.4
      - ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[11]``
-     - 14.4
+     - 10.2
    * - Fetch out
-     - ``u_fetch.fetch_req_addr[11]`` to ``fetch_req_addr[11]``
-     - 75.5
-     - ``fetch_req_addr[4]``
-     - 44.7
+     - ``u_fetch.fetch_req_addr[0]`` to ``fetch_req_addr[0]``
+     - 93.6
+     - ``fetch_req_addr[3]``
+     - 45.9
    * - Result out
      - ``u_result.res_data[57]`` to ``res_data[57]``
-     - 209.3
-     - ``res_data[126]``
-     - 59.8
+     - 201.5
+     - ``res_carrier[0]``
+     - 62.6
    * - Timebase in
-     - ``timebase_in[17]`` to ``u_timebase.timebase[17]``
-     - 172.1
-     - ``timebase_in[9]`` to ``u_timebase.timebase[9]``
-     - 49.0
+     - ``timebase_in[14]`` to ``u_timebase.timebase[14]``
+     - 128.3
+     - ``timebase_in[1]`` to ``u_timebase.timebase[1]``
+     - 47.7
    * - Timebase out
-     - ``u_timebase.timebase[8]`` to ``timebase_out[8]``
-     - 162.0
-     - ``timebase_out[18]``
-     - 67.0
+     - ``u_timebase.timebase[15]`` to ``timebase_out[15]``
+     - 174.9
+     - ``timebase_out[4]``
+     - 60.8
    * - Ring in
-     - ``ring_in_data[29]`` to ``u_ring_node.in_data[29]``
-     - 4533.6
-     - ``ring_in_data[11]`` to ``u_ring_node.in_data[11]``
-     - 44.9
+     - ``ring_in_data[26]`` to ``u_ring_node.in_data[26]``
+     - 4505.5
+     - ``ring_in_data[45]`` to ``u_ring_node.in_data[45]``
+     - 43.7
    * - Ring out
-     - ``u_ring_node.ring_out_data[16]`` to ``ring_out_data[16]``
-     - 4651.2
-     - ``ring_out_data[34]``
-     - 72.9
+     - ``u_ring_node.ring_out_data[8]`` to ``ring_out_data[8]``
+     - 4640.2
+     - ``ring_out_valid``
+     - 67.6
    * - Scan in
-     - ``scan_in[3]`` to ``u_config.copy_bundle[111]``
-     - 111.1
-     - ``scan_in[10]`` to ``u_engine.g_lane[1].u_cmul.high_sum_imag[16]``
-     - 20.3
+     - ``scan_in[5]`` to ``u_engine.g_lane[3].u_cmul.imag_imag_high_high[7]``
+     - 154.6
+     - ``scan_in[6]`` to ``u_fetch.response_data[95]``
+     - 22.4
    * - Scan out
-     - ``u_queue.select_descriptor[1]`` to ``scan_out[10]``
-     - 133.0
-     - ``scan_out[6]``
-     - 56.8
+     - ``u_queue.g_entry[15].stored[24]`` to ``scan_out[8]``
+     - 130.4
+     - ``scan_out[1]``
+     - 59.6
 
 The fetch budget is the tightest. Its inputs pass the port buffer and the
 delay cells of hold repair, which cost more at SS than at FF, and

@@ -248,6 +248,18 @@ sign-off report where sign-off ran.
      - 0
      - 8,243.7
      - SIGNOFF PASS, release bars, ``power_mw`` 44.48, utilization 53.83%
+   * - Release 1.4: base for metal-only fixes
+     - ``6029547`` (views from ``a2c827d`` on the same layout)
+     - die 153.9 x 246.24
+     - recorded sign-off, release sign-off, own and view checks, hand-off
+     - +20.0
+     - 0
+     - +8.0
+     - 7 tracks at global route, 0 after detailed routing
+     - 0
+     - 8,256.2
+     - SIGNOFF PASS, release bars, ``power_mw`` 44.24, utilization 53.87%,
+       42 spare clusters
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
