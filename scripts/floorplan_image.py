@@ -662,9 +662,13 @@ def main():
         print(f"wrote {arguments.image}")
 
 
-if __name__ == "__main__":
+def run(entry):
     try:
-        main()
+        entry()
     except (Fail, OSError) as error:
         print(f"FAIL {error}", file=sys.stderr)
         sys.exit(1)
+
+
+if __name__ == "__main__":
+    run(main)

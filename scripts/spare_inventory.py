@@ -6,7 +6,7 @@ import sys
 import textwrap
 from collections import Counter
 
-from floorplan_image import Fail, core_box, halo_setting, kit_lefs, read_def, read_lefs
+from floorplan_image import Fail, core_box, halo_setting, kit_lefs, read_def, read_lefs, run
 
 SPARE = re.compile(r"spare_c(\d+)_([a-z]+)(\d+)$")
 REVISION_TIE = "u_ring_node.u_revision.g_bit[{bit}].u_{side}"
@@ -222,8 +222,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except (Fail, OSError) as error:
-        print(f"FAIL {error}", file=sys.stderr)
-        sys.exit(1)
+    run(main)
