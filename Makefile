@@ -165,3 +165,4 @@ FORCE:
 
 include scripts/views.mk
 include scripts/paths.mk
+include scripts/masks.mk
