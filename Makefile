@@ -166,3 +166,4 @@ FORCE:
 include scripts/views.mk
 include scripts/paths.mk
 include scripts/masks.mk
+include scripts/capture.mk
