@@ -95,11 +95,14 @@ include flow/eco.mk
 endif
 
 # fill, final database, DEF and netlist
+# A metal-only fix keeps the release's fill and writes its final layout in flow/eco.mk.
+ifneq ($(ECO_KIND),metal)
 $(BUILD)/6_final.stamp: $(BUILD)/5_route.def FORCE
 	$(call stamp,$(FINAL_INPUTS),$(CORNERS) $(FILL_CELLS))
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.stamp
 	STAGE_IN=$(abspath $(BUILD))/5_route.odb $(TIMING_ENV) $(call run_pnr,flow/final.tcl,6_final)
+endif
 
 final: $(BUILD)/6_final.def
 

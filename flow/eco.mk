@@ -27,6 +27,35 @@ $(BUILD)/1_synth.stamp: $(ECO_SRC)/.patched
 $(BASE_BUILD)/6_final.odb: FORCE
 	$(MAKE) --no-print-directory ECO= final
 
+$(BASE_BUILD)/6_final.def: $(BASE_BUILD)/6_final.odb ;
+
+ifeq ($(ECO_KIND),metal)
+# A metal-only fix: the spares and ties of the spare map are wired on the release's final layout, the changed nets
+# are routed with every other wire held, and the release's cells and fill stay as they are.
+ECO_METAL_INPUTS = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.def $(SPARE_MAP) flow/kit.tcl flow/eco_connect.tcl \
+  flow/eco_route.tcl flow/eco_splice.py
+
+$(BUILD)/5_route.stamp: $(BASE_BUILD)/6_final.odb FORCE
+	$(call stamp,$(ECO_METAL_INPUTS),$(ECO_MIN_LAYER) $(ECO_MAX_LAYER))
+
+$(BUILD)/5_route.def: $(BUILD)/5_route.stamp
+	STAGE_IN=$(abspath $(BASE_BUILD))/6_final.odb SPARE_MAP=$(abspath $(SPARE_MAP)) $(call run_pnr,flow/eco_connect.tcl,5_1_connect)
+	ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) $(call run_pnr,flow/eco_route.tcl,5_2_route,$(ROUTE_THREADS))
+	python3 flow/eco_splice.py $(BASE_BUILD)/6_final.def $(BUILD)/5_1_connected.def $(BUILD)/5_2_eco_routed.def \
+	  $(BUILD)/eco_changed_nets.txt -o $@ > $(LOGS)/5_3_splice.log 2>&1 || { tail -5 $(LOGS)/5_3_splice.log; exit 1; }
+
+route: $(BUILD)/5_route.def
+
+ECO_FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl \
+  flow/eco_final.tcl
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_route.def FORCE
+	$(call stamp,$(ECO_FINAL_INPUTS),$(CORNERS))
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.stamp
+	$(TIMING_ENV) $(call run_pnr,flow/eco_final.tcl,6_final)
+
+else
 # the change carried into the routed database
 # Besides the registers that the change adds, ECO_REGISTERS names changed registers whose new logic the cone
 # comparison finds only by chance, such as registers behind a wide decode (release 1.1: the ring node's read data).
@@ -43,3 +72,5 @@ $(BUILD)/5_route.def: $(BUILD)/5_route.stamp
 	  $(call run_pnr,flow/eco.tcl,5_eco,$(ROUTE_THREADS))
 
 route: $(BUILD)/5_route.def
+
+endif

@@ -1,0 +1,63 @@
+include = ["signoff/tuloma_fft_eco2.limits.toml", "signoff/tuloma_fft.implementation.toml"]
+design = "eco/eco2/design.json"
+
+[files]
+synth = "build/tuloma_fft_eco2/synth.v"
+def = "build/tuloma_fft_eco2/6_final.def"
+gds = "build/tuloma_fft_eco2/6_final.gds"
+
+# The fix wires spares and revision ties of the release 1.4 layout in M1 to M4 and their vias. M5 loses the old
+# wires of three rerouted nets, and the layers above stay as they are.
+[frozen]
+start = "build/tuloma_fft/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+except = [
+  "spare_c06_inv0",
+  "spare_c06_nand0",
+  "spare_c06_nor0",
+  "spare_c06_orand0",
+  "spare_c06_select0",
+  "spare_c06_andor0",
+  "spare_c20_xor0",
+  "spare_c32_dff0",
+  "spare_c25_xor0",
+  "spare_c25_dff0",
+  "spare_c14_dff0",
+  "spare_c38_dff0",
+  "spare_c27_dff0",
+  "u_ring_node.u_revision.g_bit[0].u_low",
+  "u_ring_node.u_revision.g_bit[0].u_high",
+  "u_ring_node.u_revision.g_bit[1].u_high",
+  "u_ring_node.u_revision.g_bit[1].u_low",
+]
+reason = """release 1.5 is a metal-only fix of release 1.4. The spares and revision ties that the spare map uses
+(eco/eco2/spare_map.txt) change their connections, and every other cell keeps its connections, place and size."""
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = """the observation registers of the SRAM clock gate enables are spare registers wired into the core chains
+by the metal fix; with scan_en low they feed only scan inputs"""
+
+# a metal-only change, bounded from the spare map (specification, Release 1.5)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 51
