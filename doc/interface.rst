@@ -386,6 +386,11 @@ address.
      - 3
      - 0
      - 0
+   * - Write
+     - Address without a writable register, write refused
+     - 3
+     - 0
+     - 2
 
 The registers live in the core domain and are reset by the core reset only.
 Bits not listed read 0 and ignore writes.
@@ -402,11 +407,11 @@ Bits not listed read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x7F0F0101
-     - [7:0] revision of the function: 0x00 in release 1.0 and 0x01 from
-       release 1.1 on. Releases 1.2 to 1.4 change power, speed and layout,
-       not function, and keep 0x01. From release 1.4 the byte comes from tie
-       cells that a metal fix can reconnect. [31:8] constant 0x7F0F01.
+     - 0x7F0F0102
+     - [7:0] revision of the function: 0x00 in release 1.0, 0x01 in releases
+       1.1 to 1.4 and 0x02 in release 1.5. Releases 1.2 to 1.4 change power,
+       speed and layout, not function. From release 1.4 the byte comes from
+       tie cells that a metal fix can reconnect. [31:8] constant 0x7F0F01.
    * - 0x01
      - ``CONTROL``
      - RW
@@ -455,9 +460,17 @@ Bits not listed read 0 and ignore writes.
 The counters wrap at 2^32. Queue occupancy counts every entry, tagged or not.
 The slot state codes are 0 FREE, 1 LOADING, 2 LOADED, 3 COMPUTING and
 4 SUSPENDED, for the states of the Tuloma-FFT specification, Queue and
-scheduling. A write to a
-read-only or unused address is taken like any other write and changes nothing.
-Release 1.0 has no ``QUEUE_PEAK`` and reads 0 at 0x07.
+scheduling.
+
+Only ``CONTROL``, ``SCRATCH`` and ``QUEUE_PEAK`` take writes. A write to any
+other address is refused, whether the crossing is idle or busy. It is answered
+in the node's two cycles, is not passed to the core, and leaves the crossing
+and the read copy as they were.
+
+Release 1.0 has no ``QUEUE_PEAK`` and reads 0 at 0x07. Releases 1.0 to 1.4
+refuse no write. They take or drop a write to a read-only or unused address
+like any other write. It changes nothing, and a taken one holds the crossing
+until its acknowledge has returned.
 
 The ring side reads a copy of the registers that the core takes at a ``clk``
 edge, its launch edge (Tuloma-FFT specification, Register crossings). Let o(k)
@@ -551,7 +564,7 @@ Requests that meet
        go first in the queue and at compute start.
    * - Last beat in the cycle the timebase equals the deadline
      - Not late.
-   * - Ring write while the crossing is busy
+   * - Ring write to 0x01, 0x02 or 0x07 while the crossing is busy
      - Response data 0, and the write is dropped.
    * - Ring read right after a taken write
      - Not-ready response while the read copy is stale (Tuloma-FFT
@@ -568,7 +581,22 @@ Requests that meet
        the reset ends if its request is still held then, which includes a write
        taken while the core is in reset.
    * - Ring write to a read-only or unused address
-     - Taken or busy like any write, and changes nothing.
+     - Refused with response data 2, whether the crossing is idle or busy, and
+       changes nothing.
+   * - Ring write right after a refused write
+     - Finds the crossing as if the refused write had not been sent. At an
+       idle crossing a write to ``CONTROL`` in the next cycle is taken.
+   * - Refused write in the cycle in which the crossing becomes idle
+     - The crossing stays idle, and a write in the next cycle is taken.
+   * - Ring read right after a refused write
+     - Answered from the read copy, valid or stale as if the refused write
+       had not been sent.
+   * - Write to a read-only or unused address with a hop count other than 0
+     - Forwarded with the hop count decremented, like any request for another
+       node.
+   * - Refused write that overlaps a ring or core reset
+     - Changes nothing. Like any packet, one that arrives during the ring
+       reset gets no response.
    * - Write to ``QUEUE_PEAK`` applied at an edge that also inserts or removes
        a queue entry
      - The peak restarts from the occupancy after that edge, which includes

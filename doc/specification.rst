@@ -1393,3 +1393,30 @@ the other's, and leaves the unread tie open as before. On the release 1.4
 layout that is a change of V1 and M2 beside the pair for bits 0, 2, 3, 4, 5
 and 7. For bits 1 and 6 no M2 track of the read net crosses the unread pin,
 so the step also needs V2 and a short M3 jog.
+
+Release 1.5
+===========
+
+Release 1.5 is the first metal revision of release 1.4. It is made only in the
+metal and via layers, from the spare cells and revision ties of release 1.4
+(Release 1.4), so the base layers of release 1.4 stay as they are. As in release
+1.1, the RTL and testbench changes are patches applied to copies under the
+ECO's build folder.
+
+The ring node refuses a write that it executes (opcode 1, hop count 0) to an
+address without a writable register, which is every address except 0x01
+(``CONTROL``), 0x02 (``SCRATCH``) and 0x07 (``QUEUE_PEAK``). It answers in its
+usual two cycles with opcode 3, hop count 0, the request's address and data 2,
+whether the crossing is idle or busy. A refused write is not passed to the core
+and leaves the crossing and the read copy as they were. A write to ``CONTROL``
+right behind it is therefore not dropped for it, and a read right behind it is
+answered from the copy. Writes to 0x01, 0x02 and 0x07 are answered as before,
+with data 1 when taken and 0 when dropped at a busy crossing. Reads, forwarded
+requests and responses are unchanged. In release 1.4 a write to such an
+address crossed like any other (Register crossings), changed nothing and held
+the crossing for the writes behind it.
+
+The revision byte of ``ID`` steps to 0x02, so ``ID`` reads 0x7F0F0102.
+
+The enables of the SRAM clock gates, whose faults release 1.4 could not observe
+by scan (Test), are observed by scan through spare registers (Spare map).
