@@ -917,7 +917,8 @@ registers have no reset and hold from the launch until the acknowledge returns,
 so a ring reset that drops the request cannot change the word that the core
 sees. The core applies the write when it sees the synchronized request and then
 raises the acknowledge. A write to a read-only or unused address crosses like
-any other and changes nothing.
+any other and changes nothing. From release 1.5 the ring node refuses such a
+write instead (Release 1.5).
 
 The core copies ``CONTROL``, ``SCRATCH``, ``STATUS``, ``QUEUE_PEAK`` and the
 three counters to
@@ -1420,3 +1421,116 @@ The revision byte of ``ID`` steps to 0x02, so ``ID`` reads 0x7F0F0102.
 
 The enables of the SRAM clock gates, whose faults release 1.4 could not observe
 by scan (Test), are observed by scan through spare registers (Spare map).
+
+Spare map
+---------
+
+The fix is written by hand as a spare map (``eco/eco2/spare_map.txt``), since
+no tool computes a functional patch. It is derived from the synthesized
+difference of the patched RTL. The resynthesized netlist and the release 1.4
+netlist, compared by simulation on the same random words, differ in the next
+state of exactly five ring registers (bits 0 and 1 of ``ring_out_data``, both
+bits of the stale count and ``write_request``) and in the enable of the
+payload clock gate. Every one of them goes through the old write-taken term
+or through bit 1 of the next response word, and the ring node's read decode
+already has a net that is low for each of 0x01, 0x02 and 0x07. Six gates of
+cluster c06, the spare cluster beside the ring node's write logic, make the
+change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_c06_inv0``
+     - INVx1
+     - Address is 0x07
+   * - ``spare_c06_nand0``
+     - NAND2x1
+     - Address is 0x01 or 0x02
+   * - ``spare_c06_nor0``
+     - NOR2x1
+     - Address is not writable
+   * - ``spare_c06_orand0``
+     - OA21x2
+     - Write taken: the old term and a writable address. It drives the
+       payload gate, the write request, the stale count and bit 0 of the
+       response.
+   * - ``spare_c06_select0``
+     - AO22x1
+     - Executed write to an unwritable address, as an AND with the second
+       pair on the low tie
+   * - ``spare_c06_andor0``
+     - AO21x1
+     - Bit 1 of the response: the old bit, or a refused write
+
+The revision steps by moving bit 0 from its high tie to its low tie and bit 1
+from its low tie to its high tie. The tie that a bit leaves takes the open net
+of the tie that it joins.
+
+Every SRAM clock gate enable but bank 6's is captured by a spare register in
+the capture cycle. An observation register takes the ungated core clock from a
+leaf that holds registers, the scan enable of the register behind it, and
+joins a core chain in front of a register on the same leaf, so that the new
+chain segments hold in shift at FF. Banks 0 and 1 have one cluster within the
+30 um reach of their gates (c20), and banks 2 and 3 none, so each pair is
+observed through a spare exclusive OR, which passes any single fault of
+either enable while the other is steady. The register of banks 0 and 1 sits in
+c32 beside the ungated leaf of bank 3's control registers, because the only
+ungated leaf near c20 clocks clock gates and comes 51 ps before the chain's
+registers at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 18 22 22
+
+   * - Banks
+     - Register
+     - Through
+     - Clock leaf
+     - Chain, in front of
+   * - 0, 1
+     - ``spare_c32_dff0``
+     - ``spare_c20_xor0``
+     - ``clknet_leaf_88_clk``
+     - 13, bank 3 ``read_done``
+   * - 2, 3
+     - ``spare_c25_dff0``
+     - ``spare_c25_xor0``
+     - ``clknet_leaf_89_clk``
+     - 13, bank 2 ``chip_enable``
+   * - 4
+     - ``spare_c14_dff0``
+     - none
+     - ``clknet_leaf_102_clk``
+     - 1, bank 4 ``read_done``
+   * - 5
+     - ``spare_c38_dff0``
+     - none
+     - ``clknet_leaf_102_clk``
+     - 2, ``read_words[112]``
+   * - 7
+     - ``spare_c27_dff0``
+     - none
+     - ``clknet_leaf_99_clk``
+     - 2, bank 7 ``read_done``
+
+Bank 6 is not observed. Its enable net joins two abutting cells under the
+tightest routing of the block (cluster c21's region), and no branch of it
+routes with the other wires held: the router found the pins walled in or left
+an end-of-line fault against the read data wires of bank 2 with registers in
+c28, c21 and, through an exclusive OR with bank 7, c27.
+
+The observed faults are the stuck-at faults of the enable net, of the OR gate
+that makes it and of the chip-enable branch from its register to that gate,
+about 14 a bank (Test), for seven of the eight banks. The core chains then
+hold 645 to 647 registers.
+
+The map changes 51 nets: 14 of the ring fix (seven existing nets, six new ones
+and the tie net of c06), 4 of the revision ties, two of which have a single
+pin and no wire, and 33 of the observation registers (enables, clock leaves,
+scan enables, chain nets, new nets and five tie nets). That bounds the nets
+that the fix may reroute, and the fix adds, removes, moves and resizes no
+cell.
