@@ -1,6 +1,10 @@
 include = ["signoff/tuloma_fft_eco2.limits.toml", "signoff/tuloma_fft.implementation.toml"]
 design = "eco/eco2/design.json"
 
+# The equivalence check proves the multipliers of the release 1.4 netlist against a fresh synthesis of the patched
+# RTL, whose adders are mapped otherwise, and 115 registers were undecided in the default time.
+patience = 4
+
 [files]
 synth = "build/tuloma_fft_eco2/synth.v"
 def = "build/tuloma_fft_eco2/6_final.def"
@@ -10,29 +14,12 @@ gds = "build/tuloma_fft_eco2/6_final.gds"
 # wires of three rerouted nets, and the layers above stay as they are.
 [frozen]
 start = "build/tuloma_fft/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-except = [
-  "spare_c06_inv0",
-  "spare_c06_nand0",
-  "spare_c06_nor0",
-  "spare_c06_orand0",
-  "spare_c06_select0",
-  "spare_c06_andor0",
-  "spare_c20_xor0",
-  "spare_c32_dff0",
-  "spare_c25_xor0",
-  "spare_c25_dff0",
-  "spare_c14_dff0",
-  "spare_c38_dff0",
-  "spare_c27_dff0",
-  "u_ring_node.u_revision.g_bit[0].u_low",
-  "u_ring_node.u_revision.g_bit[0].u_high",
-  "u_ring_node.u_revision.g_bit[1].u_high",
-  "u_ring_node.u_revision.g_bit[1].u_low",
-]
-reason = """release 1.5 is a metal-only fix of release 1.4. The spares and revision ties that the spare map uses
-(eco/eco2/spare_map.txt) change their connections, and every other cell keeps its connections, place and size."""
+except = ["spare_c32_dff0", "spare_c25_dff0", "spare_c14_dff0", "spare_c38_dff0", "spare_c27_dff0"]
+reason = """release 1.5 is a metal-only fix of release 1.4. The five spare registers that the spare map takes as
+observation registers of the SRAM clock gate enables join the core clock tree as sinks. The other spares and the
+revision ties that the map uses change only their connections, which no kept item covers."""
 
 [[inserted]]
 hold = { scan_en = 0 }
