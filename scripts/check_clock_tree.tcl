@@ -124,32 +124,47 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# arrivals at register and macro clock pins, by clock
-set arrivals {}
-set unclocked 0
-set spare_registers 0
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
-  # spare registers are on no clock net by design, and scripts/check_spares.tcl checks them
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_registers
-    continue
-  }
-  set clock [clock_root [$iterm getNet]]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$clock eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    incr unclocked
-    continue
-  }
-  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
-  dict lappend arrivals $clock [list [$inst getName] $kind $arrival]
-}
-
 set failures 0
 proc fail {message} {
   puts "FAIL $message"
   incr ::failures
+}
+
+# arrivals at register and macro clock pins, by clock
+# Free spare registers are on no clock net by design, and scripts/check_spares.tcl checks them. The spare registers
+# that SPARE_MAP takes are clock sinks like any other.
+source [file dirname [info script]]/spare_map.tcl
+if {[catch {read_spare_map} spare_map]} {
+  fail $spare_map
+  set spare_map [dict create used {} pins {}]
+}
+set arrivals {}
+set unclocked 0
+set spare_registers 0
+set used_registers 0
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[free_spare $spare_map [$inst getName]]} {
+    incr spare_registers
+    set clock [clock_root [$iterm getNet]]
+    if {$clock ne ""} {
+      fail "the free spare register [$inst getName] is clocked from $clock"
+    }
+    continue
+  }
+  incr used_registers [used_spare $spare_map [$inst getName]]
+  set clock [clock_root [$iterm getNet]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$clock eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    incr unclocked
+    if {[used_spare $spare_map [$inst getName]]} {
+      fail "the spare register [$inst getName] that the spare map uses has no clock arrival"
+    }
+    continue
+  }
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+  dict lappend arrivals $clock [list [$inst getName] $kind $arrival]
 }
 
 # targets in ps, insertion at SS only
@@ -157,7 +172,12 @@ set insertion_limit 350
 set skew_limit 80
 set window_limit 40
 
-puts "corner $corner, parasitics $parasitics, nominal delays, $spare_registers spare registers set aside"
+if {[dict size [dict get $spare_map used]]} {
+  puts "corner $corner, parasitics $parasitics, nominal delays, $used_registers spare registers that the spare map\
+    uses among the sinks, $spare_registers free spare registers set aside"
+} else {
+  puts "corner $corner, parasitics $parasitics, nominal delays, $spare_registers spare registers set aside"
+}
 if {$unclocked} {
   fail "$unclocked register clock pins have no clock arrival"
 }

@@ -379,7 +379,11 @@ proc clock_root {iterm} {
       return ""
     }
     set master [[$driver getMaster] getName]
-    set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    set input [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
   }
   return ""
 }
@@ -406,9 +410,15 @@ proc flop_before {iterm} {
   }
   return ""
 }
-# spare flops are on no chain and no clock net by design, and scripts/check_spares.tcl checks them
+# Free spare flops are on no chain and no clock net by design, and scripts/check_spares.tcl checks them. The spare
+# flops that SPARE_MAP takes are chain registers like any other.
+source [file dirname [info script]]/spare_map.tcl
+if {[catch {read_spare_map} spare_map]} {
+  check 0 $spare_map
+  set spare_map [dict create used {} pins {}]
+}
 set scan_flops [lmap inst [$block getInsts] {
-  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![free_spare $spare_map [$inst getName]] ? $inst : [continue]}
 }]
 set seen {}
 set core_lengths {}
@@ -427,6 +437,8 @@ for {set k 0} {$k <= $::env(CORE_CHAINS)} {incr k} {
     foreach {kind sink} [concat {*}[sinks $net]] {
       if {$kind eq "port"} {
         lappend ends [$sink getName]
+      } elseif {[[$sink getMTerm] getName] eq "SI" && [free_spare $spare_map [[$sink getInst] getName]]} {
+        check 0 "chain $k reaches the free spare [[$sink getInst] getName]"
       } elseif {[[$sink getMTerm] getName] eq "SI"} {
         set inst [$sink getInst]
         incr length
@@ -476,8 +488,9 @@ while {[llength $nets]} {
     set inst [$iterm getInst]
     if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[[$iterm getMTerm] getName] in {SE} && ![string match spare_* [$inst getName]]} {
-      # spare flops are on no chain by design, and scripts/check_spares.tcl checks their enables
+    } elseif {[[$iterm getMTerm] getName] eq "SE" && [free_spare $spare_map [$inst getName]]} {
+      check 0 "scan_en reaches the free spare [$inst getName]"
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
       incr enable_pins
     }
   }

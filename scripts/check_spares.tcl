@@ -64,11 +64,87 @@ check {$complete >= $::env(SPARE_CLUSTERS)} "$complete complete spare clusters, 
 puts "spare clusters: $complete complete of [dict size $clusters], at least $::env(SPARE_CLUSTERS),\
   [join [lmap kind [dict keys $mix] {expr {"$kind [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]"}}] {, }]"
 
+# spares of the map
+set mapped [dict get $spare_map used]
+set used_kinds [dict create]
+set free_kinds [dict create]
+dict for {tag insts} $clusters {
+  foreach inst $insts {
+    regexp {^spare_c\d+_([a-z]+)\d+$} [$inst getName] -> kind
+    if {[used_spare $spare_map [$inst getName]]} {
+      dict lappend used_kinds $kind $tag
+    } else {
+      dict set free_kinds $tag $kind 1
+    }
+  }
+}
+foreach name [dict keys $mapped] {
+  if {[find_mapped_inst $block $name] eq "NULL"} {
+    check 0 "the spare map takes $name, which is not in the layout"
+  } elseif {[string match spare_* $name] && !([regexp {^spare_(c\d+)_} $name -> tag] && [dict exists $clusters $tag])} {
+    check 0 "the spare map takes $name, which is in no spare cluster"
+  }
+}
+if {[dict size $mapped]} {
+  set groups [lsort -unique [lmap {name entry} $mapped {lindex $entry 0}]]
+  set taken [llength [lmap name [dict keys $mapped] {expr {[string match spare_* $name] ? $name : [continue]}}]]
+  puts "spare map: $taken spares and [expr {[dict size $mapped] - $taken}] other cells taken in the groups [join $groups {, }],\
+    [llength [dict get $spare_map pins]] pins moved"
+}
+
+# pins of the map
+# Every pin that the map moves must be on its net after, and a net that a taken spare drives holds exactly the pins
+# that the map puts on it.
+set map_nets [dict create]
+foreach entry [dict get $spare_map pins] {
+  lassign $entry name pin before after
+  if {$after ne "-"} {
+    dict lappend map_nets $after "$name/$pin"
+  }
+}
+set placed_pins 0
+foreach entry [dict get $spare_map pins] {
+  lassign $entry name pin before after
+  set inst [find_mapped_inst $block $name]
+  if {$inst eq "NULL"} {
+    check 0 "the spare map moves $name/$pin, and $name is not in the layout"
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    check 0 "the spare map moves $name/$pin, and [[$inst getMaster] getName] has no pin $pin"
+    continue
+  }
+  set net [$iterm getNet]
+  set actual [expr {$net eq "NULL" ? "-" : [plain_name [$net getName]]}]
+  check {$actual eq $after} "$name/$pin is on net $actual, the spare map gives $after"
+  incr placed_pins [expr {$actual eq $after}]
+  if {$net eq "NULL" || ![$iterm isOutputSignal] || ![used_spare $spare_map [$inst getName]]} {
+    continue
+  }
+  set expected [lsort [dict get $map_nets $after]]
+  set found [lsort [lmap other [$net getITerms] {expr {"[plain_name [[$other getInst] getName]]/[[$other getMTerm] getName]"}}]]
+  foreach extra [lmap other $found {expr {$other in $expected ? [continue] : $other}}] {
+    check 0 "net $after of $name/$pin reaches $extra, which the spare map does not put on it"
+  }
+  foreach bterm [$net getBTerms] {
+    check 0 "net $after of $name/$pin reaches the port [$bterm getName]"
+  }
+}
+if {[dict size $mapped]} {
+  puts "spare map pins: $placed_pins of [llength [dict get $spare_map pins]] found on the nets that the map gives"
+}
+
 # reach
-# Every functional register must have a cluster within SPARE_REACH of it, centre to the centre of the cluster's
-# bounding box, along x and y. The worst distance is reported for each region of the floorplan.
+# Every functional register must have a cluster within SPARE_REACH of it, centre to the centre of the bounding box
+# of the cluster's free spares, along x and y. The worst distance is reported for each region of the floorplan. The
+# registers that the map takes count as functional, and a cluster whose spares are all taken gives no reach.
 set centres [dict create]
 dict for {tag insts} $clusters {
+  set insts [lmap inst $insts {expr {[free_spare $spare_map [$inst getName]] ? $inst : [continue]}}]
+  if {![llength $insts]} {
+    continue
+  }
   set x0 [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]]
   set y0 [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] yMin}]]
   set x1 [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]]
@@ -101,11 +177,20 @@ set worst_register ""
 set worst_distance 0
 set registers 0
 set beyond {}
+# For each kind that the map takes a member of, the reach is measured again over the clusters that keep a free
+# member of that kind.
+set kind_reach [dict create]
+foreach kind [dict keys $used_kinds] {
+  set keeping [lmap tag [dict keys $centres] {expr {[dict exists $free_kinds $tag $kind] ? $tag : [continue]}}]
+  if {[llength $keeping]} {
+    dict set kind_reach $kind [list $keeping 0 ""]
+  }
+}
 if {![dict size $centres]} {
   check 0 "no spare clusters, so no register has spares within reach"
 } else {
   foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]] || [free_spare $spare_map [$inst getName]]} {
       continue
     }
     incr registers
@@ -114,12 +199,21 @@ if {![dict size $centres]} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
     set distance 0
+    set to_cluster [dict create]
     dict for {tag centre} $centres {
       lassign $centre cx cy
       set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      dict set to_cluster $tag $d
       if {$nearest eq "" || $d < $distance} {
         set nearest $tag
         set distance $d
+      }
+    }
+    dict for {kind entry} $kind_reach {
+      lassign $entry tags farthest far_register
+      set d [tcl::mathfunc::min {*}[lmap tag $tags {dict get $to_cluster $tag}]]
+      if {$d > $farthest} {
+        dict set kind_reach $kind [list $tags $d [$inst getName]]
       }
     }
     if {[fence_of $x $y $x $y] ne ""} {
@@ -155,13 +249,40 @@ if {[dict size $centres]} {
   puts [format "spare reach: %d registers, the farthest %.1f um from its cluster (%s), limit %s um" $registers \
     [um $worst_distance] $worst_register $::env(SPARE_REACH)]
   puts "spare reach by region: [join [lmap {region distance} $worst {format "%s %.1f" $region [um $distance]}] {, }] um"
+  foreach kind [dict keys $mix] {
+    if {![dict exists $used_kinds $kind]} {
+      continue
+    }
+    set tags [dict get $used_kinds $kind]
+    set members [lindex [dict get $mix $kind] 1]
+    set line [format "spare reach of %s: %d of %d taken by the map (%s)" $kind [llength $tags] \
+      [expr {$members * [dict size $clusters]}] [join [lsort -unique $tags] {, }]]
+    if {[dict exists $kind_reach $kind]} {
+      lassign [dict get $kind_reach $kind] keeping farthest far_register
+      set distance [um $farthest]
+      append line [format ", %d clusters keep one, the farthest register %.1f um from them (%s)" [llength $keeping] \
+        $distance $far_register]
+      if {$distance > $::env(SPARE_REACH)} {
+        append line ", over the $::env(SPARE_REACH) um reach"
+      }
+    } else {
+      append line ", no cluster keeps one"
+    }
+    puts $line
+  }
 }
 
 # tie-off
 # Every input of a spare but the ties sits on its cluster's low net, which only the cluster's TIELO drives and
-# no pin outside the cluster shares. Every output but that TIELO's is open or on a net of its own.
+# no pin outside the cluster shares. Every output but that TIELO's is open or on a net of its own. The pins that
+# the map moves were checked against its nets above.
+set map_pins [dict create]
+foreach entry [dict get $spare_map pins] {
+  dict set map_pins [lindex $entry 0]/[lindex $entry 1] 1
+}
 set tied 0
 set open 0
+set moved 0
 dict for {tag insts} $clusters {
   set low_name spare_${tag}_low
   set low [$block findNet $low_name]
@@ -186,6 +307,10 @@ dict for {tag insts} $clusters {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
+      if {[dict exists $map_pins $name/$pin]} {
+        incr moved
+        continue
+      }
       if {[$iterm isInputSignal] && !$tie} {
         if {$net eq "NULL"} {
           check 0 "spare input $name/$pin is open"
@@ -203,7 +328,7 @@ dict for {tag insts} $clusters {
     }
   }
 }
-puts "spare tie-off: $tied inputs on their cluster's low net, $open outputs open"
+puts "spare tie-off: $tied inputs on their cluster's low net, $open outputs open[expr {$moved ? ", $moved pins moved by the map" : ""}]"
 
 # placement
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -273,6 +398,32 @@ proc tie_loads {inst} {
   set net [$iterm getNet]
   expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
 }
+# The map gives the byte after the fix. Where it moves the ties of a bit, the tie that takes the net of the tie
+# that REVISION names drives the bit.
+set target $revision
+for {set bit 0} {$bit < 8 && $revision ne ""} {incr bit} {
+  set moves [dict create]
+  foreach part {u_high u_low} {
+    foreach entry [dict get $spare_map pins] {
+      if {[lindex $entry 0] eq "u_ring_node.u_revision.g_bit\[$bit\].$part"} {
+        dict set moves $part [lrange $entry 2 3]
+      }
+    }
+  }
+  if {![dict size $moves]} {
+    continue
+  }
+  set named [expr {($revision >> $bit) & 1 ? "u_high" : "u_low"}]
+  set read_net [expr {[dict exists $moves $named] ? [lindex [dict get $moves $named] 0] : "-"}]
+  set drivers [lmap part {u_high u_low} {
+    expr {[dict exists $moves $part] && [lindex [dict get $moves $part] 1] eq $read_net ? $part : [continue]}
+  }]
+  if {[llength $drivers] != 1 || $read_net eq "-"} {
+    check 0 "the spare map moves the ties of revision bit $bit, but puts neither on the net of its $named"
+    continue
+  }
+  set target [expr {$drivers eq "u_high" ? $target | (1 << $bit) : $target & ~(1 << $bit)}]
+}
 set read_back 0
 set readable 1
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -304,9 +455,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
   set value [expr {$high_loads > 0}]
   set read_back [expr {$read_back | ($value << $bit)}]
-  if {$revision ne ""} {
+  if {$revision ne "" && ![dict size $mapped]} {
     check {$value == (($revision >> $bit) & 1)} "revision bit $bit is $value in the ties, REVISION gives [expr {($revision >> $bit) & 1}]"
+  } elseif {$revision ne ""} {
+    check {$value == (($target >> $bit) & 1)} "revision bit $bit is $value in the ties, the spare map gives [expr {($target >> $bit) & 1}]"
   }
 }
-puts [format "revision ties: %s, REVISION %s" [expr {$readable ? [format "8'h%02X" $read_back] : "unreadable"}] \
-  [expr {$revision eq "" ? "unparsed" : [format "8'h%02X" $revision]}]]
+puts [format "revision ties: %s, REVISION %s%s" [expr {$readable ? [format "8'h%02X" $read_back] : "unreadable"}] \
+  [expr {$revision eq "" ? "unparsed" : [format "8'h%02X" $revision]}] \
+  [expr {[dict size $mapped] && $revision ne "" ? [format ", the spare map gives 8'h%02X" $target] : ""}]]

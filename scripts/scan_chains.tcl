@@ -47,17 +47,25 @@ proc sinks {net} {
   return $found
 }
 
+# Free spare flops are on no chain and no clock net by design, and scripts/check_spares.tcl checks them. The spare
+# flops that SPARE_MAP takes are chain flops like any other.
+source [file dirname [info script]]/spare_map.tcl
+if {[catch {read_spare_map} spare_map]} {
+  fail $spare_map
+  set spare_map [dict create used {} pins {}]
+}
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  # spare flops are on no chain and no clock net by design, and scripts/check_spares.tcl checks them
-  if {[string match spare_* [$inst getName]]} {
+  if {[free_spare $spare_map [$inst getName]]} {
     incr spare_flops
   } else {
     incr scan_flops
+    incr used_flops [used_spare $spare_map [$inst getName]]
   }
 }
 
@@ -86,7 +94,10 @@ for {set k 0} {$k < $chains} {incr k} {
         lappend flops $object $hops
       }
     }
-    if {[llength $flops] > 2} {
+    set free [lmap {inst hops} $flops {expr {[free_spare $spare_map [$inst getName]] ? [$inst getName] : [continue]}}]
+    if {[llength $free]} {
+      set end "reaches the free spare [join $free {, }] after $length flops"
+    } elseif {[llength $flops] > 2} {
       set end "forks after $length flops"
     } elseif {[llength $flops] == 2} {
       lassign $flops inst hops
@@ -119,4 +130,9 @@ if {$chained != $scan_flops} {
 if {$failures} {
   exit 1
 }
-puts "traced $chained scan flops on $chains chains, $spare_flops spare flops set aside"
+if {[dict size [dict get $spare_map used]]} {
+  puts "traced $chained scan flops on $chains chains, $used_flops of them spare flops that the spare map uses,\
+    $spare_flops free spare flops set aside"
+} else {
+  puts "traced $chained scan flops on $chains chains, $spare_flops spare flops set aside"
+}
