@@ -6,7 +6,7 @@ import sys
 import textwrap
 from collections import Counter
 
-from floorplan_image import Fail, core_box, halo_setting, kit_lefs, read_def, read_lefs, run
+from floorplan_image import Fail, core_box, def_statements, halo_setting, kit_lefs, read_def, read_lefs, run
 
 SPARE = re.compile(r"spare_c(\d+)_([a-z]+)(\d+)$")
 REVISION_TIE = "u_ring_node.u_revision.g_bit[{bit}].u_{side}"
@@ -61,6 +61,95 @@ def spare_clusters(design, mix):
             raise Fail(f"cluster c{number:02d} lacks {', '.join(missing)}")
     return [[clusters[number][kind, index] for kind, _, count in mix for index in range(count)]
             for number in sorted(clusters)]
+
+
+# The spare map of a metal fix: the instances that its use lines take, by plain name, with their group and function,
+# and its pin lines as instance, pin, net before and net after ("-" is no net).
+def read_map(path):
+    used, pins, moved = {}, [], set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError:
+        raise Fail(f"the spare map {path} cannot be read")
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split(None, 3)
+        if words[0] == "use" and len(words) == 4:
+            used[words[1]] = (words[2], words[3].strip('"'))
+        elif words[0] == "pin" and len(line.split()) == 5:
+            inst, pin, before, after = line.split()[1:]
+            if (inst, pin) in moved:
+                raise Fail(f"the spare map moves {inst}/{pin} twice")
+            moved.add((inst, pin))
+            pins.append((inst, pin, before, after))
+        else:
+            raise Fail(f"line {number} of the spare map {path} is no use or pin line")
+    if not used:
+        raise Fail(f"the spare map {path} takes no instance")
+    for inst, pin, _, _ in pins:
+        if inst.startswith("spare_") and inst not in used:
+            raise Fail(f"the spare map moves {inst}/{pin}, but no use line takes {inst}")
+    return used, pins
+
+
+def named_nets(path):
+    nets = {}
+    for section, words in def_statements(path, {"NETS"}, True):
+        if words is None:
+            continue
+        nets[plain(words[1])] = [(plain(words[at + 1]), words[at + 2]) for at, word in enumerate(words)
+                                 if word == "(" and words[at + 1] != "PIN"]
+    return nets
+
+
+# Every pin that the map moves must be on its net after, and a net that a used spare drives holds exactly the pins
+# that the map puts on it. Every other pin of a spare has its inputs on the cluster's low net and its outputs on
+# no net that another pin shares.
+def wiring_faults(design, clusters, used, pins, nets):
+    faults = []
+    names = {plain(component.name) for component in design.components}
+    for name in used:
+        if name not in names:
+            faults.append(f"the spare map takes {name}, which is not in the layout")
+    spares = {plain(component.name) for cells in clusters for component in cells}
+    net_of, spare_pins = {}, {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            net_of[inst, pin] = net
+            if inst in spares:
+                spare_pins.setdefault(inst, []).append((pin, net))
+    on_net = {}
+    for inst, pin, _, after in pins:
+        on_net.setdefault(after, set()).add((inst, pin))
+    for inst, pin, _, after in pins:
+        if inst not in names:
+            faults.append(f"the spare map moves {inst}/{pin}, and {inst} is not in the layout")
+            continue
+        actual = net_of.get((inst, pin), "-")
+        if actual != after:
+            faults.append(f"{inst}/{pin} is on net {actual}, the spare map gives {after}")
+
+    moved = {(inst, pin) for inst, pin, _, _ in pins}
+    for cells in clusters:
+        for component in cells:
+            name = plain(component.name)
+            low = f"spare_c{SPARE.match(name).group(1)}_low"
+            state = "used" if name in used else "free"
+            for pin, net in spare_pins.get(name, []):
+                connections = nets[net]
+                if (name, pin) in moved:
+                    if pin in component.master.outputs and name in used:
+                        for inst, other in sorted(set(connections) - on_net.get(net, set())):
+                            faults.append(f"net {net} of {name}/{pin} reaches {inst}/{other}, which the spare map "
+                                          f"does not put on it")
+                elif pin not in component.master.outputs and net != low:
+                    faults.append(f"{state} spare input {name}/{pin} is on net {net}, not {low}")
+                elif pin in component.master.outputs and net != low and len(connections) > 1:
+                    faults.append(f"{state} spare output {name}/{pin} drives net {net} with {len(connections) - 1} "
+                                  f"other pins")
+    return faults
 
 
 # A tie drives its bit when its output net reaches another pin. The other tie of the pair is left open or on a net
@@ -124,18 +213,31 @@ def region_of(point, design, halo):
     return "engine band"
 
 
-def spare_list(design, clusters, ties, value):
+# With a spare map each line ends in the use that the map gives it (its group and function) or in "free".
+def spare_list(design, clusters, ties, value, used, map_path):
     lines = [f"# {design.name} spare cells and revision ties, from {os.path.basename(design.path)}",
-             "# spare cell: name, cell, x and y of its origin in um, orientation, cluster",
-             "# revision tie: bit, tie, cell, x and y of its origin in um, orientation, drives the bit or open",
+             "# spare cell: name, cell, x and y of its origin in um, orientation, cluster"
+             + (", used by the spare map (group and function) or free" if used else ""),
+             "# revision tie: bit, tie, cell, x and y of its origin in um, orientation, drives the bit or open"
+             + (", used by the spare map (group and function)" if used else ""),
              f"# revision byte in metal: 8'h{value:02x}"]
+    if used:
+        lines.insert(1, f"# spare map: {map_path}")
+
+    def use(name, free):
+        if not used:
+            return ""
+        if name in used:
+            return f" used {used[name][0]} \"{used[name][1]}\""
+        return f" {free}" if free else ""
+
     for number, cells in enumerate(clusters):
         for component in cells:
             lines.append(f"{component.name:<22} {component.master.name:<22} {component.x:8.3f} {component.y:8.3f} "
-                         f"{component.orient:<3} c{number:02d}")
+                         f"{component.orient:<3} c{number:02d}{use(plain(component.name), 'free')}")
     for bit, name, component, drives in ties:
         lines.append(f"bit {bit} {name:<38} {component.master.name:<22} {component.x:8.3f} {component.y:8.3f} "
-                     f"{component.orient:<3} {'drives' if drives else 'open'}")
+                     f"{component.orient:<3} {'drives' if drives else 'open'}{use(name, '')}")
     return "\n".join(lines) + "\n"
 
 
@@ -159,9 +261,11 @@ def wrap(text, first="", rest=""):
     return [line.replace("\u00a0", " ") for line in textwrap.wrap(text, 79, initial_indent=first, subsequent_indent=rest)]
 
 
-def spare_table(design, clusters, rows):
+def spare_table(design, clusters, rows, used, map_path):
     totals = Counter(short(component.master.name) for cells in clusters for component in cells)
     cells = counted(totals)
+    taken = Counter(short(component.master.name) for cells in clusters for component in cells
+                    if plain(component.name) in used)
     source = os.path.basename(design.path)
     source = "the final database" if source == "6_final.def" else f"``{source}``"
     lines = [BEGIN, "", ".. list-table::", "   :header-rows: 1", "   :widths: 10 18 16 56", "",
@@ -171,6 +275,8 @@ def spare_table(design, clusters, rows):
         for field in row[1:]:
             lines += wrap(field, "     - ", "       ")
     lines += [""] + wrap(f"The {len(clusters)} clusters hold {sum(totals.values())} cells: {cells}.")
+    if taken:
+        lines += [""] + wrap(f"The spare map ``{map_path}`` uses {sum(taken.values())} of them: {counted(taken)}.")
     lines += [""] + wrap(f"The table is written by ``scripts/spare_inventory.py`` from {source}.")
     return lines + ["", END]
 
@@ -197,27 +303,42 @@ def main():
                         help="cell mix of a cluster as kind:master:count (default: SPARE_CELLS)")
     parser.add_argument("--lef", action="append", help="LEF file, repeatable (default: every LEF of the kit)")
     parser.add_argument("--halo", type=float, help="macro halo in um (default: MACRO_HALO)")
+    parser.add_argument("--map", default=os.environ.get("SPARE_MAP", ""),
+                        help="spare map of a metal fix (default: SPARE_MAP, none when empty)")
     arguments = parser.parse_args()
     if not arguments.cells:
         raise Fail("no cell mix in --cells or SPARE_CELLS")
     mix = cell_mix(arguments.cells)
+    used, pins = read_map(arguments.map) if arguments.map else ({}, [])
 
     design = read_def(arguments.def_path, read_lefs(kit_lefs(arguments.lef)), True)
     clusters = spare_clusters(design, mix)
     ties, value = revision_ties(design)
     rows = cluster_rows(design, clusters, halo_setting(arguments))
+    if used:
+        faults = wiring_faults(design, clusters, used, pins, named_nets(arguments.def_path))
+        for fault in faults:
+            print(f"FAIL {fault}")
+        if faults:
+            raise Fail(f"{len(faults)} spare pins are not wired as the spare map {arguments.map} gives")
 
     if arguments.list:
         with open(arguments.list + ".new", "w") as listing:
-            listing.write(spare_list(design, clusters, ties, value))
+            listing.write(spare_list(design, clusters, ties, value, used, arguments.map))
         os.replace(arguments.list + ".new", arguments.list)
         print(f"wrote {arguments.list}")
     if arguments.rst:
-        replace_block(arguments.rst, spare_table(design, clusters, rows))
+        replace_block(arguments.rst, spare_table(design, clusters, rows, used, arguments.map))
         print(f"wrote the spare table of {arguments.rst}")
     regions = Counter(row[2] for row in rows)
     print(f"spares: {sum(len(cells) for cells in clusters)} cells in {len(clusters)} clusters ("
           + ", ".join(f"{count} {region}" for region, count in sorted(regions.items())) + ")")
+    if used:
+        taken = Counter(SPARE.match(plain(component.name)).group(2) for cells in clusters for component in cells
+                        if plain(component.name) in used)
+        print(f"spares used by the spare map: {sum(taken.values())} ("
+              + ", ".join(f"{kind} {count}" for kind, count in taken.items()) + "), "
+              f"{sum(len(cells) for cells in clusters) - sum(taken.values())} free, {len(pins)} pins on the map's nets")
     print(f"revision ties: {len(ties)}, revision byte 8'h{value:02x}")
 
 

@@ -35,7 +35,7 @@ VIEW_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_pin_order.txt \
     $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival $(DESIGN_NAME)_$(mode)_$(corner).sdc))
 
 .PHONY: views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
-  handoff check_abstract check_abstract_refuses_bad spare_inventory spare_inventory_refuses_bad
+  handoff check_abstract check_abstract_refuses_bad spare_inventory spare_inventory_refuses_bad check_spare_inventory
 
 # abstract, pin order, and a timing view and hand-off constraints for each mode at each corner
 # Each view has a session of its own, because with several corners loaded the fast view takes the slow
@@ -259,21 +259,30 @@ checks_views_refuse_bad:
 
 # spare cells and revision ties of the routed layout
 SPARE_LIST := $(VIEWS)/$(DESIGN_NAME)_spares.txt
-$(SPARE_LIST): $(BUILD)/6_final.def scripts/spare_inventory.py scripts/floorplan_image.py
+# With a spare map, every spare is listed as used or free, and the layout must be wired as the map gives.
+$(SPARE_LIST): $(BUILD)/6_final.def scripts/spare_inventory.py scripts/floorplan_image.py $(SPARE_MAP)
 	@mkdir -p $(VIEWS) $(LOGS)
-	python3 scripts/spare_inventory.py $< --cells "$(SPARE_CELLS)" -o $@ > $(LOGS)/spare_list.log 2>&1 \
+	python3 scripts/spare_inventory.py $< --cells "$(SPARE_CELLS)" --map "$(SPARE_MAP)" -o $@ > $(LOGS)/spare_list.log 2>&1 \
 	  || { grep -E '^(FAIL|Traceback)' $(LOGS)/spare_list.log; exit 1; }
 	@grep -E '^(spares|revision)' $(LOGS)/spare_list.log
 
 # spare table of the integration notes
 SPARE_DOC ?= doc/integration.rst
 spare_inventory: $(BUILD)/6_final.def
-	python3 scripts/spare_inventory.py $< --cells "$(SPARE_CELLS)" --rst $(SPARE_DOC)
+	python3 scripts/spare_inventory.py $< --cells "$(SPARE_CELLS)" --map "$(SPARE_MAP)" --rst $(SPARE_DOC)
+
+# the inventory's checks alone, on any layout
+SPARE_INVENTORY_DEF ?= $(BUILD)/6_final.def
+check_spare_inventory:
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_inventory.py $(SPARE_INVENTORY_DEF) --cells "$(SPARE_CELLS)" --map "$(SPARE_MAP)" \
+	  > $(CHECKS)/spare_inventory.log 2>&1 || { grep -E '^(FAIL|Traceback)' $(CHECKS)/spare_inventory.log; exit 1; }
+	@grep -E '^(spares|revision)' $(CHECKS)/spare_inventory.log
 
 spare_inventory_refuses_bad: $(BUILD)/6_final.def
 	@mkdir -p $(CHECKS)/bad
 	python3 tests/cases/remove_component.py $< spare_c03_nand0 $(CHECKS)/bad/spare_removed.def
-	@if python3 scripts/spare_inventory.py $(CHECKS)/bad/spare_removed.def --cells "$(SPARE_CELLS)" \
+	@if python3 scripts/spare_inventory.py $(CHECKS)/bad/spare_removed.def --cells "$(SPARE_CELLS)" --map "$(SPARE_MAP)" \
 	  > $(CHECKS)/bad/spare_inventory.log 2>&1; then \
 	  echo "FAIL the spare inventory passed a layout without spare_c03_nand0"; exit 1; fi
 	@grep '^FAIL cluster c03 lacks spare_c03_nand0' $(CHECKS)/bad/spare_inventory.log \
