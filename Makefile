@@ -128,6 +128,9 @@ floorplan_image: $(FLOORPLAN_DEF) scripts/floorplan_image.py
 	  || { grep -E '^(FAIL|ERROR)' $(LOGS)/floorplan_image.log; exit 1; }
 	@ls -l $(BUILD)/floorplan.png
 
+# the metal fix that make signoff signs off after the release
+METAL_FIX = eco2
+
 # Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
 # file beside the build.
 # The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -140,6 +143,12 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) worst_paths port_paths paths_refuse_bad
 	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad
 	$(MAKE) check_abstract check_abstract_refuses_bad spare_inventory_refuses_bad
+ifeq ($(ECO_KIND),metal)
+	$(MAKE) mask_list mask_list_refuses_bad check_capture check_capture_refuses_bad spares_map_refuses_bad
+endif
+ifeq ($(ECO),)
+	$(MAKE) signoff ECO=$(METAL_FIX)
+endif
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def
