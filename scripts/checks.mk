@@ -11,8 +11,13 @@ CLOCK_CORNERS ?= SS TT FF
 TIMEBASE_NETLIST ?= $(SCAN_NETLIST)
 POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 
+# The spare map of an ECO's metal fix. The spare checks take the spares that it uses for logic, and with no map every
+# spare is free.
+SPARE_MAP ?= $(if $(ECO),$(wildcard eco/$(ECO)/spare_map.txt))
+export SPARE_MAP
+
 .PHONY: checks check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase checks_refuse_bad \
-  power_breakdown check_spare_record_refuses_bad
+  power_breakdown check_spare_record_refuses_bad spares_map_refuses_bad
 
 checks: check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase
 
@@ -106,3 +111,46 @@ checks_refuse_bad:
 	  grep -E '^(FAIL|ERROR)' $$log | grep -m 1 "$$pattern" || { tail -5 $$log; echo "FAIL $$name failed for another reason"; exit 1; }; \
 	done
 	@echo "PASS every check refuses its bad input"
+
+# Every spare check must refuse a layout in which spares that the map uses are wired as before the fix (a register's
+# clock and another's scan input), and one in which a free spare register sits on a chain net and a clock net and a
+# free inverter drives a logic net. Each case runs once and must fail for every reason given after its target.
+SPARE_MAP_LAYOUT ?= $(BUILD)/6_final.def
+SPARE_MAP_NETLIST ?= $(BUILD)/6_final.v
+SPARE_MAP_BAD = $(CHECKS)/bad/spare_map
+spares_map_refuses_bad:
+	@test -n "$(SPARE_MAP)" || { echo "FAIL no spare map is given, so no spare is in use"; exit 1; }
+	@mkdir -p $(SPARE_MAP_BAD)
+	@for case in wired free; do \
+	  python3 tests/cases/spare_map_bad.py $(SPARE_MAP_LAYOUT) $(SPARE_MAP) $$case $(SPARE_MAP_BAD)/$$case.def \
+	    && python3 tests/cases/spare_map_bad.py $(SPARE_MAP_NETLIST) $(SPARE_MAP) $$case $(SPARE_MAP_BAD)/$$case.v \
+	    || exit 1; \
+	done
+	@for case in \
+	  "floorplan_wired|check_floorplan PLACED_DEF=$(SPARE_MAP_BAD)/wired.def|_dff0/CLK is on net spare_c[0-9]*_low, the spare map gives|_dff0/SI is on net spare_c[0-9]*_low, the spare map gives" \
+	  "floorplan_free|check_floorplan PLACED_DEF=$(SPARE_MAP_BAD)/free.def|reaches the free spare spare_c[0-9]*_dff0|spare output spare_c[0-9]*_inv0/Y drives net" \
+	  "scan_wired|check_scan_shift SCAN_NETLIST=$(SPARE_MAP_BAD)/wired.v|ends after [0-9]* flops without reaching scan_out" \
+	  "scan_free|check_scan_shift SCAN_NETLIST=$(SPARE_MAP_BAD)/free.v|reaches the free spare spare_c[0-9]*_dff0" \
+	  "clock_wired|check_clock_tree CHECK_LAYOUT=$(SPARE_MAP_BAD)/wired.def CHECK_SPEF= CLOCK_CORNERS=SS|that the spare map uses has no clock arrival" \
+	  "clock_free|check_clock_tree CHECK_LAYOUT=$(SPARE_MAP_BAD)/free.def CHECK_SPEF= CLOCK_CORNERS=SS|free spare register spare_c[0-9]*_dff0 is clocked from clk" \
+	  "inventory_wired|check_spare_inventory SPARE_INVENTORY_DEF=$(SPARE_MAP_BAD)/wired.def|_dff0/CLK is on net spare_c[0-9]*_low, the spare map gives" \
+	  "inventory_free|check_spare_inventory SPARE_INVENTORY_DEF=$(SPARE_MAP_BAD)/free.def|free spare output spare_c[0-9]*_inv0/Y drives net"; do \
+	  name=$${case%%|*}; \
+	  rest=$${case#*|}; \
+	  target=$${rest%%|*}; \
+	  patterns=$${rest#*|}; \
+	  log=$(SPARE_MAP_BAD)/$$name.log; \
+	  mkdir -p $(SPARE_MAP_BAD)/$$name; \
+	  if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) $$target CHECKS=$(SPARE_MAP_BAD)/$$name \
+	    LOGS=$(SPARE_MAP_BAD)/$$name > $$log 2>&1; then \
+	    echo "FAIL $$name passed its bad input"; exit 1; \
+	  fi; \
+	  while [ -n "$$patterns" ]; do \
+	    pattern=$${patterns%%|*}; \
+	    [ "$$pattern" = "$$patterns" ] && patterns= || patterns=$${patterns#*|}; \
+	    grep -E '^(FAIL|ERROR)' $$log | grep -m 1 -e "$$pattern" \
+	      || { tail -5 $$log; echo "FAIL $$name did not report: $$pattern"; exit 1; }; \
+	  done; \
+	done
+	@echo "PASS every spare check refuses a used spare wired other than the map gives and a free spare on logic nets"
+
