@@ -14,7 +14,7 @@ lines = [
     "clock: ['clk', 'ring_clk']",
     "control_rule: off",
     "constants: {scan_en: 0}",
-    "ignored_cells: ['TAPCELL_ASAP7_75t_R']",
+    "ignored_cells: ['TAPCELL_ASAP7_75t_R', " + ", ".join(f"'FILLER{size}_ASAP7_75t_{vt}'" for size in ('', 'xp5') for vt in ('R', 'L', 'SL')) + "]",
     "hints: ['in/stages']",
     "budget_wall_s: 1200",
     "threads: 4",

@@ -26,15 +26,15 @@ endef
 SIM_TOOL = poppy
 
 # equivalence
-# The placed netlist is proved against the RTL with scan held off. The scan outputs leave the reference, and a copy
-# of the netlist without them is compared.
+# A netlist ($(1), the placed one by default) is proved against the RTL with scan held off. The scan outputs leave
+# the reference, and a copy of the netlist without them is compared. Fill and taps are physical only.
 EQUIV_TOOL = eqcheck
 define run_equiv
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(EQUIV_CELLS) $(EQUIV_MACRO),--lib $(lib)) \
 	  --remove-port scan_out --threads $(SYNTH_THREADS) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(LOGS)/5_equiv_ref.log 2>&1 || { tail -20 $(LOGS)/5_equiv_ref.log; exit 1; }
-	python3 tools/strip_ports.py scan_out $(BUILD)/3_place.v $(EQUIV_DIR)/in/net.v
+	python3 tools/strip_ports.py scan_out $(or $(1),$(BUILD)/3_place.v) $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 	python3 tools/equiv_job.py $(DESIGN_NAME) "$(EQUIV_LIBS)" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(abspath $(LOGS))/5_equiv.log 2>&1 \
