@@ -23,7 +23,7 @@ EQUIV_CELLS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(wildcard $(LIB
   $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_2*.lib.gz)
 EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
-EQUIV_DIR = $(realpath build)/$(DESIGN_NAME)/equiv
+EQUIV_DIR = $(realpath build)/$(SIGNOFF_NAME)/equiv
 
 .PHONY: all sources synth floorplan place cts route final gds image floorplan_image signoff equiv early check_floorplan ci clean versions tools_used FORCE
 all: place
@@ -153,6 +153,22 @@ endif
 # checks of the placed design
 equiv: $(BUILD)/3_place.def
 	$(run_equiv)
+
+# The final netlist against the RTL. For a metal fix it stands in for sign-off's equivalence, which compares the
+# release's netlist with a fresh synthesis of the patched RTL and leaves multiplier registers undecided. It must
+# fail on the release's own final netlist, which lacks the fix.
+EQUIV_FINAL_NETLIST ?= $(BUILD)/6_final.v
+equiv_final: $(BUILD)/6_final.def
+	$(call run_equiv,$(EQUIV_FINAL_NETLIST))
+
+equiv_final_refuses_bad: $(BASE_BUILD)/6_final.def
+	@mkdir -p $(LOGS)
+	if $(MAKE) --no-print-directory equiv_final -o $(BUILD)/6_final.def EQUIV_FINAL_NETLIST=$(BASE_BUILD)/6_final.v \
+	  EQUIV_DIR=$(EQUIV_DIR)_bad LOGS=$(LOGS)/equiv_bad > $(LOGS)/equiv_bad.log 2>&1; then \
+	  echo "FAIL the equivalence check passed the release's netlist without the fix"; exit 1; fi
+	grep -q 'Verdict' $(LOGS)/equiv_bad/5_equiv.log || { echo "FAIL the equivalence check gave no verdict"; tail -5 $(LOGS)/equiv_bad.log; exit 1; }
+	grep 'Verdict' $(LOGS)/equiv_bad/5_equiv.log
+	@echo "PASS the equivalence check refuses the release's netlist without the fix"
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(BUILD)/3_place.def

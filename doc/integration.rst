@@ -325,6 +325,53 @@ The table is written by ``scripts/spare_inventory.py`` from the final database.
 
 .. spare inventory end
 
+Release 1.5
+===========
+
+Release 1.5 is the first metal revision of release 1.4. Its pins, LEF
+abstract, cells, cell places and fill are those of release 1.4, and only the
+masks of M1 to M5 and V1 to V4 are made again (``tuloma_fft_mask_list.txt``
+among the views). M1 changes only where a V1 lands on a cell pin, and M5 and V4
+only lose the wires of two rerouted nets. M6 to M9 and V5 to V9 are those of
+release 1.4.
+
+At the ports, release 1.5 differs from release 1.4 in two ways. A ring write to
+an address without a writable register is refused and answered with data 2,
+and ``ID`` reads 0x7F0F0102 (interface, Register ring). Port timing and the
+timing views keep the budgets and figures of release 1.4 within the sign-off's
+accuracy, since no wire of a port path changed.
+
+Five spare registers observe the SRAM clock gate enables of every bank but
+bank 6 in the capture cycle (Tuloma-FFT specification, Release 1.5, Spare
+map). They sit on the core chains, so chains 1, 2 and 13 grow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Flops
+     - Observation registers
+   * - 1
+     - 646
+     - ``spare_c14_dff0`` (bank 4)
+   * - 2
+     - 647
+     - ``spare_c38_dff0`` (bank 5), ``spare_c27_dff0`` (bank 7)
+   * - 13
+     - 647
+     - ``spare_c25_dff0`` (banks 2 and 3), ``spare_c32_dff0`` (banks 0 and 1)
+
+The other core chains keep 645 or 646 flops. Chain 1 takes one more inversion,
+so its polarity between the pins changes, and scan patterns made for release
+1.4 must be generated again. The hand-off spare list marks
+each spare used or free. The fix uses 13 spares: six gates of cluster c06,
+the exclusive ORs of c20 and c25 and the registers of c14, c25, c27, c32 and
+c38. The 533 free spares leave every register within 26.3 um of a free gate
+of each kind that the ring fix used, within 34.5 um of a free exclusive OR
+and within 49.4 um of a free spare register, so a next fix that needs a
+register near the SRAM gates has less reach than release 1.4 gave.
+
 Views
 =====
 

@@ -1473,8 +1473,9 @@ of the tie that it joins.
 Every SRAM clock gate enable but bank 6's is captured by a spare register in
 the capture cycle. An observation register takes the ungated core clock from a
 leaf that holds registers, the scan enable of the register behind it, and
-joins a core chain in front of a register on the same leaf, so that the new
-chain segments hold in shift at FF. Banks 0 and 1 have one cluster within the
+joins a core chain in front of a register on the same leaf (for bank 5, in
+front of ``read_words[112]`` on a gated leaf nearby), so that the new chain
+segments hold in shift at FF. Banks 0 and 1 have one cluster within the
 30 um reach of their gates (c20), and banks 2 and 3 none, so each pair is
 observed through a spare exclusive OR, which passes any single fault of
 either enable while the other is steady. The register of banks 0 and 1 sits in
@@ -1531,6 +1532,6 @@ hold 645 to 647 registers.
 The map changes 51 nets: 14 of the ring fix (seven existing nets, six new ones
 and the tie net of c06), 4 of the revision ties, two of which have a single
 pin and no wire, and 33 of the observation registers (enables, clock leaves,
-scan enables, chain nets, new nets and five tie nets). That bounds the nets
+scan enables, chain nets, new nets and six tie nets). That bounds the nets
 that the fix may reroute, and the fix adds, removes, moves and resizes no
 cell.

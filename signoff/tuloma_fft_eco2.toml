@@ -1,17 +1,13 @@
 include = ["signoff/tuloma_fft_eco2.limits.toml", "signoff/tuloma_fft.implementation.toml"]
 design = "eco/eco2/design.json"
 
-# The equivalence check proves the multipliers of the release 1.4 netlist against a fresh synthesis of the patched
-# RTL, whose adders are mapped otherwise, and 115 registers were undecided in the default time.
-patience = 4
-
 [files]
 synth = "build/tuloma_fft_eco2/synth.v"
 def = "build/tuloma_fft_eco2/6_final.def"
 gds = "build/tuloma_fft_eco2/6_final.gds"
 
 # The fix wires spares and revision ties of the release 1.4 layout in M1 to M4 and their vias. M5 loses the old
-# wires of three rerouted nets, and the layers above stay as they are.
+# wires of two rerouted nets, and the layers above stay as they are.
 [frozen]
 start = "build/tuloma_fft/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]

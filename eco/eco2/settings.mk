@@ -2,7 +2,7 @@
 ECO_KIND = metal
 SPARE_MAP = eco/eco2/spare_map.txt
 
-# The changed nets route on M2 to M4, over the cells' own M1. M5 loses the old wires of three changed nets, and M6
+# The changed nets route on M2 to M4, over the cells' own M1. M5 loses the old wires of two changed nets, and M6
 # and up stay as they are.
 ECO_MIN_LAYER = M2
 ECO_MAX_LAYER = M4
