@@ -144,7 +144,8 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad
 	$(MAKE) check_abstract check_abstract_refuses_bad spare_inventory_refuses_bad
 ifeq ($(ECO_KIND),metal)
-	$(MAKE) mask_list mask_list_refuses_bad check_capture check_capture_refuses_bad spares_map_refuses_bad
+	$(MAKE) equiv_final equiv_final_refuses_bad mask_list mask_list_refuses_bad check_capture check_capture_refuses_bad \
+	  spares_map_refuses_bad
 endif
 ifeq ($(ECO),)
 	$(MAKE) signoff ECO=$(METAL_FIX)

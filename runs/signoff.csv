@@ -33,3 +33,20 @@ tuloma_fft_eco1,setup_slack_ns,0.040004
 tuloma_fft_eco1,synth_cells,43609
 tuloma_fft_eco1,timed_endpoints,42530
 tuloma_fft_eco1,wire_length_um,544003
+tuloma_fft_eco2,bench_compute4096_cycles,6232
+tuloma_fft_eco2,bench_cycles,56284
+tuloma_fft_eco2,cell_area_um2,8256.19
+tuloma_fft_eco2,core_area_um2,36186.4
+tuloma_fft_eco2,core_utilization_pct,53.8656
+tuloma_fft_eco2,die_area_um2,37896.3
+tuloma_fft_eco2,die_aspect,1.6
+tuloma_fft_eco2,excepted_endpoints,780
+tuloma_fft_eco2,exceptions,14
+tuloma_fft_eco2,hold_slack_ns,0.007967
+tuloma_fft_eco2,max_delays_ns,0.909
+tuloma_fft_eco2,period_ns,0.909
+tuloma_fft_eco2,power_mw,44.2555
+tuloma_fft_eco2,setup_slack_ns,0.02051
+tuloma_fft_eco2,synth_cells,45031
+tuloma_fft_eco2,timed_endpoints,42820
+tuloma_fft_eco2,wire_length_um,553944

@@ -6,3 +6,6 @@ SPARE_MAP = eco/eco2/spare_map.txt
 # and up stay as they are.
 ECO_MIN_LAYER = M2
 ECO_MAX_LAYER = M4
+
+# The abstract must stay that of releases 1.1 to 1.4.
+ABSTRACT_REFERENCE = runs/abstract/tuloma_fft_release_1_1.lef

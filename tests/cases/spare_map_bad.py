@@ -95,8 +95,33 @@ def verilog_move(inst, pin, net):
     return found
 
 
+def def_unroute(names):
+    # The wires of a net that gains or loses a pin no longer match its pins, and the extractor writes no valid
+    # parasitics for it, so such a net is left unrouted.
+    section = False
+    index = 0
+    while index < len(lines):
+        stripped = lines[index].strip()
+        if re.match(r"NETS \d+ ;$", stripped):
+            section = True
+        elif section and stripped == "END NETS":
+            break
+        elif section and stripped.startswith("- ") and stripped.split()[1] in names:
+            end = index
+            while not lines[end].rstrip().endswith(";"):
+                end += 1
+            block = "\n".join(lines[index:end + 1])
+            head = block.split("+ ROUTED")[0].rstrip()
+            lines[index:end + 1] = (head if head.endswith(";") else head + " ;").split("\n")
+        index += 1
+
+
 move = def_move if layout.endswith(".def") else verilog_move
+touched = set()
 for inst, pin, net in changes:
     before = move(inst, pin, net)
+    touched.update(name for name in (before, net) if name and name != "-")
     print("moved %s/%s from %s to %s" % (inst, pin, before or "no net", net))
+if layout.endswith(".def"):
+    def_unroute(touched)
 open(target, "w").write("\n".join(lines))
