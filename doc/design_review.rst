@@ -38,6 +38,15 @@ the routing use over each cluster. Every register was within 26.3 um of a
 cluster, every record entry matched the final layout, and only the 42 spare
 clock pins were unclocked.
 
+U1 to U15 were found in release 1.5, the first metal revision of release 1.4, by
+a review with the specification, the interface, the patches, the spare map and
+the routed layout in hand. It evaluated the six changed next-state functions
+of the ring node on 131,072 input patterns over all 256 addresses (no
+difference from the patched RTL), ran the gate-level bench on the release 1.5
+netlist (every run passes, and ``refused`` fails on release 1.4's), extracted
+both layouts, timed the new paths and checked every changed net for opens and
+loops.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 29 28
@@ -447,4 +456,104 @@ clock pins were unclocked.
        they are placed after the second, which follows scan stitching.
      - low
      - The text was corrected.
+     - none needed
+   * - U1
+     - A refused write in the ring cycle in which the crossing frees is
+       answered with data 2 and leaves the crossing free for the next write.
+     - none
+     - No change.
+     - test ``refused`` in the release 1.5 bench
+   * - U2
+     - A write to 0x07 right after a refused write is taken, as the crossing
+       is idle.
+     - none
+     - No change.
+     - test ``refused``
+   * - U3
+     - A refused write is answered in the node's two cycles. The new gates
+       cost about 65 ps of setup at SS on ``write_request`` within the 10 ns
+       ring period, and hold at FF is unchanged or better.
+     - none
+     - No change.
+     - test ``refused``, sign-off slack
+   * - U4
+     - Cluster c00 lies nearer the address decode and the response register
+       than c06 and would have cut the wire estimate from 189.1 to 176.1 um.
+     - low
+     - No change, since the ring domain has 9 ns to spare.
+     - none needed
+   * - U5
+     - The five observation registers arrive at 230.6 to 249.5 ps at SS
+       within the register range of 213.4 to 264.4 ps, so skew stays 51.0 ps.
+       Leaf ``clknet_leaf_102_clk`` reaches its two registers 9.0 ps later at
+       SS. ``clknet_leaf_99_clk`` was routed on M5, against the map's note.
+     - low
+     - The map's note was corrected.
+     - the clock tree check on the release 1.5 layout
+   * - U6
+     - The observation loads cost the SRAM gate enables up to 27.0 ps of
+       setup at SS (bank 2, 381.5 to 354.5 ps), and every bank keeps 303.0 ps.
+     - none
+     - No change.
+     - sign-off slack
+   * - U7
+     - Every new chain segment holds in ``shift`` at FF with 17.6 ps or more.
+       The register of bank 5 joins the chain in front of ``read_words[112]``
+       on a gated leaf, not on its own leaf as the text said.
+     - low
+     - The text was corrected.
+     - sign-off slack in ``shift``
+   * - U8
+     - The core chains hold 645 to 647 flops. Chain 1 takes one more
+       inversion, so scan patterns of release 1.4 must be generated again.
+     - low
+     - The integration notes say so.
+     - the scan shift check
+   * - U9
+     - All 49 routed nets connect every pin with no loop, short or floating
+       metal. The flow fails a changed net only when it has no wire at all,
+       so a partly routed net would pass the stage, and only sign-off's
+       routing check would find it.
+     - low
+     - No change in the flow. Sign-off's routing check passed.
+     - sign-off routing, listed as open in the README
+   * - U10
+     - Bit 1 of the revision needs V2 and an M3 jog as the Release 1.4 text
+       says. Bit 0's read net runs up to M4, so its step changes V1 to V3 and
+       M2 to M4 in release 1.5, not V1 and M2 alone.
+     - low
+     - Recorded here and in the run record.
+     - the mask list
+   * - U11
+     - The six ring gates are right. The map's header named a stage script
+       that does not exist.
+     - low
+     - The header was corrected.
+     - none needed
+   * - U12
+     - Bank 6's enable reproduces the end-of-line faults against a bank 2 read
+       data wire with the register in c21 and with M5 allowed. A route that
+       keeps the old wire and adds only the branch was not tried.
+     - low
+     - Bank 6 stays unobserved.
+     - listed as open in the README
+   * - U13
+     - The capture results in the build folder came from an earlier map with
+       six registers. On the final netlist the check passes with 5 registers
+       and 280 checks.
+     - low
+     - The capture check was run again on the final layout.
+     - ``make check_capture ECO=eco2``
+   * - U14
+     - Sign-off's equivalence of release 1.5 leaves 115 multiplier registers
+       of lane 1 undecided. No multiplier cell changed between the releases.
+     - medium
+     - The check is pending with a tool reason, and the project's equivalence
+       check of the final netlist against the patched RTL stands in.
+     - ``make equiv_final ECO=eco2`` and its refusal
+   * - U15
+     - The configuration said that M5 loses wires of three nets, and the
+       specification counted five tie nets. They are two and six.
+     - low
+     - The texts were corrected.
      - none needed

@@ -295,7 +295,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES = $(BUILD)/6_final.gds=$(DESIGN_NAME).gds $(SIGNOFF_LAYOUT)=$(DESIGN_NAME).v \
   $(foreach view,$(filter-out %.arrival,$(VIEW_FILES)),$(VIEWS)/$(view)=$(view)) \
   $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_PARASITICS)/$(corner).spef=$(DESIGN_NAME)_$(corner).spef) \
-  $(SPARE_LIST)=$(DESIGN_NAME)_spares.txt
+  $(SPARE_LIST)=$(DESIGN_NAME)_spares.txt $(if $(filter metal,$(ECO_KIND)),$(MASK_LIST)=$(DESIGN_NAME)_mask_list.txt)
 
 handoff: views $(SPARE_LIST)
 	@rm -rf $(HANDOFF)
