@@ -162,11 +162,15 @@ check_pin_order:
 # the release's, built beside it, and for the release the committed abstract of the release before it.
 ABSTRACT_LEF ?= $(VIEWS)/$(DESIGN_NAME).lef
 ABSTRACT_REFERENCE ?= $(if $(ECO),$(BASE_BUILD)/views/$(DESIGN_NAME).lef,runs/abstract/$(DESIGN_NAME)_release_1_1.lef)
+# The pins are compared in name order, since the order of the LEF follows the database, which a layout read back
+# from DEF orders otherwise. Edges and order along them are the pin order check's.
 check_abstract:
 	@mkdir -p $(CHECKS)
 	@test -s $(ABSTRACT_REFERENCE) || { echo "FAIL $(ABSTRACT_REFERENCE) is missing"; exit 1; }
 	@test -s $(ABSTRACT_LEF) || { echo "FAIL $(ABSTRACT_LEF) is missing"; exit 1; }
-	@if diff <(grep -v '^# ' $(ABSTRACT_REFERENCE)) <(grep -v '^# ' $(ABSTRACT_LEF)) > $(CHECKS)/abstract.diff; then \
+	@python3 scripts/lef_canonical.py $(ABSTRACT_REFERENCE) > $(CHECKS)/abstract_reference.lef
+	@python3 scripts/lef_canonical.py $(ABSTRACT_LEF) > $(CHECKS)/abstract.lef
+	@if diff $(CHECKS)/abstract_reference.lef $(CHECKS)/abstract.lef > $(CHECKS)/abstract.diff; then \
 	  echo "PASS the abstract equals $(ABSTRACT_REFERENCE)"; \
 	else head -5 $(CHECKS)/abstract.diff; echo "FAIL the abstract differs from $(ABSTRACT_REFERENCE)"; exit 1; fi
 
