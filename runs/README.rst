@@ -260,6 +260,29 @@ sign-off report where sign-off ran.
      - 8,256.2
      - SIGNOFF PASS, release bars, ``power_mw`` 44.24, utilization 53.87%,
        42 spare clusters
+   * - Synthesis cell count of release 1.4
+     - ``a08844d`` to ``6029547``
+     - none
+     - synthesis only, 14 runs
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - cause of the 1,074 cells traced to the remapping of the flat netlist
+   * - Release 1.5: first metal revision of release 1.4
+     - ``29e594e`` (layout), records and checks after it
+     - die 153.9 x 246.24
+     - recorded sign-off, own and view checks, capture simulation, mask list
+     - +20.5
+     - 0
+     - +8.0
+     - none (held-wire route of 49 nets)
+     - 0
+     - 8,256.2
+     - SIGNOFF FAIL on equivalence alone (pending, tool), ``power_mw`` 44.26,
+       masks M1 to M5 and V1 to V4
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds

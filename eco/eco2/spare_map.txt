@@ -1,8 +1,8 @@
 # Release 1.5 spare map: every pin that the metal fix connects on the routed release 1.4 layout.
 #
 # The map is written by hand from the synthesized difference of the patched RTL (specification, Release 1.5, "Spare
-# map"); no tool computes it. The ECO stage (flow/eco_metal.tcl) applies it, and sign-off's equivalence of the final
-# netlist with the resynthesized patched RTL proves it.
+# map"); no tool computes it. The ECO stage (flow/eco_connect.tcl) applies it, and the equivalence of the final netlist
+# with the patched RTL proves it.
 #
 #   use INSTANCE GROUP FUNCTION    a spare that the fix takes, its group and what it computes
 #   pin INSTANCE PIN BEFORE AFTER  a pin that moves from net BEFORE to net AFTER; "-" is no net
@@ -63,8 +63,8 @@ pin u_ring_node.u_revision.g_bit[1].u_high H _048845_ _045921_
 # register behind it on the chain, and goes into a core chain in front of a register on the same leaf, so that the
 # new chain segments hold in shift at the fast corner. The register of banks 0 and 1 sits in cluster c32, beside
 # the ungated leaf of bank 3's control registers, since the only leaf near c20 clocks clock gates and comes 51 ps
-# before the chain's registers there at FF. Leaves routed above M4 are avoided, because a leaf rerouted on M1 to
-# M4 comes later and breaks hold into its registers.
+# before the chain's registers there at FF. Long leaves routed high are avoided, because such a leaf rerouted on
+# M2 to M4 comes later and breaks hold into its registers.
 # Banks 0 and 1 have one cluster within the reach (c20), and banks 2 and 3 none, so each pair is observed through
 # an exclusive OR, which passes any single fault of either enable. Bank 6 is not observed: its enable net runs
 # between two abutting cells under the tightest routing of the block, and no branch of it routes with the other
