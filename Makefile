@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FUNC) flow/kit.tcl flow/floorplan.tcl 
 PLACE_INPUTS = $(BUILD)/2_floorplan.def $(SDC_FUNC) flow/kit.tcl tools/pnr_settings.tcl flow/place.tcl flow/ports.tcl flow/units.tcl flow/scan_stitch.tcl flow/spares.tcl
 CTS_INPUTS = $(BUILD)/3_place.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/cts.tcl
 ROUTE_INPUTS = $(BUILD)/4_cts.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/route.tcl
-FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/final.tcl
+FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/final.tcl flow/final_reports.tcl
 TIMING_ENV = CORNERS="$(CORNERS)" SDC_SHIFT=$(SDC_SHIFT)
 
 # synthesis

@@ -33,7 +33,7 @@ ifeq ($(ECO_KIND),metal)
 # A metal-only fix: the spares and ties of the spare map are wired on the release's final layout, the changed nets
 # are routed with every other wire held, and the release's cells and fill stay as they are.
 ECO_METAL_INPUTS = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.def $(SPARE_MAP) flow/kit.tcl flow/eco_connect.tcl \
-  flow/eco_route.tcl flow/eco_splice.py
+  flow/eco_route.tcl flow/eco_splice.py flow/eco_wires.tcl
 
 $(BUILD)/5_route.stamp: $(BASE_BUILD)/6_final.odb FORCE
 	$(call stamp,$(ECO_METAL_INPUTS),$(ECO_MIN_LAYER) $(ECO_MAX_LAYER))
@@ -47,7 +47,7 @@ $(BUILD)/5_route.def: $(BUILD)/5_route.stamp
 route: $(BUILD)/5_route.def
 
 ECO_FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl \
-  flow/eco_final.tcl
+  flow/eco_final.tcl flow/final_reports.tcl
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_route.def FORCE
 	$(call stamp,$(ECO_FINAL_INPUTS),$(CORNERS))

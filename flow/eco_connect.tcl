@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/eco_wires.tcl
 
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
@@ -134,11 +135,7 @@ foreach name [dict keys $changed] {
     $itr begin $wire
     while {[$itr next $shape]} {
       if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        dict set layers_before [$via getName] 1
+        dict set layers_before [[shape_via $shape] getName] 1
       } else {
         dict set layers_before [[$shape getTechLayer] getName] 1
       }

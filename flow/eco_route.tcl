@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/eco_wires.tcl
 
 # The router moves wires of neighbouring nets and clock trunks even when they are FIXED or dont_touch. In this
 # scratch session every net that the fix leaves alone becomes a special net, its wires special wires, so that the
@@ -31,10 +32,7 @@ foreach net [$block getNets] {
   $itr begin $wire
   while {[$itr next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
+      set via [shape_via $shape]
       set bbox [$via getBBox]
       set x [expr {[$shape xMin] - [$bbox xMin]}]
       set y [expr {[$shape yMin] - [$bbox yMin]}]
