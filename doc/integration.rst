@@ -321,6 +321,9 @@ The 42 clusters hold 546 cells: 42 SDFHx1, 84 INVx1, 42 BUFx3, 42 HB1xp67,
 42 NAND2x1, 42 NOR2x1, 42 AO21x1, 42 OA21x2, 42 XOR2x2, 42 AO22x1, 42 TIELOx1,
 42 TIEHIx1.
 
+The spare map ``eco/eco2/spare_map.txt`` uses 13 of them: 1 INVx1, 1 NAND2x1,
+1 NOR2x1, 1 AO21x1, 1 OA21x2, 1 AO22x1, 5 SDFHx1, 2 XOR2x2.
+
 The table is written by ``scripts/spare_inventory.py`` from the final database.
 
 .. spare inventory end
