@@ -340,9 +340,10 @@ release 1.4.
 
 At the ports, release 1.5 differs from release 1.4 in two ways. A ring write to
 an address without a writable register is refused and answered with data 2,
-and ``ID`` reads 0x7F0F0102 (interface, Register ring). Port timing and the
-timing views keep the budgets and figures of release 1.4 within the sign-off's
-accuracy, since no wire of a port path changed.
+and ``ID`` reads 0x7F0F0102 (interface, Register ring). The limiting path of
+every port budget is that of release 1.4 within 0.6 ps
+(``runs/port_paths_eco2.txt``), and the timing views keep release 1.4's
+accuracy.
 
 Five spare registers observe the SRAM clock gate enables of every bank but
 bank 6 in the capture cycle (Tuloma-FFT specification, Release 1.5, Spare

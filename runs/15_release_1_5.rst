@@ -53,7 +53,8 @@ byte those of the working build.
 Masks
 -----
 
-``make mask_list ECO=eco2`` against release 1.4's GDS::
+``make mask_list ECO=eco2`` against release 1.4's GDS (the whole list, written
+by ``scripts/mask_list.py``, is ``runs/mask_list_release_1_5.txt``)::
 
    20/0 M2 drawing (metal): 214 shapes removed and 281 added in tuloma_fft, ...
    30/0 M3 drawing (metal): 139 shapes removed and 247 added in tuloma_fft, ...
@@ -158,11 +159,24 @@ fails with the D of ``spare_c14_dff0`` tied low. The spare map checks fail on a
 layout with two used spares wired as before the fix and on one with a free
 register on a chain and a clock and a free inverter driving a logic net.
 
+``signoff run signoff/tuloma_fft_eco2.toml --release`` on the same layout,
+with this ``runs/signoff.csv`` and the pending row::
+
+   ERROR equiv        5 of 6 items passed, 2012 s
+           error registers: 115 of 9982 registers' next states are undecided: ...
+           [open: tool: 115 multiplier registers of lane 1 ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL tuloma_fft_eco2 (not signed off): 29 passed; failed: equiv
+
+The release bars admit no open item, so release 1.5 fails them on the
+equivalence check alone. The worst paths are in ``runs/worst_paths_eco2.rst``
+and the port budget paths in ``runs/port_paths_eco2.txt``, whose slacks are
+release 1.4's within 0.6 ps.
+
 What was not run
 ----------------
 
-Sign-off did not pass, so the release bars were applied without the
-equivalence check passing. No clean clone ran ``make signoff`` for both
+Sign-off did not pass, for the equivalence check alone. No clean clone ran ``make signoff`` for both
 releases in one go: the clean clone rebuilt both layouts byte for byte, and
 the sign-off and own checks ran on the working build. Bank 6's enable is not
 observed. The flow's own timing includes the router's joint-input delay and
