@@ -173,6 +173,10 @@ equivalence check alone. The worst paths are in ``runs/worst_paths_eco2.rst``
 and the port budget paths in ``runs/port_paths_eco2.txt``, whose slacks are
 release 1.4's within 0.6 ps.
 
+CI on a clean clone of ``4851421`` with an empty HOME and nothing else
+running: 14 passed, 0 failed in 10.1 minutes, with the release 1.5 bench
+sign-off. ``make handoff ECO=eco2`` collected 21 views.
+
 What was not run
 ----------------
 
