@@ -2,6 +2,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 include flow/config.mk
+
+# A derivative of the block (derivative/NAME) is a level of its own, laid out anew by the same stages from patched
+# copies of the RTL, with its own name, outline and settings. DERIVATIVE=NAME selects it.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+include derivative/$(DERIVATIVE)/settings.mk
+endif
+
 include tools/tools.mk
 include scripts/checks.mk
 
@@ -12,10 +20,10 @@ SIGNOFF_NAME := $(DESIGN_NAME)$(if $(ECO),_$(ECO))
 BASE_BUILD := build/$(DESIGN_NAME)
 BUILD := build/$(SIGNOFF_NAME)
 LOGS := $(BUILD)/logs
-DESIGN_JSON := $(if $(ECO),eco/$(ECO)/design.json,design.json)
+DESIGN_JSON ?= $(if $(ECO),eco/$(ECO)/design.json,design.json)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SDC_FUNC := constraints/$(DESIGN_NAME).func.sdc
-SDC_SHIFT := constraints/$(DESIGN_NAME).shift.sdc
+SDC_FUNC := constraints/$(BLOCK_NAME).func.sdc
+SDC_SHIFT := constraints/$(BLOCK_NAME).shift.sdc
 
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # the reference needs the kit cells that the RTL instantiates, besides the flops (the revision ties are RVT)
@@ -56,7 +64,7 @@ synth: $(BUILD)/synth.v
 ifeq ($(ECO),)
 # floorplan, pins, taps, power grid and scan flops
 $(BUILD)/2_floorplan.stamp: $(BUILD)/synth.v FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_HALO) $(TAP_DISTANCE) $(EAST_PINS_CENTRE))
 
 $(BUILD)/2_floorplan.def: $(BUILD)/2_floorplan.stamp
 	NETLIST_IN=$(abspath $(BUILD))/synth.v DESIGN_NAME=$(DESIGN_NAME) $(call run_pnr,flow/floorplan.tcl,2_floorplan)
@@ -92,6 +100,10 @@ route: $(BUILD)/5_route.def
 
 else
 include flow/eco.mk
+endif
+
+ifneq ($(DERIVATIVE),)
+include flow/sources.mk
 endif
 
 # fill, final database, DEF and netlist

@@ -1,4 +1,6 @@
 export DESIGN_NAME = tuloma_fft
+# the block whose constraints every level shares
+BLOCK_NAME = tuloma_fft
 export PLATFORM = asap7
 
 # synthesis
@@ -18,6 +20,10 @@ export UTILIZATION_TARGET = 53
 export PORT_FENCE_WIDTH = 8
 export PORT_FENCE_MARGIN = 2
 export PORT_REGISTER_REACH = 15
+# the east edge centres the result port on the band (result), or the result and test ports together (all)
+export EAST_PINS_CENTRE = result
+# die height over width, which the floorplan check holds within 0.01
+export DIE_ASPECT = 1.6
 # each SRAM's clock gate within this distance of the macro's clock pin, in um
 export SRAM_GATE_REACH = 6
 # west column units by side of the port fence, and the density range of each region of the floorplan, in %

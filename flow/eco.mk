@@ -2,26 +2,10 @@
 # The release's RTL, testbench and stage scripts stay as they are. The changes are patches in eco/$(ECO), applied to
 # copies under the ECO's build folder, and the layout starts from the routed database of the release. eco/$(ECO)
 # holds the patches, design.json (naming the patched copies) and settings.mk (ECO_REGISTERS).
-ECO_SRC := $(BUILD)/src
-.PHONY: sources
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+SOURCE_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_REGISTERS ?=
 -include eco/$(ECO)/settings.mk
-
-# patched copies of the RTL and the testbench
-$(BUILD)/0_sources.stamp: FORCE
-	$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.v tb/cells/*.v) $(ECO_PATCHES),)
-
-$(ECO_SRC)/.patched: $(BUILD)/0_sources.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-sources: $(ECO_SRC)/.patched
-
-$(BUILD)/1_synth.stamp: $(ECO_SRC)/.patched
+include flow/sources.mk
 
 # the release database, rebuilt by its own stages
 $(BASE_BUILD)/6_final.odb: FORCE

@@ -70,9 +70,15 @@ place_row [port_names {ring_clk ring_rst_n}] west M4 [expr {$fetch_bottom - 4.0}
 place_row [port_names rst_n] west M4 [expr {$middle + (4 + [llength $descriptor]) * $side_step}] 1.0
 
 # east edge
-# the result port is centred in the band between the tiers and the test ports sit below it
+# the result port is centred in the band between the tiers and the test ports sit below it, or both are centred
 set result [port_names {res_valid res_first res_last res_control res_carrier[*] res_deadline[*] res_exponent[*] res_data[*]}]
-set result_start [expr {$middle - [llength $result] * $side_step / 2}]
-place_row $result east {M4 M6} $result_start $side_step
 set test [port_names {scan_en test_mode scan_in[*] scan_out[*]}]
-place_row $test east {M4 M6} [expr {$result_start - 2.0 - [llength $test] * $side_step}] $side_step
+set test_gap 2.0
+if {$::env(EAST_PINS_CENTRE) eq "result"} {
+  set result_start [expr {$middle - [llength $result] * $side_step / 2}]
+} else {
+  # a band too narrow for the test ports below the result port takes both, centred together
+  set result_start [expr {$middle - (([llength $result] - 1) * $side_step - $test_gap - [llength $test] * $side_step) / 2}]
+}
+place_row $result east {M4 M6} $result_start $side_step
+place_row $test east {M4 M6} [expr {$result_start - $test_gap - [llength $test] * $side_step}] $side_step

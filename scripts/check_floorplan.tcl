@@ -34,7 +34,7 @@ check {abs($core_width - $::env(CORE_WIDTH)) <= 0.06 && abs($core_height - $::en
   "core is $core_width x $core_height um, settings give $::env(CORE_WIDTH) x $::env(CORE_HEIGHT)"
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-check {abs($die_height / $die_width - 1.6) <= 0.01} "die height is [format %.3f [expr {$die_height / $die_width}]] times its width"
+check {abs($die_height / $die_width - $::env(DIE_ASPECT)) <= 0.01} "die height is [format %.3f [expr {$die_height / $die_width}]] times its width, settings give $::env(DIE_ASPECT)"
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 # utilization

@@ -1,12 +1,14 @@
 include tools/sim.mk
 
 CHECKS ?= $(BUILD)/checks
+# testbenches of the level, patched copies for a derivative
+TB_DIR ?= tb
 CHECK_STAGE ?= 6_final
 CHECK_LAYOUT ?= $(BUILD)/$(CHECK_STAGE).def
 CHECK_SPEF ?= $(BUILD)/$(CHECK_STAGE).spef
 SCAN_NETLIST ?= $(BUILD)/3_place.v
 RESET_CHECK_RTL ?= $(RTL_FILES)
-CLOCK_SDC ?= constraints/$(DESIGN_NAME).func.sdc
+CLOCK_SDC ?= constraints/$(BLOCK_NAME).func.sdc
 CLOCK_CORNERS ?= SS TT FF
 TIMEBASE_NETLIST ?= $(SCAN_NETLIST)
 POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
@@ -28,15 +30,15 @@ check_scan_shift:
 	$(call write_gate_models,$(SCAN_NETLIST),$(CHECKS)/scan_cells.v,$(CHECKS)/scan_cells.log)
 	NETLIST=$(SCAN_NETLIST) CHAIN_LIST=$(CHECKS)/scan_chains.txt openroad -threads 4 -exit -no_init \
 	  scripts/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1 || { grep '^FAIL' $(CHECKS)/scan_chains.log; exit 1; }
-	$(call run_sim,scan_shift_tb,$(GATE_SIM_OPTIONS) tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CHECKS)/scan_cells.v \
-	  tb/cells/ICGx1_ASAP7_75t_L.v tb/fakeram_256x128.v +chains=$(CHECKS)/scan_chains.txt,$(CHECKS)/scan_shift.log)
+	$(call run_sim,scan_shift_tb,$(GATE_SIM_OPTIONS) $(TB_DIR)/scan_shift_tb.sv $(SCAN_NETLIST) $(CHECKS)/scan_cells.v \
+	  $(TB_DIR)/cells/ICGx1_ASAP7_75t_L.v $(TB_DIR)/fakeram_256x128.v +chains=$(CHECKS)/scan_chains.txt,$(CHECKS)/scan_shift.log)
 	@grep -E '^(chain|PASS)' $(CHECKS)/scan_shift.log
 
 # four-state reset on the RTL
 check_reset_x:
 	@mkdir -p $(CHECKS)
-	$(call run_sim,tuloma_reset_xcheck_tb,tb/cells/*.v tb/fakeram_256x128.v $(RESET_CHECK_RTL) \
-	  tb/tuloma_reset_xcheck_tb.sv,$(CHECKS)/reset_x.log)
+	$(call run_sim,tuloma_reset_xcheck_tb,$(TB_DIR)/cells/*.v $(TB_DIR)/fakeram_256x128.v $(RESET_CHECK_RTL) \
+	  $(TB_DIR)/tuloma_reset_xcheck_tb.sv,$(CHECKS)/reset_x.log)
 	@tail -1 $(CHECKS)/reset_x.log
 
 # SLVT share of the logic cells

@@ -1,0 +1,16 @@
+# square-outline derivative
+# Release 1.5's function from the metal fix's patches, with the derivative's own patch on top (name, ID and the
+# observation registers of the SRAM clock gate enables).
+DESIGN_NAME = tuloma_fft_square
+DESIGN_JSON = derivative/square/design.json
+SOURCE_PATCHES = eco/eco2/rtl.patch eco/eco2/tb.patch derivative/square/rtl.patch $(wildcard derivative/square/tb.patch)
+TB_DIR = $(BUILD)/src/tb
+
+# floorplan
+# The core is 712 rows square, at which both tiers lie flush with their core edges with the macro pins on M4
+# tracks, and the same 2.16 um margin gives a 196.56 um die. The band between the tiers is too short for the test
+# ports below the result port.
+CORE_WIDTH = 192.24
+CORE_HEIGHT = 192.24
+DIE_ASPECT = 1.0
+EAST_PINS_CENTRE = all
