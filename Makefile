@@ -33,7 +33,7 @@ EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(SIGNOFF_NAME)/equiv
 
-.PHONY: all sources synth floorplan place cts route final gds image floorplan_image signoff equiv early check_floorplan ci clean versions tools_used FORCE
+.PHONY: all sources synth floorplan place cts route final gds image floorplan_image signoff signoff_level equiv early check_floorplan ci clean versions tools_used FORCE
 all: place
 
 # Each stage has a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when that hash
@@ -140,14 +140,26 @@ floorplan_image: $(FLOORPLAN_DEF) scripts/floorplan_image.py
 	  || { grep -E '^(FAIL|ERROR)' $(LOGS)/floorplan_image.log; exit 1; }
 	@ls -l $(BUILD)/floorplan.png
 
-# the metal fix that make signoff signs off after the release
+# the derivative and the metal fix that make signoff signs off after the release
+DERIVATIVE_LEVEL = square
 METAL_FIX = eco2
 
 # Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
 # file beside the build.
 # The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: $(BUILD)/6_final.gds
-	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || { tail -40 $(BUILD)/signoff.log; exit 1; }
+signoff:
+ifeq ($(ECO)$(DERIVATIVE),)
+	status=0; for level in "" DERIVATIVE=$(DERIVATIVE_LEVEL) ECO=$(METAL_FIX); do \
+	  $(MAKE) --no-print-directory signoff_level $$level || status=1; \
+	done; exit $$status
+else
+	$(MAKE) --no-print-directory signoff_level
+endif
+
+# One level: a failed sign-off still gets its own checks, and the level fails at the end.
+signoff_level: $(BUILD)/6_final.gds
+	status=0; signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
+	  echo $$status > $(BUILD)/signoff.status
 	tail -3 $(BUILD)/signoff.log
 	$(MAKE) power_breakdown
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v
@@ -159,9 +171,10 @@ ifeq ($(ECO_KIND),metal)
 	$(MAKE) equiv_final equiv_final_refuses_bad mask_list mask_list_refuses_bad check_capture check_capture_refuses_bad \
 	  spares_map_refuses_bad
 endif
-ifeq ($(ECO),)
-	$(MAKE) signoff ECO=$(METAL_FIX)
+ifneq ($(DERIVATIVE),)
+	$(MAKE) equiv_final check_capture check_capture_refuses_bad
 endif
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "FAIL sign-off of $(SIGNOFF_NAME): $$(tail -1 $(BUILD)/signoff.log)"; exit 1; }
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def

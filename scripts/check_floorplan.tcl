@@ -354,7 +354,7 @@ proc sinks {net} {
       lappend found [list port $bterm]
     }
     foreach iterm [load_pins $net] {
-      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       } else {
         lappend found [list pin $iterm]
@@ -403,7 +403,7 @@ proc flop_before {iterm} {
     if {[regexp {^(SDFH|DFFHQN)} $master]} {
       return $driver
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
@@ -486,7 +486,7 @@ while {[llength $nets]} {
   set nets [lassign $nets net]
   foreach iterm [load_pins $net] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} [[$inst getMaster] getName]]} {
       lappend nets [[$inst findITerm Y] getNet]
     } elseif {[[$iterm getMTerm] getName] eq "SE" && [free_spare $spare_map [$inst getName]]} {
       check 0 "scan_en reaches the free spare [$inst getName]"

@@ -364,6 +364,9 @@ puts "spare placement: [llength $spares] spares in [dict size $clusters] cluster
 # The byte is read back from the ties that drive a net with loads, and bit i must come from u_high where bit i
 # of REVISION is 1, else from u_low.
 set ring_node [file normalize [file join [file dirname [info script]] .. rtl tuloma_ring_node.sv]]
+if {[info exists ::env(RING_NODE_RTL)]} {
+  set ring_node [file normalize $::env(RING_NODE_RTL)]
+}
 set revision ""
 if {[catch {open $ring_node} file]} {
   check 0 "$ring_node cannot be read"

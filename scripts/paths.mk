@@ -1,7 +1,7 @@
 PATHS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 PATHS_DIR ?= $(BUILD)/paths
-WORST_PATHS_OUT ?= runs/worst_paths$(if $(ECO),_$(ECO)).rst
-PORT_PATHS_OUT ?= runs/port_paths$(if $(ECO),_$(ECO)).txt
+WORST_PATHS_OUT ?= runs/worst_paths$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE)).rst
+PORT_PATHS_OUT ?= runs/port_paths$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_$(DERIVATIVE)).txt
 PORT_PATHS_SDC ?= $(SDC_FUNC)
 PORT_PATHS_RUNS ?= SS=setup FF=hold
 

@@ -35,9 +35,9 @@ proc sinks {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
+      if {[regexp {^(BUF|HB|CKBUF)} $master]} {
         lappend queue [[$inst findITerm Y] getNet] $inversions
-      } elseif {[regexp {^INV} $master]} {
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
         lappend queue [[$inst findITerm Y] getNet] [expr {$inversions + 1}]
       } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inversions]

@@ -1,4 +1,4 @@
-include = ["signoff/tuloma_fft.limits.toml", "signoff/tuloma_fft.implementation.toml"]
+include = ["signoff/tuloma_fft.limits.toml", "signoff/tuloma_fft.implementation.toml", "signoff/tuloma_fft.power.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/tuloma_fft_square.limits.toml", "signoff/tuloma_fft.implementation.toml"]
+include = ["signoff/tuloma_fft_square.limits.toml", "signoff/tuloma_fft.implementation.toml", "signoff/tuloma_fft_square.power.toml"]
 design = "derivative/square/design.json"
 
 [files]

@@ -5,6 +5,8 @@ DESIGN_NAME = tuloma_fft_square
 DESIGN_JSON = derivative/square/design.json
 SOURCE_PATCHES = eco/eco2/rtl.patch eco/eco2/tb.patch derivative/square/rtl.patch $(wildcard derivative/square/tb.patch)
 TB_DIR = $(BUILD)/src/tb
+# the revision byte that the spare check reads back from the ties
+export RING_NODE_RTL = $(BUILD)/src/rtl/tuloma_ring_node.sv
 
 # floorplan
 # The core is 712 rows square, at which both tiers lie flush with their core edges with the macro pins on M4
@@ -14,3 +16,6 @@ CORE_WIDTH = 192.24
 CORE_HEIGHT = 192.24
 DIE_ASPECT = 1.0
 EAST_PINS_CENTRE = all
+
+# The derivative's abstract of release 1.6 is the reference for its later metal fixes.
+ABSTRACT_REFERENCE = runs/abstract/tuloma_fft_square_release_1_6.lef
