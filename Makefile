@@ -33,7 +33,7 @@ EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(SIGNOFF_NAME)/equiv
 
-.PHONY: all sources synth floorplan place cts route final gds image floorplan_image signoff signoff_level equiv early check_floorplan ci clean versions tools_used FORCE
+.PHONY: all sources synth floorplan place cts route final gds image floorplan_image route_probe signoff signoff_level equiv early check_floorplan ci clean versions tools_used FORCE
 all: place
 
 # Each stage has a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when that hash
@@ -139,6 +139,17 @@ floorplan_image: $(FLOORPLAN_DEF) scripts/floorplan_image.py
 	python3 scripts/floorplan_image.py $(FLOORPLAN_DEF) -o $(BUILD)/floorplan.png > $(LOGS)/floorplan_image.log 2>&1 \
 	  || { grep -E '^(FAIL|ERROR)' $(LOGS)/floorplan_image.log; exit 1; }
 	@ls -l $(BUILD)/floorplan.png
+
+# Global route of the placed layout, judged before the clock tree: overflow by layer, a congestion map and the
+# nets that cross the band between the tiers at its west end, middle and east end.
+ROUTE_PROBE = $(BUILD)/route_probe
+route_probe: $(BUILD)/3_place.def scripts/route_probe.tcl scripts/congestion_map.py
+	@mkdir -p $(ROUTE_PROBE)
+	DEF=$(BUILD)/3_place.def OUT_DIR=$(ROUTE_PROBE) QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit \
+	  scripts/route_probe.tcl > $(ROUTE_PROBE)/route_probe.log 2>&1 || { tail -5 $(ROUTE_PROBE)/route_probe.log; exit 1; }
+	sed -n '/Final congestion report/,/Total wirelength/p' $(ROUTE_PROBE)/route_probe.log
+	python3 scripts/congestion_map.py $(ROUTE_PROBE)/route.guide $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --image $(ROUTE_PROBE)/congestion.png --band $(ROUTE_PROBE)/band.txt | tee $(ROUTE_PROBE)/congestion.txt
 
 # the derivative and the metal fix that make signoff signs off after the release
 DERIVATIVE_LEVEL = square

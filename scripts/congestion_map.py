@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--image")
     parser.add_argument("--cut", action="append", default=[],
                         help="NAME:X:Y0:Y1 counts the nets that cross the vertical line X between Y0 and Y1 (um)")
+    parser.add_argument("--band", help="file with the band's x0 y0 x1 y1 (um): cuts at its west end, middle and east end")
     parser.add_argument("--scale", type=int, default=4, help="pixels per gcell")
     args = parser.parse_args()
 
@@ -104,6 +105,11 @@ def main():
         print(f"layer {name} {layers[name]['direction'].lower():10s} {tracks[name]:5.1f} tracks a gcell, "
               f"peak {100 * peak:5.1f}%, {high} gcells over 90%, {full} over 100% (guides, not tracks used)")
 
+    if args.band:
+        with open(args.band) as handle:
+            x0, y0, x1, y1 = (float(value) for value in handle.read().split())
+        args.cut += [f"band_west:{x0 - 1}:{y0}:{y1}", f"band_middle:{(x0 + x1) / 2}:{y0}:{y1}",
+                     f"band_east:{x1 - 10}:{y0}:{y1}"]
     for cut in args.cut:
         label, x, y0, y1 = cut.split(":")
         x, y0, y1 = (int(round(float(value) * 1000)) for value in (x, y0, y1))

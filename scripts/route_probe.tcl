@@ -20,3 +20,14 @@ save_image -resolution 0.4 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(OUT_DIR)/placement.png
+
+# the band between the tiers, for the track count of the nets that cross it
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set west [tcl::mathfunc::min {*}[lmap box $macros {$box xMin}]]
+set low [tcl::mathfunc::max {*}[lmap box $macros {expr {[$box yMax] < [$core yCenter] ? [$box yMax] : [continue]}}]]
+set high [tcl::mathfunc::min {*}[lmap box $macros {expr {[$box yMin] > [$core yCenter] ? [$box yMin] : [continue]}}]]
+set file [open $::env(OUT_DIR)/band.txt w]
+puts $file [lmap value [list $west $low [$core xMax] $high] {ord::dbu_to_microns $value}]
+close $file
