@@ -66,13 +66,13 @@
       "+test=suspend +seed=3",
       "+test=promote +seed=4",
       "+test=queue +seed=5",
-      "+test=ring +seed=6",
+      "+test=ring+refused +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=both_reset +seed=9",
+      "+test=promote +seed=10",
       "+test=test_mode +seed=11",
-      "+test=queue_peak +seed=12",
-      "+test=refused +seed=13"
+      "+test=queue_peak +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -140,10 +140,12 @@ diff -ru a/tb/tuloma_fft_tests.svh b/tb/tuloma_fft_tests.svh
      check_register(REG_SCRATCH, 32'h0000_0707, "SCRATCH");
      peak_restart_steady(32'h0000_0000, peak, "below the peak");
      peak_restart_steady(32'h0000_0018, steady, "at the same occupancy");
-@@ -1239,6 +1245,303 @@
+@@ -1239,8 +1245,305 @@
      peak_restart_steady(32'h0000_0007, 3, "with the queue empty at the end");
    endtask
  
+-  task automatic run_test();
+-    case (test_name)
 +  // refused writes, release 1.5
 +
 +  // A taken write keeps the crossing busy for the packets sampled at the next five ring_clk edges. Its request rises
@@ -441,17 +443,44 @@ diff -ru a/tb/tuloma_fft_tests.svh b/tb/tuloma_fft_tests.svh
 +    wait_idle(20000);
 +  endtask
 +
-   task automatic run_test();
-     case (test_name)
++  task automatic run_one(string name);
++    case (name)
        "workload": test_workload();
-@@ -1252,6 +1555,7 @@
+       "sizes": test_sizes();
+       "suspend": test_suspend();
+@@ -1252,6 +1555,31 @@
        "both_reset": test_both_reset();
        "test_mode": test_test_mode();
        "queue_peak": test_queue_peak();
+-      default: fail($sformatf("unknown test %s", test_name));
 +      "refused": test_refused();
-       default: fail($sformatf("unknown test %s", test_name));
++      default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
++
++  // A run may chain tests with '+' (test=ring+refused). Once the block is idle, SCRATCH and CONTROL are written back
++  // to their reset values and QUEUE_PEAK is restarted, because each test expects them as after a reset. The counters
++  // run on, so a test that reads them at reset values (ring) must come first.
++  task automatic run_test();
++    string names[$];
++    int start;
++    start = 0;
++    for (int i = 0; i <= test_name.len(); i++)
++      if (i == test_name.len() || test_name[i] == "+") begin
++        names.push_back(test_name.substr(start, i - 1));
++        start = i + 1;
++      end
++    foreach (names[i]) begin
++      if (i > 0) begin
++        wait_idle(100000);
++        ring_write_settled(REG_SCRATCH, 32'h0);
++        ring_write_settled(REG_CONTROL, CONTROL_RESET);
++        ring_write_settled(REG_QUEUE_PEAK, 32'h0);
++        $display("test %s", names[i]);
++      end
++      run_one(names[i]);
++    end
++  endtask
 diff -ru a/tb/tuloma_model_pkg.sv b/tb/tuloma_model_pkg.sv
 --- a/tb/tuloma_model_pkg.sv
 +++ b/tb/tuloma_model_pkg.sv
