@@ -19,6 +19,7 @@ proc fail {message} {
 }
 
 # sinks behind a net through buffers and inverters, each with the inversions on its way
+# Repair also rebuffers a chain net with a clock inverter (CKINVDC).
 proc sinks {net} {
   set found {}
   set queue [list $net 0]
@@ -37,7 +38,7 @@ proc sinks {net} {
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|HB)} $master]} {
         lappend queue [[$inst findITerm Y] getNet] $inversions
-      } elseif {[regexp {^INV} $master]} {
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
         lappend queue [[$inst findITerm Y] getNet] [expr {$inversions + 1}]
       } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inversions]
