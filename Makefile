@@ -159,6 +159,9 @@ ifeq ($(ECO_KIND),metal)
 	$(MAKE) equiv_final equiv_final_refuses_bad mask_list mask_list_refuses_bad check_capture check_capture_refuses_bad \
 	  spares_map_refuses_bad
 endif
+ifneq ($(DERIVATIVE),)
+	$(MAKE) check_capture check_capture_refuses_bad
+endif
 ifeq ($(ECO),)
 	$(MAKE) signoff ECO=$(METAL_FIX)
 endif

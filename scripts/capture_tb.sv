@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef CAPTURE_TOP
+`define CAPTURE_TOP tuloma_fft
+`endif
+
 module capture_tb;
 
   localparam int CHAINS = 16;
@@ -28,7 +32,7 @@ module capture_tb;
   logic [45:0]  ring_out_data;
 
   // test_mode stays high, so rst follows rst_n in capture as well
-  tuloma_fft u_dut (
+  `CAPTURE_TOP u_dut (
     .clk(clk),
     .ring_clk(ring_clk),
     .rst_n(rst_n),
