@@ -407,11 +407,13 @@ Bits not listed read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x7F0F0102
+     - 0x7F0F0102 (``tuloma_fft``), 0x7F0F0202 (``tuloma_fft_square``)
      - [7:0] revision of the function: 0x00 in release 1.0, 0x01 in releases
-       1.1 to 1.4 and 0x02 in release 1.5. Releases 1.2 to 1.4 change power,
-       speed and layout, not function. From release 1.4 the byte comes from
-       tie cells that a metal fix can reconnect. [31:8] constant 0x7F0F01.
+       1.1 to 1.4 and 0x02 in releases 1.5 and 1.6. Releases 1.2 to 1.4 change
+       power, speed and layout, not function. From release 1.4 the byte comes
+       from tie cells that a metal fix can reconnect. [15:8] outline: 0x01 for
+       ``tuloma_fft`` (releases 1.0 to 1.5) and 0x02 for the square outline
+       ``tuloma_fft_square`` (release 1.6). [31:16] constant 0x7F0F.
    * - 0x01
      - ``CONTROL``
      - RW

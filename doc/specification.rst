@@ -1535,3 +1535,113 @@ pin and no wire, and 33 of the observation registers (enables, clock leaves,
 scan enables, chain nets, new nets and six tie nets). That bounds the nets
 that the fix may reroute, and the fix adds, removes, moves and resizes no
 cell.
+
+Release 1.6
+===========
+
+Release 1.6 is ``tuloma_fft_square``, a derivative of the block on a square
+outline that is synthesized and laid out anew. Its RTL and testbench are the
+patched copies of release 1.5 with one more patch each, so it has the function
+of release 1.5, the refused writes included, and adds a register on each SRAM
+clock gate enable.
+
+Function
+--------
+
+The top module is ``tuloma_fft_square``, with the ports, register map and
+cycle counts of release 1.5. ``ID`` reads 0x7F0F0202 (Tuloma-FFT interface,
+Register ring).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - ``ID`` bits
+     - Field
+     - Value in release 1.6
+   * - [31:16]
+     - constant
+     - 0x7F0F
+   * - [15:8]
+     - outline
+     - 0x02, the square outline (0x01 in ``tuloma_fft``)
+   * - [7:0]
+     - revision of the function
+     - 0x02, as in release 1.5
+
+The revision byte comes from the eight tie pairs of ``tuloma_revision``, placed
+after global placement next to the read logic in two rows of four with each
+pair abutting, as in release 1.4 (Revision in metal). Bit 1 takes its high tie
+and the other bits their low ties in the RTL, so a metal fix of the derivative
+steps the revision as one of release 1.4 does. The outline byte is a constant
+of the read logic and changes only with the base layers.
+
+Each bank's ``tuloma_sram`` has a register, ``macro_enable_seen``, that takes
+the enable of its macro clock gate (the OR of ``chip_enable`` and ``rst``) at
+every edge of the ungated ``clk``. Nothing reads it. Synthesis keeps it by the
+register policy of the block, and it is swapped for a scan flop after the
+floorplan and stitched by location after the first global placement like any
+other flop, so scan unloads the enable that each gate saw in the capture cycle.
+The eight registers observe the stuck-at faults of the enable net, of the OR
+gate that makes it and of the ``chip_enable`` branch from its register to that
+gate, about 14 a bank (Test), for all eight banks. The gate's output stays
+unobserved by scan. Since the registers are in the RTL, equivalence finds them
+in the reference and in the netlist and compares them as ordinary registers.
+
+The capture check runs on the gate netlist. It finds the registers by name and
+each gate's enable net from the gate's ``ENA`` pin, and fails where an enable
+reaches no register through buffers and inverters. It loads the
+``chip_enable`` registers through the chains, applies one capture clock with
+``scan_en`` low and ``test_mode`` high, and unloads each register, with every
+enable at 0 and 1 from ``chip_enable`` and from ``rst_n``, and with each
+enable net forced against the value that its ``chip_enable`` register gives.
+
+The testbench has twelve runs, the most that sign-off takes, and all of them
+together must simulate in under 40 s. A run can chain tests with ``+`` in its
+``test`` argument. Between two tests the block goes idle, ``SCRATCH`` and
+``CONTROL`` are written back to their reset values and ``QUEUE_PEAK`` is
+restarted. The counters run on, so the ring test, which reads them at their
+reset values, must come first in its run. The refused test follows the ring test in one
+run, which makes room for the second seed of the promote test. The release 1.5
+testbench has the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Tests
+     - Seed
+     - Covers
+   * - ``workload``
+     - 1
+     - sustained traffic with both slots busy
+   * - ``sizes``
+     - 2
+     - every size, placement and number edge
+   * - ``suspend``
+     - 3
+     - a data transform suspended at each stage boundary
+   * - ``promote``
+     - 4, 10
+     - control promotion in each phase of a data load
+   * - ``queue``
+     - 5
+     - queue depth, order, invalid sizes and deadline wrap
+   * - ``ring`` then ``refused``
+     - 6
+     - the register ring, then the refused writes of release 1.5
+   * - ``core_reset``
+     - 7
+     - core reset with a full queue and from random states
+   * - ``ring_reset``
+     - 8
+     - ring reset alone, in traffic and in each cycle of a write
+   * - ``both_reset``
+     - 9
+     - both resets together
+   * - ``test_mode``
+     - 11
+     - resets straight from the pins with ``test_mode`` high
+   * - ``queue_peak``
+     - 12
+     - ``QUEUE_PEAK`` of release 1.1
