@@ -19,6 +19,7 @@ proc fail {message} {
 }
 
 # sinks behind a net through buffers and inverters, each with the inversions on its way
+# Repair also rebuffers a chain net with a clock inverter (CKINVDC).
 proc sinks {net} {
   set found {}
   set queue [list $net 0]
