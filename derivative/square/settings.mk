@@ -19,3 +19,8 @@ EAST_PINS_CENTRE = all
 
 # The derivative's abstract of release 1.6 is the reference for its later metal fixes.
 ABSTRACT_REFERENCE = runs/abstract/tuloma_fft_square_release_1_6.lef
+
+# clock tree
+# The south-east tier lies farthest from the clk pin, where the nearest leaf feed comes about 50 ps before the
+# register mean, so the macros aim 30 ps early and may come up to 60 ps early.
+SRAM_CLOCK_OFFSET = 30
