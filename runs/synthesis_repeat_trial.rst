@@ -270,6 +270,13 @@ Placement (``make place``) of the release 1.5 RTL on the release outline:
      - +21.8
      - 0
 
+After the whole flow (``make final``) on the release outline, the release 1.5 RTL gave:
+
+* flat: worst setup slack +9.0 ps, worst hold slack +2.6 ps, design area 19,539 um2;
+* arith: worst setup slack +18.0 ps, worst hold slack +9.2 ps, design area 19,641 um2 (+0.5%).
+
+Both had TNS 0. Each is one layout, so the difference lies within the spread of the router.
+
 Equivalence
 -----------
 
@@ -301,10 +308,37 @@ made by the flow from one synthesis.
      - placed DEF of flat, base
      - PASS, points.txt empty
      - 61 s
-   * - release 1.4 synth.v
+   * - release 1.4 synth.v (control)
      - release 1.4 final DEF
-     - (see below)
-     -
+     - PASS
+     - 127 s
+   * - flat, release 1.4 RTL, ``-seed 1`` (lane cones 4% exact)
+     - release 1.4 final DEF
+     - PASS
+     - 107 s
+   * - arith, ``bits``
+     - routed final DEF of arith, base
+     - PASS
+     - 66 s
+   * - flat, ``bits``
+     - routed final DEF of flat, base
+     - PASS
+     - 60 s
+   * - release 1.5 synth.v (the release's own pair, rerun)
+     - release 1.5 final DEF
+     - FAIL: the same 115 lane-1 registers undecided
+     - 779 s
+
+Recommendation for ``tuloma_fft_square``
+----------------------------------------
+
+Set ``SYNTH_KEEP_MODULES="tuloma_cmul tuloma_butterfly tuloma_transpose tuloma_twiddle_rom"`` in the
+derivative's synthesis. With it, the multipliers and the other arithmetic stayed the same, byte for byte, across
+every edit tried, with or without ``SYNTH_BORDERS``. The cost is +3.3% cells, +0.1% area, a better synthesis
+estimate, and 11.7 ps less slack after placement.
+
+The units set with ``SYNTH_BORDERS`` (a borders file of the base build, kept in the repository) also keeps the
+control units the same. It should wait for a layout that shows its reset fan-out repaired.
 
 What it proves and leaves out
 -----------------------------
@@ -316,11 +350,24 @@ What it proves and leaves out
   synthesis is unchanged.
 * It leaves these out:
 
-  * At the placed stage, sign-off's check proved the flat redraw as quickly as the kept one (61 s against 64 s). The
-    placed stage does not bring back release 1.5's 115 undecided registers, so these runs show no gain from keeping
-    modules.
-  * That failure came with a routed, repaired layout. A routed layout of a kept synthesis, checked against a fresh
-    synthesis, has not been tried.
+  * Sign-off's check proved every redrawn flat pair that was tried, in one to two minutes:
+
+    * the ``bits`` edit against a placed layout of the base (61 s);
+    * the ``bits`` edit against a routed final layout of the base (60 s);
+    * a reordering by ``-seed 1``, which left 4% of the lane cones exact, against release 1.4's routed final layout
+      (107 s).
+
+    The rerun of release 1.5's own pair failed as the release did, on the same 115 lane-1 registers. So a redraw
+    alone does not cause that failure. These runs show no gain in provability from keeping modules, which passed
+    in the same time (64 s placed, 66 s routed). What keeping modules does give is the same cells, byte for byte.
+  * What made lane 1 of release 1.5 hard is still open. Two leads:
+
+    * the metal fix in the release 1.5 layout;
+    * the operator choices (``report_choices``). Those of release 1.4 and 1.5 differ in all 145 lines, in a figure
+      that every line carries. Those of release 1.5 and the ``or`` edit differ in one line.
+
+    A run of release 1.5's synthesis against release 1.4's final DEF, without the fix, would tell the two apart.
+    It was not made.
   * No layout past placement was made with the units set. Its reset fan-out is an open question.
   * The config of the derivative, which must set ``SYNTH_KEEP_MODULES`` (and, for units, keep a borders file), is
     not part of this trial. The Makefile's synthesis stamp does not include these variables, so changing them does
