@@ -7,7 +7,7 @@ although ``tuloma_cmul`` had not changed. The square-outline derivative ``tuloma
 which later metal fixes can be proved. The trial asks three things. Does flat synthesis repeat? If not, why? Which
 change of synthesis, not of the design, makes unchanged modules repeat, and at what cost?
 
-Everything was built in the build folder of branch ``syn-trial`` with gatesyn 0.19.0 and ``tools/synth.tcl`` as
+Everything was built in a build folder of its own with the synthesis script (``tools/synth.tcl``) as
 ``run_synth`` calls it (``SYNTH_THREADS=4``). Netlists were compared with ``scripts/compare_netlist_cones.py``. Cell
 names of a flat netlist are made up, so the script gives each net a structural signature: the cell type and pin,
 plus the signatures of the cell's inputs, back to ports, registers, clock gates and macros. Cells are then grouped
@@ -280,7 +280,7 @@ Both had TNS 0. Each is one layout, so the difference lies within the spread of 
 Equivalence
 -----------
 
-Each row below is one run. The first two compare netlists with eqcheck, register by register, with ``scan_en`` held
+Each row below is one run. The first two compare netlists with the equivalence checker, register by register, with ``scan_en`` held
 at 0. The other three are ``signoff run CFG --only equiv``, with scratch configurations in ``build/so_cfg/``; each
 checks a fresh synthesis of the ``bits`` edit (or, for the control, release 1.4's own synthesis) against a layout
 made by the flow from one synthesis.
