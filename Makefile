@@ -54,7 +54,7 @@ TIMING_ENV = CORNERS="$(CORNERS)" SDC_SHIFT=$(SDC_SHIFT)
 
 # synthesis
 $(BUILD)/1_synth.stamp: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_THREADS))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_THREADS)$(if $(SYNTH_KEEP_MODULES), $(SYNTH_KEEP_MODULES)))
 
 $(BUILD)/synth.v: $(BUILD)/1_synth.stamp
 	$(run_synth)
