@@ -33,7 +33,7 @@ EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(SIGNOFF_NAME)/equiv
 
-.PHONY: all sources synth floorplan place cts route final gds image floorplan_image route_probe signoff signoff_level equiv early check_floorplan ci clean versions tools_used FORCE
+.PHONY: all sources synth floorplan place cts route final gds image floorplan_image route_probe signoff signoff_level equiv repeat_trial early check_floorplan ci clean versions tools_used FORCE
 all: place
 
 # Each stage has a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when that hash
@@ -206,6 +206,23 @@ equiv_final_refuses_bad: $(BASE_BUILD)/6_final.def
 	grep -q 'Verdict' $(LOGS)/equiv_bad/5_equiv.log || { echo "FAIL the equivalence check gave no verdict"; tail -5 $(LOGS)/equiv_bad.log; exit 1; }
 	grep 'Verdict' $(LOGS)/equiv_bad/5_equiv.log
 	@echo "PASS the equivalence check refuses the release's netlist without the fix"
+
+# Synthesis repeat trial: a copy of the level's RTL with one expression rewritten (REPEAT_TRIAL_PATCH, no change of
+# function) is synthesized afresh, and sign-off's equivalence compares it with the level's final layout, as it
+# would compare the fresh synthesis of a later metal fix.
+REPEAT_TRIAL_PATCH ?= derivative/$(DERIVATIVE)/repeat_trial.patch
+TRIAL = $(BUILD)_trial
+repeat_trial: $(BUILD)/6_final.def
+	@test -f "$(REPEAT_TRIAL_PATCH)" || { echo "FAIL no trial patch $(REPEAT_TRIAL_PATCH)"; exit 1; }
+	rm -rf $(TRIAL)
+	$(MAKE) --no-print-directory synth BUILD=$(TRIAL) SOURCE_PATCHES="$(SOURCE_PATCHES) $(REPEAT_TRIAL_PATCH)" \
+	  RTL_FILES="$(subst $(BUILD)/src/,$(TRIAL)/src/,$(RTL_FILES))"
+	cmp -s $(BUILD)/synth.v $(TRIAL)/synth.v && { echo "FAIL the rewritten copy gave the same netlist, which tests nothing"; exit 1; } || true
+	sed 's|^synth = .*|synth = "$(TRIAL)/synth.v"|' signoff/$(SIGNOFF_NAME).toml > $(TRIAL)/trial.toml
+	grep -q '^synth = "$(TRIAL)/synth.v"' $(TRIAL)/trial.toml
+	signoff run $(TRIAL)/trial.toml --only equiv --out $(TRIAL)/signoff > $(TRIAL)/signoff.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR) +equiv' -A3 $(TRIAL)/signoff.log || { tail -5 $(TRIAL)/signoff.log; exit 1; }
+	grep -qE '^PASS +equiv' $(TRIAL)/signoff.log
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(BUILD)/3_place.def

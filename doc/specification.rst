@@ -1645,3 +1645,177 @@ testbench has the same runs.
    * - ``queue_peak``
      - 12
      - ``QUEUE_PEAK`` of release 1.1
+
+Square floorplan
+----------------
+
+The derivative has the block's ports, clocks, modes, budgets and constraints
+(the 0.909 ns clock, the timebase ports held to 450 ps and the ring ports to
+5 ns), on a square outline at the same 53% utilization. The same stage
+scripts lay it out. The outline, the east pin plan, the SRAM clock offset and
+the check's ranges come from the derivative's settings, and every region is
+found from the macros and pins by query.
+
+The outline is sized from release 1.5's routed cell area, 8,256 um2 with the
+spares (run record "Release 1.5: metal-only fix of release 1.4")::
+
+   cells and macros   8,256 + 11,236                     = 19,492 um2
+   core side          sqrt(19,492 / 0.53)                = 191.8 um
+   core side          712 rows x 0.27 um                 = 192.24 um
+   die side           192.24 + 2 x 2.16                  = 196.56 um
+   die area           196.56 x 196.56                    = 38,636 um2
+   utilization        19,492 / (192.24 x 192.24)         = 52.7%
+
+712 rows is the nearest multiple of eight rows to that side, so each tier lies
+on a row with its pins on M4 tracks. 3,560 sites give the same width. The die
+is square, within the 0.99 to 1.01 aspect of the limits, and 64 um2 under
+their 38,700 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 42 20
+
+   * - Region
+     - Size
+     - Contents
+     - Cell density
+   * - North tier
+     - 106.9 x 84 um, north-east corner
+     - Slot 0 (macros 0 to 3), flush with the east core edge and one row
+       fraction below the north edge, and in its channels the macros' input
+       registers, hold buffers and the part of the multipliers that the
+       placement puts there
+     - 15 to 75%
+   * - South tier
+     - 106.9 x 84 um, south-east corner
+     - Slot 1 (macros 4 to 7), flush with the south and east core edges, and
+       its channels as above
+     - 15 to 75%
+   * - Band
+     - 106.9 x 24.0 um between the tiers
+     - Slot multiplexer, write split and transpose buffer between the
+       channels, result registers against the east edge
+     - 35 to 70%
+   * - West region, port part
+     - 83.3 x 25.1 um at mid-height
+     - Fetch and descriptor registers against the west edge, and the
+       compute path's entry into the band
+     - 20 to 65%
+   * - West region, north part
+     - 83.3 x 87 um above the port part
+     - Descriptor port, deadline queue, scheduler with the context table,
+       and twiddle tables
+     - 10 to 50%
+   * - West region, south part
+     - 83.3 x 80 um below the port part
+     - Fetch unit, ring node with its configuration and status registers,
+       and twiddle tables
+     - 3 to 30%
+
+The main sizes follow from the macro (16.72 x 84 um), the 20 um channels and
+the 2 um halo::
+
+   tier width     4 x 16.72 + 2 x 20                 = 106.88 um
+   north tier     row 400 (110.16 um), 0.24 um below the core's north edge
+   band height    110.16 - (2.16 + 84)               = 24.0 um
+   west region    192.24 - 106.88 - 2 (halo)         = 83.3 um
+
+The north tier starts on row 400, the last row from which the macro still fits
+under the core's north edge, and its pins then lie on M4 tracks. The band is
+therefore 24.0 um tall, not the 24.24 um that flush tiers would leave.
+
+The west region is twice as wide as the block's column and holds the control
+units as the block does (Floorplan), above and below the port fence. The
+compute units are left to the placer, which keeps them next to the band and
+the channels that they read and write: at placement 1,530 um2 of the
+multiplier lanes stood in the tier channels, 527 um2 in the west region and
+78 um2 in the band. The tier ranges are wider than the block's for that
+reason, and the south part's lower bound is lower because the fetch side's
+units take about 560 um2 of its 6,700 um2.
+
+Band and tracks
+~~~~~~~~~~~~~~~
+
+The band carries the slot multiplexer (512 read registers) and the write split
+of the bank array, about 500 um2 together, the part of the transpose buffer
+between the channels (300 um2 of its 620 um2), the result registers (61 um2)
+and the logic that the placement puts beside them. At placement the band held
+1,382 um2 of cells in 2,290 um2 of free rows (60%).
+
+Its 24.0 um offer 667 M2 tracks, 500 M4 tracks and 375 M6 tracks across any
+north-south line (pitches of 36, 48 and 64 nm), less the M2 rails and the M6
+straps of the grid. The 128-bit paths that run along the band are the slot
+multiplexer's 512 read bits to the transpose buffer and engine, the 512 write
+bits back to the banks and the 128 result bits with their 26 side bits to the
+result registers. M2 is kept for the cells' own connections, so the budget
+for these buses is M4 and M6, 875 tracks, of which 80% (700) may be taken.
+The global route of the first floorplan (below) is judged against that budget
+at the band's west end, middle and east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cut across the band
+     - M2 nets
+     - M4 nets
+     - M6 nets
+     - M4 and M6 share of 875
+   * - West end (x 86.5 um)
+     - 195
+     - 187
+     - 93
+     - 32%
+   * - Middle (x 140.9 um)
+     - 289
+     - 332
+     - 201
+     - 61%
+   * - East end (x 184.4 um)
+     - 169
+     - 136
+     - 60
+     - 22%
+
+A net counts where its global route guides cross the line. The middle cut, at
+the back-to-back macro pair of each tier, carries the most, because both
+channels feed the band there, and stays under the 80% budget. The first
+floorplan was therefore kept: its global route had no overflow on any layer
+(M2 26%, M3 34%, M4 17%, M5 21%, M6 12% and M7 8% of the capacity, 651 mm of
+wire), and the congestion map shows the channels and the band at 50 to 80% of
+their M2 and M3 guides, with no region over its tracks on M4 to M7. Regrouping
+the tiers, the fallback, was not needed.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Edge
+     - Pins
+     - Ports
+   * - West
+     - 221
+     - ``clk`` at the centre, the descriptor port above it and the fetch port
+       below it, ``rst_n``, ``ring_clk`` and ``ring_rst_n``, on M4 and M6 at
+       a 0.096 um step
+   * - East
+     - 192
+     - the result port and, 2 um below it, the test ports, centred together on
+       the band (20.4 um of the band's 24.0 um), on M4 and M6
+   * - North
+     - 67
+     - ``timebase_in`` and ``ring_in_*`` on M5, 0.576 um apart from 2 um inside
+       the west core edge
+   * - South
+     - 67
+     - ``timebase_out`` and ``ring_out_*``, each at the x and layer of its
+       north twin
+
+The block centres the result port alone and puts the test ports below it,
+which in the 24.0 um band would put the lowest test pins beside the south
+tier. The chained pins take 38 um of the west region's 83.3 um. Port registers
+are placed at their pins as in the block, within 15 um, and held within 40 ps
+of the mean clock arrival.

@@ -16,6 +16,13 @@ CORE_WIDTH = 192.24
 CORE_HEIGHT = 192.24
 DIE_ASPECT = 1.0
 EAST_PINS_CENTRE = all
+# The placement keeps part of the multipliers in the tier channels, and the fetch side's units fill a sixth of the
+# south part of the west region.
+REGION_DENSITY = north_tier:15:75 south_tier:15:75 middle_band:35:70 column_north:10:50 column_ports:20:65 column_south:3:30
+
+# spare cells
+# the same tiling as the block's, which gives the square core 36 clusters
+SPARE_CLUSTERS = 36
 
 # The derivative's abstract of release 1.6 is the reference for its later metal fixes.
 ABSTRACT_REFERENCE = runs/abstract/tuloma_fft_square_release_1_6.lef
