@@ -177,14 +177,14 @@ signoff_level: $(BUILD)/6_final.gds
 	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def
 	$(MAKE) worst_paths port_paths paths_refuse_bad
 	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad
-	$(MAKE) check_abstract check_abstract_refuses_bad spare_inventory_refuses_bad
 ifeq ($(ECO_KIND),metal)
 	$(MAKE) equiv_final equiv_final_refuses_bad mask_list mask_list_refuses_bad check_capture check_capture_refuses_bad \
 	  spares_map_refuses_bad
 endif
 ifneq ($(DERIVATIVE),)
-	$(MAKE) equiv_final check_capture check_capture_refuses_bad
+	$(MAKE) equiv_final check_capture check_capture_refuses_bad repeat_trial
 endif
+	$(MAKE) check_abstract check_abstract_refuses_bad spare_inventory_refuses_bad
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "FAIL sign-off of $(SIGNOFF_NAME): $$(tail -1 $(BUILD)/signoff.log)"; exit 1; }
 
 # checks of the placed design
