@@ -12,6 +12,8 @@ CLOCK_SDC ?= constraints/$(BLOCK_NAME).func.sdc
 CLOCK_CORNERS ?= SS TT FF
 TIMEBASE_NETLIST ?= $(SCAN_NETLIST)
 POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
+QUEUE_TAGS_RTL ?= $(filter %/tuloma_queue.sv %/tuloma_scheduler.sv %/tuloma_icg.sv,$(RTL_FILES))
+QUEUE_TAGS_PATCH ?=
 
 # The spare map of an ECO's metal fix. The spare checks take the spares that it uses for logic, and with no map every
 # spare is free.
@@ -19,7 +21,7 @@ SPARE_MAP ?= $(if $(ECO),$(wildcard eco/$(ECO)/spare_map.txt))
 export SPARE_MAP
 
 .PHONY: checks check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase checks_refuse_bad \
-  power_breakdown check_spare_record_refuses_bad spares_map_refuses_bad
+  power_breakdown check_spare_record_refuses_bad spares_map_refuses_bad check_queue_tags
 
 checks: check_scan_shift check_reset_x check_vt_share check_clock_tree check_timebase
 
@@ -40,6 +42,21 @@ check_reset_x:
 	$(call run_sim,tuloma_reset_xcheck_tb,$(TB_DIR)/cells/*.v $(TB_DIR)/fakeram_256x128.v $(RESET_CHECK_RTL) \
 	  $(TB_DIR)/tuloma_reset_xcheck_tb.sv,$(CHECKS)/reset_x.log)
 	@tail -1 $(CHECKS)/reset_x.log
+
+# slot tags of the deadline queue, proved by induction from reset on the RTL
+# The queue runs with the scheduler and free inputs in place of every other unit. The entries hold at most one tag per
+# slot, so the first untagged entry lies within entries 0 to 2, and no input reaches a deeper one.
+check_queue_tags:
+	@rm -rf $(CHECKS)/queue_tags
+	@mkdir -p $(CHECKS)/queue_tags/src
+	cp $(QUEUE_TAGS_RTL) scripts/queue_tags.sv scripts/queue_tags.sby $(CHECKS)/queue_tags/src/
+	$(if $(QUEUE_TAGS_PATCH),patch -s -d $(CHECKS)/queue_tags/src -p2 < $(QUEUE_TAGS_PATCH))
+	(cd $(CHECKS)/queue_tags/src && sby -f queue_tags.sby -d ../proof) > $(CHECKS)/queue_tags/proof.log 2>&1 \
+	  || { grep -E 'failed assertion|ERROR' $(CHECKS)/queue_tags/proof.log | sed 's/^.*summary: */FAIL queue tags: /'; \
+	       echo "FAIL queue tags not proved"; exit 1; }
+	@grep -q 'successful proof by k-induction' $(CHECKS)/queue_tags/proof.log \
+	  || { tail -5 $(CHECKS)/queue_tags/proof.log; echo "FAIL queue tags not proved"; exit 1; }
+	@echo "PASS queue tags: one entry per slot, first untagged entry within entries 0 to 2, tags written to 0 or 1"
 
 # SLVT share of the logic cells
 check_vt_share:
@@ -102,7 +119,8 @@ checks_refuse_bad:
 	  "skew|check_clock_tree CHECK_LAYOUT=tests/cases/clock_tree_bad.def CLOCK_SDC=tests/cases/clock_tree_bad.sdc CLOCK_CORNERS=SS" \
 	  "timebase_out\[1\] is driven|check_timebase TIMEBASE_NETLIST=tests/cases/timebase_bad.v" \
 	  "has no components|floorplan_image FLOORPLAN_DEF=tests/cases/floorplan_image_bad.def" \
-	  "is not parsed|power_breakdown POWER_RUN=tests/cases/power_unparsed"; do \
+	  "is not parsed|power_breakdown POWER_RUN=tests/cases/power_unparsed" \
+	  "failed assertion|check_queue_tags QUEUE_TAGS_PATCH=tests/cases/scheduler_retag.patch"; do \
 	  pattern=$${case%%|*}; \
 	  target=$${case#*|}; \
 	  name=$${target%% *}; \
