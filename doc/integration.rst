@@ -376,6 +376,62 @@ of each kind that the ring fix used, within 34.5 um of a free exclusive OR
 and within 49.4 um of a free spare register, so a next fix that needs a
 register near the SRAM gates has less reach than release 1.4 gave.
 
+Square-outline derivative
+=========================
+
+``tuloma_fft_square`` (release 1.6) is the same engine on a square outline,
+for a modem that stacks its four instances in a shorter column. It has the
+function of release 1.5, the ports, edges, budgets and constraints of
+``tuloma_fft``, and its own layout, synthesized and placed anew (Tuloma-FFT
+specification, Release 1.6). Its views carry its own name, so both outlines
+can stand in one library.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``tuloma_fft``
+     - ``tuloma_fft_square``
+   * - Die
+     - 153.9 x 246.24 um
+     - 196.56 x 196.56 um
+   * - Core
+     - 149.58 x 241.92 um
+     - 192.24 x 192.24 um
+   * - Column of four instances
+     - 153.9 x 984.96 um
+     - 196.56 x 786.24 um
+   * - ``ID``
+     - 0x7F0F0102 (release 1.5)
+     - 0x7F0F0202
+   * - North and south pins
+     - M5, x from 4.16 um at a 0.576 um step
+     - the same x and layers
+   * - West pins
+     - ``clk`` at 123.13 um, fetch below and descriptor above it
+     - ``clk`` at 98.27 um, the same order and step
+   * - East pins
+     - result port centred on the band, test ports 2 um below it
+     - result and test ports centred together on the band
+   * - Power pins
+     - M9 straps over the full height, 21.6 um pitch
+     - the same pitch and offset, 196.56 um long
+
+The chained pins have the same x and layer on both outlines, and each
+outline's north and south pins match, so four instances of one outline join
+by abutment. The two outlines cannot be mixed in one column, because their
+widths differ. Software that identifies the block must match ``ID[31:16]``
+(0x7F0F) and read the outline from ``ID[15:8]`` (0x01 or 0x02) and the
+function from ``ID[7:0]``. Software that matched ``ID[31:8]`` against
+0x7F0F01, as releases 1.1 to 1.5 allowed, rejects the derivative.
+
+At the registers, the derivative adds one scan flop on each SRAM clock gate
+enable, ``u_engine.u_banks.g_bank[N].u_sram.macro_enable_seen``, which
+nothing reads. Its scan chains differ from the block's in order and
+inversions, so its scan patterns are its own. It has 36 spare clusters, found
+by the block's query on the square core, where the block has 42.
+
 Views
 =====
 

@@ -1693,8 +1693,8 @@ their 38,700 um2.
      - 15 to 75%
    * - Band
      - 106.9 x 24.0 um between the tiers
-     - Slot multiplexer, write split and transpose buffer between the
-       channels, result registers against the east edge
+     - Write split and part of the transpose buffer between the channels,
+       result registers against the east edge (Band and tracks)
      - 35 to 70%
    * - West region, port part
      - 83.3 x 25.1 um at mid-height
@@ -1736,21 +1736,25 @@ units take about 560 um2 of its 6,700 um2.
 Band and tracks
 ~~~~~~~~~~~~~~~
 
-The band carries the slot multiplexer (512 read registers) and the write split
-of the bank array, about 500 um2 together, the part of the transpose buffer
-between the channels (300 um2 of its 620 um2), the result registers (61 um2)
-and the logic that the placement puts beside them. At placement the band held
-1,382 um2 of cells in 2,290 um2 of free rows (60%).
+The plan puts the slot multiplexer, the write split and the transpose buffer
+in the band between the channels and the result registers at its east end.
+The placement keeps the result registers there (61 um2, in their fence) and
+part of the transpose buffer, but draws most of the slot multiplexer's 512
+read registers into the channels beside the banks that feed them (452 of
+them at placement). At placement the band held 1,382 um2 of cells in 2,290 um2
+of free rows (60%), and 1,466 um2 (64%) in the final layout.
 
-Its 24.0 um offer 667 M2 tracks, 500 M4 tracks and 375 M6 tracks across any
-north-south line (pitches of 36, 48 and 64 nm), less the M2 rails and the M6
-straps of the grid. The 128-bit paths that run along the band are the slot
-multiplexer's 512 read bits to the transpose buffer and engine, the 512 write
-bits back to the banks and the 128 result bits with their 26 side bits to the
-result registers. M2 is kept for the cells' own connections, so the budget
-for these buses is M4 and M6, 875 tracks, of which 80% (700) may be taken.
-The global route of the first floorplan (below) is judged against that budget
-at the band's west end, middle and east end.
+Its 24.0 um offer 615 M2 tracks at the router's 39 nm pitch, 500 M4 tracks and
+375 M6 tracks across any north-south line, less the M2 rails and the M6 straps
+of the grid (0.288 um pairs every 5.4 um, about 12% of M6). The 128-bit paths
+that can run along the band are the slot multiplexer's 512 read bits to the
+transpose buffer and engine, the 512 write bits back to the banks and the 128
+result bits with their 26 side bits to the result registers. M2 is kept for
+the cells' own connections, so the budget for these buses is M4 and M6, 830
+tracks once the straps are taken off, of which 80% (664) may be taken. The
+global route of the first floorplan is judged against that budget at the
+band's west end, middle and east end (``make route_probe``, with the flow's
+25% derating of every routing layer).
 
 .. list-table::
    :header-rows: 1
@@ -1760,30 +1764,36 @@ at the band's west end, middle and east end.
      - M2 nets
      - M4 nets
      - M6 nets
-     - M4 and M6 share of 875
+     - M4 and M6 share of 830
    * - West end (x 86.5 um)
      - 195
      - 187
      - 93
-     - 32%
+     - 34%
    * - Middle (x 140.9 um)
      - 289
      - 332
      - 201
-     - 61%
+     - 64%
    * - East end (x 184.4 um)
      - 169
      - 136
      - 60
-     - 22%
+     - 24%
 
 A net counts where its global route guides cross the line. The middle cut, at
 the back-to-back macro pair of each tier, carries the most, because both
-channels feed the band there, and stays under the 80% budget. The first
-floorplan was therefore kept: its global route had no overflow on any layer
-(M2 26%, M3 34%, M4 17%, M5 21%, M6 12% and M7 8% of the capacity, 651 mm of
-wire), and the congestion map shows the channels and the band at 50 to 80% of
-their M2 and M3 guides, with no region over its tracks on M4 to M7. Regrouping
+channels feed the band there, and stays under the 80% budget. The buses enter
+the band from the channels on the vertical layers, where each channel mouth
+carries 334 to 377 nets on its 555 M3 tracks, 235 to 250 on its 416 M5 tracks
+and 86 to 142 on its 312 M7 tracks, within the same budget.
+
+The global route had no overflow on any layer: M2 26%, M3 34%, M4 17%, M5 21%,
+M6 12% and M7 8% of the derated capacity, 651 mm of wire. Counted by guides,
+which overstate use, the congestion map has 23 M4 gcells (21 of them in the
+band), two M5 gcells and one M6 gcell over their tracks, and 599 M2 and 198
+M3 gcells in the band, mostly at cell pins. The first floorplan was kept,
+and detailed routing of the final layout ended with no violation. Regrouping
 the tiers, the fallback, was not needed.
 
 Pins
@@ -1819,3 +1829,25 @@ which in the 24.0 um band would put the lowest test pins beside the south
 tier. The chained pins take 38 um of the west region's 83.3 um. Port registers
 are placed at their pins as in the block, within 15 um, and held within 40 ps
 of the mean clock arrival.
+
+Clock tree and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built as in the block (Clock tree). The south-east tier is
+the farthest from the ``clk`` pin, and there the net that feeds the nearest
+leaf buffer comes about 50 ps before the mean arrival of the registers, so no
+choice of feed, gate and buffer brings banks 6 and 7 to the block's 20 ps. The
+derivative therefore aims each macro 30 ps before the register mean and
+accepts 0 to 60 ps (``SRAM_CLOCK_OFFSET``), against 0 to 40 ps in the block.
+Banks 0 to 5 come about 30 ps early and banks 6 and 7 about 50 ps early. The
+earlier macro clock takes setup time from the paths into the macros, which
+have it, and gives it to their read paths, and the skew over the registers
+and macro clock pins stays within the 80 ps target.
+
+The power grid is the block's, laid on the square core. The M9 straps run the
+full height at a 21.6 um pitch and are the block's supply pins, so stacked
+instances join by abutment. Sign-off feeds each rail through bumps over every
+other M9 strap of the rail, four along the height and five across, each bump
+three points 7.5 um apart along its strap (``scripts/power_sources.py``
+writes them from the floorplan), with each SRAM taken as 2 mW.
+

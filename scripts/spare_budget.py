@@ -333,12 +333,13 @@ def main():
     parser.add_argument("layout", type=Path, help="build folder of the routed layout, with 6_final.def and handoff/")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "tuloma_fft.func.sdc")
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--design", help="top of the layout, by default that of design.json")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--output", type=Path, required=True)
     arguments = parser.parse_args()
     sdc = arguments.sdc.resolve()
 
-    design = json.load(open_text(ROOT / "design.json"))["top"]
+    design = arguments.design or json.load(open_text(ROOT / "design.json"))["top"]
     netlist = arguments.layout / "handoff" / f"{design}.v"
     spef = arguments.layout / "handoff" / f"{design}_{arguments.corner}.spef"
     def_path = arguments.layout / "6_final.def"
