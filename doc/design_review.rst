@@ -47,6 +47,14 @@ netlist (every run passes, and ``refused`` fails on release 1.4's), extracted
 both layouts, timed the new paths and checked every changed net for opens and
 loops.
 
+V1 to V14 were found in release 1.6, the square-outline derivative, by a review
+with the requirements, the specification, the settings and stage scripts, the
+global route of the first floorplan and the routed layout in hand. It timed
+the routed layout with the sign-off extraction at SS and FF (setup +5.54 ps,
+hold +4.66 ps, as sign-off's slack check gave), traced the timebase, ring,
+fetch and clock paths, measured the spare reach and the utilization, and
+counted the route guides across the band and the channel mouths.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 29 28
@@ -557,3 +565,97 @@ loops.
      - low
      - The texts were corrected.
      - none needed
+   * - V1
+     - The specification said that no region of the first floorplan's global
+       route is over its tracks on M4 to M7. By guides, 23 M4 gcells (21 in
+       the band), two M5 and one M6 are, and the slot multiplexer's read
+       registers stand mostly in the channels, not the band. The router
+       itself reported no overflow at the flow's 25% derating.
+     - medium
+     - The band text gives the guide counts beside the router's figures, the
+       tracks at the router's M2 pitch less the M6 straps, the channel mouth
+       cuts and the band's real contents.
+     - ``make route_probe DERIVATIVE=square``; sign-off routing and drc
+   * - V2
+     - Utilization is 52.75% on the final layout and 51.71% at placement.
+     - none
+     - none needed
+     - the floorplan check; sign-off's utilization goal
+   * - V3
+     - The timebase and ring paths close at SS and FF (timebase +189.5 ps in
+       and +178.0 ps out at SS). The constraints load the south outputs with
+       0.5 fF, where the abutting instance's input net is 10.9 to 14.0 fF.
+     - low
+     - The two-instance and four-instance checks time the abutted nets with
+       the real loads.
+     - ``make check_abutment check_column DERIVATIVE=square``
+   * - V4
+     - The worst setup path of the layout is ``fetch_rsp_data[113]`` to its
+       port register, +5.5 ps at SS, of which 106.7 ps is a hold cell. The
+       far tier has +174.2 ps from the fetch registers into bank 7.
+     - medium
+     - Recorded with the worst and port budget paths.
+     - ``make port_paths worst_paths DERIVATIVE=square``
+   * - V5
+     - Banks 6 and 7 come 45.9 and 48.8 ps before the register mean, past the
+       block's 40 ps, under a derivative window that the specification did not
+       state.
+     - low
+     - The window of 0 to 60 ps and its reason are in the specification,
+       Release 1.6, Clock tree and power grid.
+     - ``make check_clock_tree DERIVATIVE=square``
+   * - V6
+     - The M9 straps run the full height, so two stacked instances join.
+     - none
+     - none needed
+     - sign-off grid check
+   * - V7
+     - The IR drop at the band, which lies between two bump rows, had not
+       been measured.
+     - medium
+     - Measured by the full sign-off.
+     - sign-off ir check
+   * - V8
+     - Every register is within 30 um of a spare cluster (26.2 um at most).
+     - none
+     - none needed
+     - the floorplan check's spare reach
+   * - V9
+     - The eight observation registers sample their gates' enable nets on
+       ungated leaves, with 24.2 to 67.4 ps of shift hold at FF, but the
+       capture check had run on the placed netlist only.
+     - low
+     - The capture check runs on the final netlist in the level's own checks.
+     - ``make check_capture check_capture_refuses_bad DERIVATIVE=square``
+   * - V10
+     - The synthesis repeat trial proves one rewritten expression of the ring
+       node against the final layout. It leaves out a layout changed by a
+       spare map, an edit in the multiplier lanes and a time limit.
+     - medium
+     - The run record states what the trial proves and leaves out.
+     - ``make repeat_trial DERIVATIVE=square``
+   * - V11
+     - Software that matched ``ID[31:8]`` against 0x7F0F01 rejects the
+       derivative.
+     - medium
+     - The interface and the integration notes say to match ``ID[31:16]``
+       and read the outline from ``ID[15:8]``.
+     - the ring test of the derivative's bench reads 0x7F0F0202
+   * - V12
+     - The flow's routed-stage parasitics do not belong to the final DEF, and
+       timed with them setup reads +2.43 ps.
+     - low
+     - The views, timing checks and sign-off use the sign-off extraction of
+       the final layout, not the flow's file.
+     - sign-off parasitics check
+   * - V13
+     - Only the slack and electrical checks of sign-off had run.
+     - medium
+     - The full sign-off and every own check ran on the final layout.
+     - ``make signoff_level DERIVATIVE=square``
+   * - V14
+     - The derivative's abstract reference was missing.
+     - low
+     - The release 1.6 abstract is committed as the reference for later
+       metal fixes.
+     - ``make check_abstract DERIVATIVE=square``

@@ -50,3 +50,20 @@ tuloma_fft_eco2,setup_slack_ns,0.02051
 tuloma_fft_eco2,synth_cells,45031
 tuloma_fft_eco2,timed_endpoints,42820
 tuloma_fft_eco2,wire_length_um,553944
+tuloma_fft_square,bench_compute4096_cycles,6232
+tuloma_fft_square,bench_cycles,56284
+tuloma_fft_square,cell_area_um2,8260.18
+tuloma_fft_square,core_area_um2,36956.2
+tuloma_fft_square,core_utilization_pct,52.7544
+tuloma_fft_square,die_area_um2,38635.8
+tuloma_fft_square,die_aspect,1
+tuloma_fft_square,excepted_endpoints,780
+tuloma_fft_square,exceptions,14
+tuloma_fft_square,hold_slack_ns,0.00466
+tuloma_fft_square,max_delays_ns,0.909
+tuloma_fft_square,period_ns,0.909
+tuloma_fft_square,power_mw,44.2865
+tuloma_fft_square,setup_slack_ns,0.005535
+tuloma_fft_square,synth_cells,46177
+tuloma_fft_square,timed_endpoints,42832
+tuloma_fft_square,wire_length_um,539516
