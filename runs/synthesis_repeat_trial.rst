@@ -113,7 +113,9 @@ was tried, flat or kept, in one to two minutes:
      - release 1.5 final layout
      - FAIL, the same 115 lane-1 registers undecided, 779 s
 
-The derivative is therefore synthesized flat, as the block is. Its trial
+In the derivative's own trial only 2,947 of 10,380 register cones, and 68 to
+93 of each lane's 445, stayed the same cell for cell. The derivative is
+therefore synthesized flat, as the block is. Its trial
 passed against its final layout, and the kept build was not needed to make a
 later fix provable. A layout with the kept build stopped at the clock tree
 (Release 1.6 run record), so its figures are not compared here.

@@ -539,24 +539,16 @@ def main():
         return table.setdefault(g, dict(cells_a=0, cells_b=0, area_a=0.0, area_b=0.0, only_a=0, only_b=0,
                                         regs=0, regs_exact=0, regs_logic=0, regs_only_a=0, regs_only_b=0,
                                         differ=[]))
-    left = dict(cb)
-    for cell, sig in sorted(A.cell_exact.items()):
-        r = row(ga[cell])
-        r['cells_a'] += 1
-        r['area_a'] += lib[A.net.insts[cell][0]][2]
-        if left.get(sig, 0) > 0:
-            left[sig] -= 1
-        else:
-            r['only_a'] += 1
-    left = dict(ca)
-    for cell, sig in sorted(B.cell_exact.items()):
-        r = row(gb[cell])
-        r['cells_b'] += 1
-        r['area_b'] += lib[B.net.insts[cell][0]][2]
-        if left.get(sig, 0) > 0:
-            left[sig] -= 1
-        else:
-            r['only_b'] += 1
+    for side, ours, groups, theirs in (('a', A, ga, cb), ('b', B, gb, ca)):
+        left = dict(theirs)
+        for cell, sig in sorted(ours.cell_exact.items()):
+            r = row(groups[cell])
+            r['cells_' + side] += 1
+            r['area_' + side] += lib[ours.net.insts[cell][0]][2]
+            if left.get(sig, 0) > 0:
+                left[sig] -= 1
+            else:
+                r['only_' + side] += 1
     for key in sorted(set(sa) | set(sb)):
         if key not in sb:
             row(sa[key][0])['regs_only_a'] += 1
