@@ -167,8 +167,9 @@ else
 	$(MAKE) --no-print-directory signoff_level
 endif
 
-# One level: a failed sign-off still gets its own checks, and the level fails at the end.
-signoff_level: $(BUILD)/6_final.gds
+# One level: a failed sign-off still gets its own checks, and the level fails at the end. A metal fix builds no
+# stage from its synthesis, but sign-off reads it, so it is a prerequisite here.
+signoff_level: $(BUILD)/6_final.gds $(BUILD)/synth.v
 	status=0; signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
 	  echo $$status > $(BUILD)/signoff.status
 	tail -3 $(BUILD)/signoff.log
