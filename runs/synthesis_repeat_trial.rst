@@ -108,7 +108,7 @@ was tried, flat or kept, in one to two minutes:
      - PASS, 107 s
    * - flat, ``or``, derivative sources (``make repeat_trial DERIVATIVE=square``)
      - release 1.6 final layout (``0c254cb5...``)
-     - PASS, 6 of 6, 78 s
+     - PASS, 6 of 6, 78 and 94 s
    * - release 1.5's own synthesis, run again
      - release 1.5 final layout
      - FAIL, the same 115 lane-1 registers undecided, 779 s
