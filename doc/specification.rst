@@ -1851,3 +1851,56 @@ other M9 strap of the rail, four along the height and five across, each bump
 three points 7.5 um apart along its strap (``scripts/power_sources.py``
 writes them from the floorplan), with each SRAM taken as 2 mW.
 
+
+Spares on the square
+~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters and revision ties are placed by the block's query after the
+second global placement (Placement). On the square core its 30 um tiles give
+36 clusters, where the block has 42, and every register lies within 26.1 um of
+one. The reach is derived again for this outline, region by region, from the
+setup slack of the routed layout at SS (``runs/spare_budget_release_1_6.txt``,
+written by ``scripts/spare_budget.py``) and the block's cost of a spare in
+front of a register, 26.7 + 2.94 d ps at a distance of d um (Spare budget).
+A region's reach is the distance at which that cost takes its 10th-percentile
+slack, so that nine paths in ten close with a spare at the reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - Region
+     - 10th percentile (ps)
+     - Reach (um)
+     - Farthest register (um)
+   * - West region, north part
+     - 170.2
+     - 48.8
+     - 26.1
+   * - West region beside the port fence
+     - 100.6
+     - 25.1
+     - 21.5
+   * - West region, south part
+     - 225.1
+     - 67.5
+     - 21.0
+   * - Band
+     - 187.0
+     - 54.5
+     - 23.3
+   * - North tier channels
+     - 109.4
+     - 28.1
+     - 22.9
+   * - South tier channels
+     - 166.2
+     - 47.5
+     - 24.2
+
+Every register lies within its region's reach, and within the 30 um that the
+floorplan check holds for all of them. The tightest regions are beside the
+port fence and the north tier's channels. By the trial selects' cost of
+31.5 + 3.43 d ps the north channels' reach is 22.7 um, 0.2 um short of their
+farthest register. As in the block, a fix in front of a fetch or descriptor
+register takes its spares on the core side of the register.
