@@ -88,6 +88,17 @@ layout::
      setup_slack_ns=0.005535 hold_slack_ns=0.00466 die_aspect=1 core_utilization_pct=52.754
    SIGNOFF PASS tuloma_fft_square: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+With the recorded ``runs/signoff.csv``, ``signoff run
+signoff/tuloma_fft_square.toml --release --out
+build/signoff/tuloma_fft_square.release`` on the same layout::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tuloma_fft_square: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff DERIVATIVE=square`` collected 20 views: the GDS, the abstract,
+the netlist, the SPEF and both modes' models and constraints at SS, TT and FF,
+the pin order and the spare list.
+
 Figures beside release 1.5:
 
 .. list-table::
