@@ -1669,7 +1669,8 @@ spares (run record "Release 1.5: metal-only fix of release 1.4")::
 712 rows is the nearest multiple of eight rows to that side, so each tier lies
 on a row with its pins on M4 tracks. 3,560 sites give the same width. The die
 is square, within the 0.99 to 1.01 aspect of the limits, and 64 um2 under
-their 38,700 um2.
+their 38,700 um2. The floorplan check holds the placed and the final layout
+within a point of that 52.7% (51.7% placed, 52.8% final).
 
 .. list-table::
    :header-rows: 1

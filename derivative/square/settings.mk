@@ -16,6 +16,9 @@ CORE_WIDTH = 192.24
 CORE_HEIGHT = 192.24
 DIE_ASPECT = 1.0
 EAST_PINS_CENTRE = all
+# the outline's own utilization with release 1.4's cells, which the placed layout (51.7%) and the final one (52.8%)
+# must stay within a point of
+UTILIZATION_TARGET = 52.7
 # The placement keeps part of the multipliers in the tier channels, and the fetch side's units fill a sixth of the
 # south part of the west region.
 REGION_DENSITY = north_tier:15:75 south_tier:15:75 middle_band:35:70 column_north:10:50 column_ports:20:65 column_south:3:30
