@@ -167,26 +167,30 @@ else
 	$(MAKE) --no-print-directory signoff_level
 endif
 
-# One level: a failed sign-off still gets its own checks, and the level fails at the end. A metal fix builds no
+# One level: a failed sign-off or own check lets the other checks run, and the level fails at the end. A metal fix builds no
 # stage from its synthesis, but sign-off reads it, so it is a prerequisite here.
 signoff_level: $(BUILD)/6_final.gds $(BUILD)/synth.v
+	rm -f $(BUILD)/own_checks.failed
 	status=0; signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
 	  echo $$status > $(BUILD)/signoff.status
 	tail -3 $(BUILD)/signoff.log
-	$(MAKE) power_breakdown
-	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def
-	$(MAKE) worst_paths port_paths paths_refuse_bad
-	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad
+	$(MAKE) power_breakdown || echo power_breakdown >> $(BUILD)/own_checks.failed
+	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v || echo checks >> $(BUILD)/own_checks.failed
+	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def || echo check_floorplan >> $(BUILD)/own_checks.failed
+	$(MAKE) worst_paths port_paths paths_refuse_bad || echo paths >> $(BUILD)/own_checks.failed
+	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
+	  || echo views >> $(BUILD)/own_checks.failed
 ifeq ($(ECO_KIND),metal)
 	$(MAKE) equiv_final equiv_final_refuses_bad mask_list mask_list_refuses_bad check_capture check_capture_refuses_bad \
-	  spares_map_refuses_bad
+	  spares_map_refuses_bad || echo metal_fix >> $(BUILD)/own_checks.failed
 endif
 ifneq ($(DERIVATIVE),)
-	$(MAKE) equiv_final check_capture check_capture_refuses_bad repeat_trial
+	$(MAKE) equiv_final check_capture check_capture_refuses_bad repeat_trial || echo derivative >> $(BUILD)/own_checks.failed
 endif
-	$(MAKE) check_abstract check_abstract_refuses_bad spare_inventory_refuses_bad
+	$(MAKE) check_abstract check_abstract_refuses_bad spare_inventory_refuses_bad || echo abstract >> $(BUILD)/own_checks.failed
+	@if [ -f $(BUILD)/own_checks.failed ]; then echo "FAIL own checks of $(SIGNOFF_NAME): $$(tr '\n' ' ' < $(BUILD)/own_checks.failed)"; fi
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "FAIL sign-off of $(SIGNOFF_NAME): $$(tail -1 $(BUILD)/signoff.log)"; exit 1; }
+	@test ! -f $(BUILD)/own_checks.failed
 
 # checks of the placed design
 equiv: $(BUILD)/3_place.def
