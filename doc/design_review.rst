@@ -613,7 +613,8 @@ counted the route guides across the band and the channel mouths.
      - The IR drop at the band, which lies between two bump rows, had not
        been measured.
      - medium
-     - Measured by the full sign-off.
+     - The full sign-off measured 2.08% (14.6 mV) over the die, under the 3%
+       limit. The drop inside the band is not reported apart.
      - sign-off ir check
    * - V8
      - Every register is within 30 um of a spare cluster (26.2 um at most).
@@ -651,7 +652,8 @@ counted the route guides across the band and the channel mouths.
    * - V13
      - Only the slack and electrical checks of sign-off had run.
      - medium
-     - The full sign-off and every own check ran on the final layout.
+     - The full sign-off (SIGNOFF PASS, 28 passed, and 29 with the release
+       bars) and every own check ran on the final layout.
      - ``make signoff_level DERIVATIVE=square``
    * - V14
      - The derivative's abstract reference was missing.
