@@ -1831,6 +1831,48 @@ tier. The chained pins take 38 um of the west region's 83.3 um. Port registers
 are placed at their pins as in the block, within 15 um, and held within 40 ps
 of the mean clock arrival.
 
+Bus lengths at SS
+~~~~~~~~~~~~~~~~~
+
+The longest paths of the square run between its edges and the far corners.
+Lengths are Manhattan, between pin and cell origins of the final layout, and
+slacks are those of sign-off's extraction at SS (worst and port budget paths,
+and the review's timing of the layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Path
+     - Length
+     - Slack at SS
+   * - Timebase bit: north pin to register, register to south pin
+     - 118 um, 92 um
+     - +188.2 ps in, +179.3 ps out (worst bits)
+   * - Ring bit: north pin to register, register to south pin
+     - 121 um, 86 um
+     - +4,611 ps in, +4,671 ps out
+   * - Fetch response: pin to port register
+     - 4 um
+     - +4.2 ps, through the port buffer and a hold cell
+   * - Fetch response word: port register to bank 7's input register
+     - 179 um
+     - +174.2 ps
+   * - Fetch request: register to pin
+     - 4 um
+     - +51.9 ps
+   * - Result: register to pin
+     - 7 um
+     - +199.9 ps
+   * - ``clk``: pin to bank 7's macro
+     - about 270 um
+     - the macro clock at 230.4 ps, the latest register at 309.3 ps
+
+The timebase and ring registers stand about 85 um from the chip's mid-height
+pins of the west region, so each crosses a little over half the block height
+on either side, and the constraints' 450 ps (timebase) leave both sides
+ample slack.
+
 Clock tree and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
