@@ -1868,10 +1868,10 @@ and the review's timing of the layout).
      - about 270 um
      - the macro clock at 230.4 ps, the latest register at 309.3 ps
 
-The timebase and ring registers stand about 85 um from the chip's mid-height
-pins of the west region, so each crosses a little over half the block height
-on either side, and the constraints' 450 ps (timebase) leave both sides
-ample slack.
+The timebase and ring registers stand near mid-height (81 to 85 um), so each
+path crosses about half the block height on either side of its register, and
+the 450 ps that the constraints take on each timebase port still leave both
+sides over 170 ps.
 
 Clock tree and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~
