@@ -158,11 +158,20 @@ METAL_FIX = eco2
 # Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
 # file beside the build.
 # The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The derivative shares no stage with the release, so it is built and checked beside the release and then its metal
+# fix, which starts from the release's routed database. Whole sign-off runs take a lock one at a time, because two of
+# them at once need more memory than one machine is sure to have.
+SIGNOFF_LOCK = build/signoff.lock
+BESIDE_LOG = build/signoff_$(DERIVATIVE_LEVEL).log
 signoff:
 ifeq ($(ECO)$(DERIVATIVE),)
-	status=0; for level in "" DERIVATIVE=$(DERIVATIVE_LEVEL) ECO=$(METAL_FIX); do \
-	  $(MAKE) --no-print-directory signoff_level $$level || status=1; \
-	done; exit $$status
+	@mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory signoff_level DERIVATIVE=$(DERIVATIVE_LEVEL) > $(BESIDE_LOG) 2>&1 & beside=$$!; \
+	$(MAKE) --no-print-directory signoff_level || status=1; \
+	$(MAKE) --no-print-directory signoff_level ECO=$(METAL_FIX) || status=1; \
+	wait $$beside || status=1; \
+	echo "=== level $(DERIVATIVE_LEVEL) ($(BESIDE_LOG))"; tail -25 $(BESIDE_LOG); exit $$status
 else
 	$(MAKE) --no-print-directory signoff_level
 endif
@@ -171,7 +180,8 @@ endif
 # stage from its synthesis, but sign-off reads it, so it is a prerequisite here.
 signoff_level: $(BUILD)/6_final.gds $(BUILD)/synth.v
 	rm -f $(BUILD)/own_checks.failed
-	status=0; signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
+	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 \
+	  || status=$$?; \
 	  echo $$status > $(BUILD)/signoff.status
 	tail -3 $(BUILD)/signoff.log
 	$(MAKE) power_breakdown || echo power_breakdown >> $(BUILD)/own_checks.failed
