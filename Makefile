@@ -214,7 +214,7 @@ equiv_final: $(BUILD)/6_final.def
 	$(call run_equiv,$(EQUIV_FINAL_NETLIST))
 
 equiv_final_refuses_bad: $(BASE_BUILD)/6_final.def
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS)/equiv_bad
 	if $(MAKE) --no-print-directory equiv_final -o $(BUILD)/6_final.def EQUIV_FINAL_NETLIST=$(BASE_BUILD)/6_final.v \
 	  EQUIV_DIR=$(EQUIV_DIR)_bad LOGS=$(LOGS)/equiv_bad > $(LOGS)/equiv_bad.log 2>&1; then \
 	  echo "FAIL the equivalence check passed the release's netlist without the fix"; exit 1; fi
