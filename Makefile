@@ -33,7 +33,7 @@ EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(SIGNOFF_NAME)/equiv
 
-.PHONY: all sources synth floorplan place cts route final gds image floorplan_image route_probe signoff signoff_level equiv repeat_trial early check_floorplan ci clean versions tools_used FORCE
+.PHONY: all sources synth floorplan place cts route final gds image floorplan_image route_probe signoff signoff_level signoff_excerpt signoff_excerpt_refuses_bad equiv repeat_trial early check_floorplan ci clean versions tools_used FORCE
 all: place
 
 # Each stage has a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when that hash
@@ -175,6 +175,23 @@ ifeq ($(ECO)$(DERIVATIVE),)
 else
 	$(MAKE) --no-print-directory signoff_level
 endif
+
+# the record of a make signoff run, from each level's build folder; it must refuse a level whose log has no verdict
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_$(DERIVATIVE_LEVEL) $(DESIGN_NAME)_$(METAL_FIX)
+SIGNOFF_EXCERPT ?= runs/signoff_clean_checkout.txt
+signoff_excerpt:
+	python3 scripts/signoff_excerpt.py $$(git rev-parse --short HEAD) $(SIGNOFF_LEVELS) > $(SIGNOFF_EXCERPT).new
+	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
+	@grep -E '^(SIGNOFF|own)' $(SIGNOFF_EXCERPT)
+
+signoff_excerpt_refuses_bad: $(BUILD)/6_final.def
+	rm -rf $(CHECKS)/bad/excerpt && mkdir -p $(CHECKS)/bad/excerpt/$(SIGNOFF_NAME)
+	grep -v '^SIGNOFF ' $(BUILD)/signoff.log > $(CHECKS)/bad/excerpt/$(SIGNOFF_NAME)/signoff.log
+	ln -s $(abspath $(BUILD))/6_final.def $(CHECKS)/bad/excerpt/$(SIGNOFF_NAME)/6_final.def
+	@if BUILD_ROOT=$(CHECKS)/bad/excerpt python3 scripts/signoff_excerpt.py bad $(SIGNOFF_NAME) > /dev/null 2> $(CHECKS)/bad/excerpt.log; then \
+	  echo "FAIL the record passed a sign-off log without a verdict"; exit 1; fi
+	@grep '^FAIL .*no verdict' $(CHECKS)/bad/excerpt.log
+	@echo "PASS the record refuses a sign-off log without a verdict"
 
 # One level: a failed sign-off or own check lets the other checks run, and the level fails at the end. A metal fix builds no
 # stage from its synthesis, but sign-off reads it, so it is a prerequisite here.
