@@ -204,6 +204,41 @@ the 445 cones of each multiplier lane. Run record "Synthesis repeat trial"
 gives why a fresh synthesis redraws every unit, what keeping the arithmetic
 modules apart costs and repeats, and what the trial leaves out.
 
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of
+``59aff2a`` with an empty HOME and an empty build folder, with the levels
+laid out side by side (the block and then its metal fix, the derivative
+beside them) and each whole sign-off run under a lock. It took 2 hours 5 minutes on the 15-core machine, and
+the memory in use, sampled every 30 s, peaked at 24.8 GB. The verdicts
+(``runs/signoff_clean_checkout.txt``, written by
+``scripts/signoff_excerpt.py`` from that clone's build folders)::
+
+   SIGNOFF PASS tuloma_fft: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tuloma_fft_square: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN tuloma_fft_eco2 (not signed off): 27 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The three final DEFs are those of the releases' records, byte for byte:
+``8f3a9429...`` (release 1.4), ``0c254cb5...`` (release 1.6, the working
+layout of these figures) and ``a549cae8...`` (release 1.5), and the
+recorded ``runs/signoff.csv`` came out unchanged. The lock check is not
+applicable outside the project folder, hence 27 checks rather than 28. The
+metal fix's ``equiv`` stays open on the same 115 lane-1 multiplier registers,
+which is its pending row; this run is the row's retry. The synthesis repeat
+trial passed again (6 of 6 items, 43 s).
+
+A first clean run, of ``844c2d8``, gave the same verdicts and layouts in
+about 2 hours, but the metal fix's own checks failed on a clean checkout: the
+equivalence refusal wrote its log into a folder that no step had made, and
+the mask list's moved-cell layout was streamed from the folder of bad inputs,
+where the GDS reader also read the block abstract that the view checks leave
+there (``Duplicate MACRO name: tuloma_fft``). Both had passed in the working
+build of release 1.5. ``59aff2a`` gives each its own
+folder; in that clone the metal fix's checks then passed (the equivalence
+refusal, the mask list and its refusal, the capture simulation and its
+refusal, and the spare map refusals).
+
 Not done or open
 ----------------
 

@@ -283,6 +283,31 @@ sign-off report where sign-off ran.
      - 8,256.2
      - SIGNOFF FAIL on equivalence alone (pending, tool), ``power_mw`` 44.26,
        masks M1 to M5 and V1 to V4
+   * - Synthesis repeat trial
+     - ``ecbb9c5`` to ``c964615``
+     - die 153.9 x 246.24 and 196.56 x 196.56
+     - synthesis, layouts of the block and the derivative, sign-off equivalence
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - every redrawn pair tried proved; release 1.5's own pair still
+       undecided on 115 registers
+   * - Release 1.6: square-outline derivative
+     - ``c964615`` (layout), clean checkout of ``59aff2a``
+     - die 196.56 x 196.56
+     - recorded sign-off, release bars, own and view checks, ``make signoff``
+       of every level on a clean checkout
+     - +5.5
+     - 0
+     - +4.7
+     - 0 (route probe of the first floorplan)
+     - 0
+     - 8,260.2
+     - SIGNOFF PASS, release bars, ``power_mw`` 44.29, utilization 52.75%,
+       36 spare clusters
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
