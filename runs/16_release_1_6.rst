@@ -226,7 +226,13 @@ recorded ``runs/signoff.csv`` came out unchanged. The lock check is not
 applicable outside the project folder, hence 27 checks rather than 28. The
 metal fix's ``equiv`` stays open on the same 115 lane-1 multiplier registers,
 which is its pending row; this run is the row's retry. The synthesis repeat
-trial passed again (6 of 6 items, 43 s).
+trial passed again (6 of 6 items, 43 s). In the project folder, with the
+build folder of this clone, ``signoff run signoff/tuloma_fft_square.toml
+--release --out build/signoff/tuloma_fft_square.release`` gave::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tuloma_fft_square: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A first clean run, of ``844c2d8``, gave the same verdicts and layouts in
 about 2 hours, but the metal fix's own checks failed on a clean checkout: the
