@@ -195,7 +195,8 @@ signoff_excerpt_refuses_bad: $(BUILD)/6_final.def
 
 # One level: a failed sign-off or own check lets the other checks run, and the level fails at the end. A metal fix builds no
 # stage from its synthesis, but sign-off reads it, so it is a prerequisite here.
-signoff_level: $(BUILD)/6_final.gds $(BUILD)/synth.v
+SIGNOFF_SYNTH ?= $(BUILD)/synth.v
+signoff_level: $(BUILD)/6_final.gds $(SIGNOFF_SYNTH)
 	rm -f $(BUILD)/own_checks.failed
 	status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 \
 	  || status=$$?; \
@@ -208,8 +209,8 @@ signoff_level: $(BUILD)/6_final.gds $(BUILD)/synth.v
 	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
 	  || echo views >> $(BUILD)/own_checks.failed
 ifeq ($(ECO_KIND),metal)
-	$(MAKE) equiv_final equiv_final_refuses_bad mask_list mask_list_refuses_bad check_capture check_capture_refuses_bad \
-	  spares_map_refuses_bad || echo metal_fix >> $(BUILD)/own_checks.failed
+	$(MAKE) equiv_final equiv_final_refuses_bad equiv_eco_synth equiv_eco_synth_refuses_bad mask_list mask_list_refuses_bad \
+	  check_capture check_capture_refuses_bad spares_map_refuses_bad || echo metal_fix >> $(BUILD)/own_checks.failed
 endif
 ifneq ($(DERIVATIVE),)
 	$(MAKE) equiv_final check_capture check_capture_refuses_bad repeat_trial || echo derivative >> $(BUILD)/own_checks.failed
@@ -223,21 +224,34 @@ endif
 equiv: $(BUILD)/3_place.def
 	$(run_equiv)
 
-# The final netlist against the RTL. For a metal fix it stands in for sign-off's equivalence, which compares the
-# release's netlist with a fresh synthesis of the patched RTL and leaves multiplier registers undecided. It must
-# fail on the release's own final netlist, which lacks the fix.
+# The final netlist against the RTL. It must fail on the release's own final netlist, which lacks the fix.
 EQUIV_FINAL_NETLIST ?= $(BUILD)/6_final.v
 equiv_final: $(BUILD)/6_final.def
 	$(call run_equiv,$(EQUIV_FINAL_NETLIST))
 
+# $(1) is a netlist without the fix, $(2) a folder of its own and $(3) what the netlist is.
+define equiv_refuses
+	@mkdir -p $(LOGS)/$(2)
+	if $(MAKE) --no-print-directory equiv_final -o $(BUILD)/6_final.def EQUIV_FINAL_NETLIST=$(1) \
+	  EQUIV_DIR=$(EQUIV_DIR)_$(2) LOGS=$(LOGS)/$(2) > $(LOGS)/$(2).log 2>&1; then \
+	  echo "FAIL the equivalence check passed $(3)"; exit 1; fi
+	grep -q 'Verdict' $(LOGS)/$(2)/5_equiv.log || { echo "FAIL the equivalence check gave no verdict"; tail -5 $(LOGS)/$(2).log; exit 1; }
+	grep 'Verdict' $(LOGS)/$(2)/5_equiv.log
+	@echo "PASS the equivalence check refuses $(3)"
+endef
+
 equiv_final_refuses_bad: $(BASE_BUILD)/6_final.def
-	@mkdir -p $(LOGS)/equiv_bad
-	if $(MAKE) --no-print-directory equiv_final -o $(BUILD)/6_final.def EQUIV_FINAL_NETLIST=$(BASE_BUILD)/6_final.v \
-	  EQUIV_DIR=$(EQUIV_DIR)_bad LOGS=$(LOGS)/equiv_bad > $(LOGS)/equiv_bad.log 2>&1; then \
-	  echo "FAIL the equivalence check passed the release's netlist without the fix"; exit 1; fi
-	grep -q 'Verdict' $(LOGS)/equiv_bad/5_equiv.log || { echo "FAIL the equivalence check gave no verdict"; tail -5 $(LOGS)/equiv_bad.log; exit 1; }
-	grep 'Verdict' $(LOGS)/equiv_bad/5_equiv.log
-	@echo "PASS the equivalence check refuses the release's netlist without the fix"
+	$(call equiv_refuses,$(BASE_BUILD)/6_final.v,equiv_bad,the release's final netlist without the fix)
+
+# The ECO synthesis, which sign-off compares with the final layout, against the RTL. It must fail on the release's
+# own synthesized netlist.
+equiv_eco_synth: $(BUILD)/eco_synth.v
+	@mkdir -p $(LOGS)/equiv_eco_synth
+	$(MAKE) --no-print-directory equiv_final -o $(BUILD)/6_final.def EQUIV_FINAL_NETLIST=$(BUILD)/eco_synth.v \
+	  EQUIV_DIR=$(EQUIV_DIR)_eco_synth LOGS=$(LOGS)/equiv_eco_synth
+
+equiv_eco_synth_refuses_bad: $(BASE_BUILD)/synth.v
+	$(call equiv_refuses,$(BASE_BUILD)/synth.v,equiv_eco_synth_bad,the release's synthesized netlist without the fix)
 
 # Synthesis repeat trial: a copy of the level's RTL with one expression rewritten (REPEAT_TRIAL_PATCH, no change of
 # function) is synthesized afresh, and sign-off's equivalence compares it with the level's final layout, as it

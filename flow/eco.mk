@@ -12,6 +12,28 @@ $(BASE_BUILD)/6_final.odb: FORCE
 	$(MAKE) --no-print-directory ECO= final
 
 $(BASE_BUILD)/6_final.def: $(BASE_BUILD)/6_final.odb ;
+$(BASE_BUILD)/synth.v: $(BASE_BUILD)/6_final.odb ;
+
+# ECO synthesis, the netlist that sign-off's equivalence compares with the final layout
+# The release's synthesized netlist takes the cones of the fresh synthesis that differ from it in function, so the
+# logic that the change does not touch keeps the release's mapping. A fresh mapping of unchanged multipliers had
+# left sign-off's equivalence undecided (release 1.5).
+ECO_SYNTH_INPUTS = $(BASE_BUILD)/synth.v $(BUILD)/synth.v flow/kit.tcl flow/eco_synth.tcl flow/eco_edits.tcl \
+  scripts/eco_cones.py
+SIGNOFF_SYNTH = $(BUILD)/eco_synth.v
+
+$(BUILD)/eco_synth.stamp: $(BASE_BUILD)/synth.v $(BUILD)/synth.v FORCE
+	$(call stamp,$(ECO_SYNTH_INPUTS),$(ECO_REGISTERS))
+
+$(BUILD)/eco_synth.v: $(BUILD)/eco_synth.stamp
+	python3 scripts/eco_cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/eco_synth_cones.tcl --prefix $(ECO)_ \
+	  --enables --registers $(foreach register,$(ECO_REGISTERS),'$(register)') > $(LOGS)/1_eco_synth_cones.log 2>&1 \
+	  || { tail -20 $(LOGS)/1_eco_synth_cones.log; exit 1; }
+	NETLIST_IN=$(abspath $(BASE_BUILD))/synth.v DESIGN_NAME=$(DESIGN_NAME) ECO_CONES=$(abspath $(BUILD))/eco_synth_cones.tcl \
+	  $(call run_pnr,flow/eco_synth.tcl,1_eco_synth)
+	grep '^eco synthesis' $(LOGS)/1_eco_synth.log
+
+eco_synth: $(BUILD)/eco_synth.v
 
 ifeq ($(ECO_KIND),metal)
 # A metal-only fix: the spares and ties of the spare map are wired on the release's final layout, the changed nets
@@ -44,7 +66,7 @@ else
 # Besides the registers that the change adds, ECO_REGISTERS names changed registers whose new logic the cone
 # comparison finds only by chance, such as registers behind a wide decode (release 1.1: the ring node's read data).
 ECO_INPUTS = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.v $(BUILD)/synth.v $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl \
-  tools/pnr_settings.tcl flow/timing.tcl flow/eco.tcl scripts/eco_cones.py
+  tools/pnr_settings.tcl flow/timing.tcl flow/eco.tcl flow/eco_edits.tcl scripts/eco_cones.py
 
 $(BUILD)/5_route.stamp: $(BASE_BUILD)/6_final.odb $(BUILD)/synth.v FORCE
 	$(call stamp,$(ECO_INPUTS),$(CORNERS) $(ECO_REGISTERS) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))

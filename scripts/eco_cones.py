@@ -269,6 +269,8 @@ def main():
     parser.add_argument('--registers', nargs='*', default=[],
                         help='registers whose logic the change is known to touch, carried whatever the simulation finds')
     parser.add_argument('--prefix', default='eco1_')
+    parser.add_argument('--enables', action='store_true',
+                        help='compare the enables of clock gates too, where the base is a synthesized netlist')
     arguments = parser.parse_args()
 
     lib_dir = os.path.join(os.environ['FLOW_HOME'], 'platforms/asap7/lib/NLDM')
@@ -283,7 +285,8 @@ def main():
             base_by_register[register_name(name)] = name
 
     # registers, clock gates and macros of the new netlist, by name: added, or with a data pin whose function changed
-    # Clock, scan and enable pins of the database have no counterpart in the new netlist's function.
+    # Clock, scan and enable pins of the database have no counterpart in the new netlist's function. A synthesized
+    # base has the clock gates of the RTL, whose enables are compared with --enables.
     added = []
     changed = []
     forced = set(arguments.registers)
@@ -297,7 +300,9 @@ def main():
         base_name = base_by_register[key]
         base_connections = base.instances[base_name][1]
         for pin, net in sorted(connections.items()):
-            if pin in new.output_pins(master) or pin in ('CLK', 'clk', 'SE', 'SI', 'ENA'):
+            if pin in new.output_pins(master) or pin in ('CLK', 'clk', 'SE', 'SI'):
+                continue
+            if pin == 'ENA' and not arguments.enables:
                 continue
             if pin not in base_connections:
                 sys.exit(f'FAIL {base_name} has no pin {pin}')

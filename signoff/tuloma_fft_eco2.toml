@@ -1,8 +1,10 @@
 include = ["signoff/tuloma_fft_eco2.limits.toml", "signoff/tuloma_fft.implementation.toml", "signoff/tuloma_fft.power.toml"]
 design = "eco/eco2/design.json"
 
+# The ECO synthesis: release 1.4's synthesized netlist with the cones that the patched RTL changes taken from its
+# fresh synthesis (make eco_synth ECO=eco2).
 [files]
-synth = "build/tuloma_fft_eco2/synth.v"
+synth = "build/tuloma_fft_eco2/eco_synth.v"
 def = "build/tuloma_fft_eco2/6_final.def"
 gds = "build/tuloma_fft_eco2/6_final.gds"
 
