@@ -209,7 +209,7 @@ signoff_level: $(BUILD)/6_final.gds $(SIGNOFF_SYNTH)
 	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
 	  || echo views >> $(BUILD)/own_checks.failed
 ifeq ($(ECO_KIND),metal)
-	$(MAKE) equiv_final equiv_final_refuses_bad equiv_eco_synth equiv_eco_synth_refuses_bad mask_list mask_list_refuses_bad \
+	$(MAKE) equiv_final equiv_final_refuses_bad equiv_eco_synth equiv_eco_synth_refuses_bad eco_check_refuses_bad mask_list mask_list_refuses_bad \
 	  check_capture check_capture_refuses_bad spares_map_refuses_bad || echo metal_fix >> $(BUILD)/own_checks.failed
 endif
 ifneq ($(DERIVATIVE),)

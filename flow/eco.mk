@@ -39,18 +39,35 @@ ifeq ($(ECO_KIND),metal)
 # A metal-only fix: the spares and ties of the spare map are wired on the release's final layout, the changed nets
 # are routed with every other wire held, and the release's cells and fill stay as they are.
 ECO_METAL_INPUTS = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.def $(SPARE_MAP) flow/kit.tcl flow/eco_connect.tcl \
-  flow/eco_route.tcl flow/eco_splice.py flow/eco_wires.tcl
+  flow/eco_route.tcl flow/eco_splice.py flow/eco_wires.tcl flow/eco_check.tcl
 
 $(BUILD)/5_route.stamp: $(BASE_BUILD)/6_final.odb FORCE
-	$(call stamp,$(ECO_METAL_INPUTS),$(ECO_MIN_LAYER) $(ECO_MAX_LAYER))
+	$(call stamp,$(ECO_METAL_INPUTS),$(ECO_MIN_LAYER) $(ECO_MAX_LAYER) $(ECO_BRANCH_NETS) $(ECO_BRANCH_MAX_LAYER) $(ECO_BRANCH_BLOCKAGES))
 
 $(BUILD)/5_route.def: $(BUILD)/5_route.stamp
-	STAGE_IN=$(abspath $(BASE_BUILD))/6_final.odb SPARE_MAP=$(abspath $(SPARE_MAP)) $(call run_pnr,flow/eco_connect.tcl,5_1_connect)
-	ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) $(call run_pnr,flow/eco_route.tcl,5_2_route,$(ROUTE_THREADS))
+	STAGE_IN=$(abspath $(BASE_BUILD))/6_final.odb SPARE_MAP=$(abspath $(SPARE_MAP)) ECO_BRANCH_NETS='$(ECO_BRANCH_NETS)' \
+	  $(call run_pnr,flow/eco_connect.tcl,5_1_connect)
+	ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) ECO_BRANCH_MAX_LAYER=$(ECO_BRANCH_MAX_LAYER) \
+	  ECO_BRANCH_BLOCKAGES='$(ECO_BRANCH_BLOCKAGES)' \
+	  $(call run_pnr,flow/eco_route.tcl,5_2_route,$(ROUTE_THREADS))
 	python3 flow/eco_splice.py $(BASE_BUILD)/6_final.def $(BUILD)/5_1_connected.def $(BUILD)/5_2_eco_routed.def \
-	  $(BUILD)/eco_changed_nets.txt -o $@ > $(LOGS)/5_3_splice.log 2>&1 || { tail -5 $(LOGS)/5_3_splice.log; exit 1; }
+	  $(BUILD)/5_2_eco_branches.def $(BUILD)/eco_changed_nets.txt --branches $(BUILD)/eco_branches.txt -o $@ \
+	  > $(LOGS)/5_3_splice.log 2>&1 || { tail -5 $(LOGS)/5_3_splice.log; exit 1; }
+	$(call run_pnr,flow/eco_check.tcl,5_4_check,$(ROUTE_THREADS))
+	@if [ -s $(BUILD)/5_2_eco_route_drc.rpt ]; then echo "FAIL the spliced wiring has router DRC violations:"; \
+	  grep -c '^violation' $(BUILD)/5_2_eco_route_drc.rpt; rm $@; exit 1; fi
 
 route: $(BUILD)/5_route.def
+
+# The whole-layout check must fail on the spliced layout with a held net's M2 segment copied onto a changed net.
+ECO_CHECK_BAD = $(CHECKS)/bad/eco_check
+eco_check_refuses_bad: $(BUILD)/5_route.def
+	rm -rf $(ECO_CHECK_BAD) && mkdir -p $(ECO_CHECK_BAD)
+	cp $(BUILD)/eco_changed_nets.txt $(ECO_CHECK_BAD)/
+	python3 tests/cases/short_changed_net.py $(BUILD)/5_route.def $(BUILD)/eco_changed_nets.txt $(ECO_CHECK_BAD)/5_route.def
+	ECO_CHECK_DIR=$(abspath $(ECO_CHECK_BAD)) $(call run_pnr,flow/eco_check.tcl,eco_check_bad,$(ROUTE_THREADS))
+	@test -s $(ECO_CHECK_BAD)/5_2_eco_route_drc.rpt || { echo "FAIL the whole-layout check passed a short"; exit 1; }
+	@echo "PASS the whole-layout check refuses a short: $$(grep -c '^violation' $(ECO_CHECK_BAD)/5_2_eco_route_drc.rpt) violations"
 
 ECO_FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl \
   flow/eco_final.tcl flow/final_reports.tcl

@@ -97,13 +97,16 @@ foreach entry $iterms {
 
 # All pins leave their nets before any joins one, so that two ties can swap nets.
 set changed {}
+set left {}
 foreach entry $iterms {
   lassign $entry iterm before after
   if {$before ne "-"} {
     $iterm disconnect
     dict set changed $before 1
+    dict set left $before 1
   }
 }
+set joined {}
 foreach entry $iterms {
   lassign $entry iterm before after
   if {$after eq "-"} {
@@ -116,16 +119,28 @@ foreach entry $iterms {
   }
   $iterm connect $net
   dict set changed $after 1
+  dict lappend joined $after [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 foreach object $held {
   $object setDoNotTouch 1
 }
 
-# wires come off the changed nets, whose layers are reported first
+# A branch net keeps its wire, and only the branch to its new pins is routed. It must be a routed net that gains
+# pins and loses none. Every other changed net loses its wire, whose layers are reported first.
+set extended {}
+foreach name $::env(ECO_BRANCH_NETS) {
+  set name [database_name $name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $joined $name] || [dict exists $left $name] || [$net getWire] eq "NULL"} {
+    fail "$name is no routed net that only gains pins, so it can't keep its wire"
+    continue
+  }
+  dict set extended $name [dict get $joined $name]
+}
 set layers_before {}
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [dict exists $extended $name]} {
     continue
   }
   set wire [$net getWire]
@@ -144,6 +159,7 @@ foreach name [dict keys $changed] {
   }
 }
 puts "changed nets [dict size $changed]: [lsort [dict keys $changed]]"
+puts "nets that keep their wire and gain a branch [dict size $extended]: [lsort [dict keys $extended]]"
 puts "layers of their old wires: [lsort [dict keys $layers_before]]"
 
 if {[cell_state] ne $before_state} {
@@ -155,6 +171,11 @@ if {$failures} {
 
 set out [open $::env(STAGE_DIR)/eco_changed_nets.txt w]
 puts $out [join [lsort [dict keys $changed]] \n]
+close $out
+set out [open $::env(STAGE_DIR)/eco_extended_nets.txt w]
+foreach name [lsort [dict keys $extended]] {
+  puts $out [list $name {*}[dict get $extended $name]]
+}
 close $out
 write_db $::env(STAGE_DIR)/5_1_connected.odb
 write_def $::env(STAGE_DIR)/5_1_connected.def

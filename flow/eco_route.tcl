@@ -15,53 +15,108 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+proc unrouted {names} {
+  set found {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend found $name
+    }
+  }
+  if {[llength $found]} {
+    puts "FAIL changed nets left without wires: $found"
+    exit 1
+  }
+}
+
+# branches
+# Each new pin of a branch net goes to a scratch net together with the old pin nearest them, which is routed in a
+# second pass, and the splice joins the two wires again.
+set first $changed
+set branches {}
+set out [open $::env(STAGE_DIR)/eco_branches.txt w]
+set file [open $::env(STAGE_DIR)/eco_extended_nets.txt]
+while {[gets $file line] >= 0} {
+  set pins [lassign $line name]
+  set net [$block findNet $name]
+  set branch [odb::dbNet_create $block eco_branch_[expr {[llength $branches] + 1}]]
+  $branch setSigType [$net getSigType]
+  set new_iterms [lmap pin $pins {[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]}]
+  set anchor NULL
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $new_iterms $iterm] >= 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    foreach new_iterm $new_iterms {
+      lassign [$new_iterm getAvgXY] ok new_x new_y
+      set distance [expr {abs($x - $new_x) + abs($y - $new_y)}]
+      if {$anchor eq "NULL" || $distance < $nearest} {
+        set anchor $iterm
+        set nearest $distance
+      }
+    }
+  }
+  if {$anchor eq "NULL"} {
+    puts "FAIL $name has no old pin for its branch"
+    exit 1
+  }
+  foreach iterm [list $anchor {*}$new_iterms] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  # The old wire is held as the branch's own, so that the router may come up to it and to the old pin's other
+  # access points, which a wire of another net would bar.
+  hold_net $net $branch
+  puts "branch of $name from [[$anchor getInst] getName]/[[$anchor getMTerm] getName], [llength $new_iterms] new pins"
+  puts $out "$name [$branch getName]"
+  dict unset first $name
+  lappend branches $branch
+}
+close $file
+close $out
+
 # held nets
 set held 0
 set boxes 0
-set itr [odb::new_dbWireShapeItr]
-set shape [odb::new_dbShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $first [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  $itr begin $wire
-  while {[$itr next $shape]} {
-    if {[$shape isVia]} {
-      set via [shape_via $shape]
-      set bbox [$via getBBox]
-      set x [expr {[$shape xMin] - [$bbox xMin]}]
-      set y [expr {[$shape yMin] - [$bbox yMin]}]
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-    }
-    incr boxes
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
+  incr boxes [hold_net $net]
   incr held
 }
 puts "held nets $held as special wiring, $boxes shapes"
 
-# changed nets
+# first pass: every changed net but the branches
+foreach branch $branches {
+  $branch setSpecial
+}
 set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
 global_route -verbose
-detailed_route -droute_end_iter 64 -output_drc $::env(STAGE_DIR)/5_2_eco_route_drc.rpt -verbose 1
-
-set unrouted {}
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted $name
-  }
-}
-if {[llength $unrouted]} {
-  puts "FAIL changed nets left without wires: $unrouted"
-  exit 1
-}
+detailed_route -droute_end_iter 64 -output_drc $::env(STAGE_DIR)/5_2_eco_route_first.rpt -verbose 1
+unrouted [dict keys $first]
 write_def $::env(STAGE_DIR)/5_2_eco_routed.def
+
+# second pass: the branches alone, over every wire of the first pass
+if {[llength $branches]} {
+  foreach name [dict keys $first] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      hold_net $net
+    }
+  }
+  foreach branch $branches {
+    $branch clearSpecial
+  }
+  foreach blockage $::env(ECO_BRANCH_BLOCKAGES) {
+    lassign $blockage layer x0 y0 x1 y1
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+      [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  }
+  set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_BRANCH_MAX_LAYER)
+  global_route -verbose
+  detailed_route -droute_end_iter 64 -output_drc $::env(STAGE_DIR)/5_2_eco_route_branches.rpt -verbose 1
+  unrouted [lmap branch $branches {$branch getName}]
+}
+write_def $::env(STAGE_DIR)/5_2_eco_branches.def

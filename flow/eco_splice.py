@@ -38,19 +38,29 @@ def connections(entry):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
+def routing(entry):
+    match = re.search(r"\+ ROUTED\b(.*?)\s*;\s*$", entry, re.S)
+    if not match or re.search(r"\+ (?!ROUTED)", match.group(1)):
+        return None
+    return match.group(1).strip()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("release", help="final DEF of the release")
     parser.add_argument("connected", help="the release with the fix's connections, changed nets unrouted")
-    parser.add_argument("routed", help="scratch DEF with the changed nets routed")
+    parser.add_argument("routed", nargs="+", help="scratch DEFs of the route passes")
     parser.add_argument("changed", help="list of the changed nets")
+    parser.add_argument("--branches", help="nets that keep their wire, each with the scratch net of its branch")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
     changed = {line.strip() for line in open(arguments.changed) if line.strip()}
+    branches = {}
+    if arguments.branches:
+        branches = dict(line.split() for line in open(arguments.branches) if line.strip())
     release_text, release = sections(arguments.release)
     connected_text, connected = sections(arguments.connected)
-    routed_text, routed = sections(arguments.routed)
 
     # cells and supplies
     for name in ("COMPONENTS", "SPECIALNETS"):
@@ -59,7 +69,12 @@ def main():
 
     release_nets = net_entries(release["NETS"].group(1))
     connected_nets = net_entries(connected["NETS"].group(1))
-    routed_nets = net_entries(routed["NETS"].group(1))
+    # each pass's DEF holds the other passes' nets as special nets
+    routed_nets = {}
+    for path in arguments.routed:
+        for name, entry in net_entries(sections(path)[1]["NETS"].group(1)).items():
+            if name not in routed_nets or "+ ROUTED" in entry:
+                routed_nets[name] = entry
     unescaped = {name.replace("\\", ""): name for name in connected_nets}
     changed_names = set()
     for name in changed:
@@ -77,11 +92,28 @@ def main():
         if name not in connected_nets and name not in changed_names:
             raise Fail(f"net {name} of the release is missing")
 
+    # A branch net keeps the release's wire and gains its branch's, which joins only pins of the net.
+    branch_of = {}
+    for name, branch in branches.items():
+        name = unescaped.get(name.replace("\\", ""))
+        if name not in changed_names:
+            raise Fail(f"net {name} with branch {branch} is not a changed net")
+        if branch not in routed_nets or routing(routed_nets[branch]) is None:
+            raise Fail(f"branch {branch} of {name} is not routed")
+        if routing(connected_nets[name]) is None or routing(connected_nets[name]) != routing(release_nets[name]):
+            raise Fail(f"net {name} has not kept the release's wire")
+        if not set(connections(routed_nets[branch])) <= set(connections(connected_nets[name])):
+            raise Fail(f"branch {branch} joins pins that are not on {name}")
+        branch_of[name] = branch
+
     # changed nets take their connections from the connected layout and their wires from the scratch route
     output_nets = []
     rerouted = 0
     for name, entry in connected_nets.items():
-        if name in changed_names:
+        if name in branch_of:
+            entry = entry.rstrip()[:-1].rstrip() + "\n      NEW " + routing(routed_nets[branch_of[name]]) + " ;\n"
+            rerouted += 1
+        elif name in changed_names:
             if name not in routed_nets:
                 raise Fail(f"changed net {name} is not in the routed scratch layout")
             if connections(routed_nets[name]) != connections(entry):
@@ -96,7 +128,7 @@ def main():
     with open(arguments.output, "w") as output:
         output.write(header + body + connected_text[end:])
     print(f"held {len(output_nets) - len(changed_names)} nets as in the release, {len(changed_names)} changed, "
-          f"{rerouted} of them routed")
+          f"{rerouted} of them routed, {len(branch_of)} by a branch to the wire they keep")
 
 
 if __name__ == "__main__":
