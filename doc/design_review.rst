@@ -55,6 +55,11 @@ hold +4.66 ps, as sign-off's slack check gave), traced the timebase, ring,
 fetch and clock paths, measured the spare reach and the utilization, and
 counted the route guides across the band and the channel mouths.
 
+W1 to W4 were found in release 1.5.1 by the diagnosis of release 1.5's
+equivalence check, which compared each synthesis with each layout and counted
+the inner nets that the netlists share by function, and by the further routing
+attempts for bank 6 (run record "Release 1.5.1: release 1.5 signed off").
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 29 28
@@ -661,3 +666,35 @@ counted the route guides across the band and the channel mouths.
      - The release 1.6 abstract is committed as the reference for later
        metal fixes.
      - ``make check_abstract DERIVATIVE=square``
+   * - W1
+     - Sign-off's equivalence of release 1.5 leaves 115 lane-1 registers
+       undecided. The metal fix is not the cause: release 1.5's synthesis
+       leaves lane 1 undecided against release 1.4's layout too, and release
+       1.4's synthesis decides every lane against release 1.5's layout. The
+       fresh synthesis redrew the adder trees of three byte products of each
+       lane-1 multiplier, which share 19 to 36% of their inner nets with the
+       layout, against 96 to 100% for every other word.
+     - medium
+     - Sign-off compares the final layout with an ECO synthesis that keeps
+       release 1.4's mapping of the untouched logic (Release 1.5.1). U14's
+       pending row is removed.
+     - ``runs/equiv_diagnosis``, ``scripts/lane_matches.py``, sign-off
+       equivalence, ``make equiv_eco_synth equiv_eco_synth_refuses_bad
+       ECO=eco2``
+   * - W2
+     - The cone comparison compared no clock gate enables, so an ECO
+       synthesis built with it keeps the payload gate's old enable, and the
+       40 write address and data registers behind that gate differ.
+     - medium
+     - ``scripts/eco_cones.py --enables`` compares them where the base is a
+       synthesized netlist.
+     - the second diagnosis run, ``make equiv_eco_synth ECO=eco2``
+   * - W3
+     - The metal fix judged its wiring by the route session's report, in
+       which a branch's scratch net gives false faults at its old pin, and
+       never checked the spliced wiring as a whole.
+     - low
+     - The spliced layout is checked as a whole by the router's DRC check,
+       and the stage fails on any violation. Opens (U9) are still found only
+       by sign-off's routing check.
+     - ``make eco_check_refuses_bad ECO=eco2``

@@ -1536,6 +1536,31 @@ scan enables, chain nets, new nets and six tie nets). That bounds the nets
 that the fix may reroute, and the fix adds, removes, moves and resizes no
 cell.
 
+Release 1.5.1
+=============
+
+Release 1.5.1 is release 1.5 with the same function, ``ID`` 0x7F0F0102, the
+same spare map and the same layout rules. It changes the netlist that sign-off's
+equivalence check compares with the final layout.
+
+ECO synthesis
+-------------
+
+A metal fix keeps release 1.4's cells, so its final netlist has release
+1.4's mapping of every gate that the fix does not touch. A fresh synthesis of
+the patched RTL maps the whole flat design anew, and a different mapping of the
+multiplier adder trees leaves an equivalence check with few inner points at
+which to cut its proof. The netlist that sign-off compares is therefore an ECO
+synthesis: release 1.4's synthesized netlist, in which every register input and
+clock gate enable whose function differs from the fresh synthesis takes that
+cone from the fresh synthesis, down to nets that release 1.4's netlist already
+has. Gates left without loads are removed. For release 1.5 the cones are those
+of the five ring registers and of the payload clock gate's enable (25 gates).
+
+The ECO synthesis is proved equal to the patched RTL, and the final netlist is
+proved equal to the patched RTL and to the ECO synthesis. The fresh synthesis
+remains the source of the changed cones and of the spare map.
+
 Release 1.6
 ===========
 
