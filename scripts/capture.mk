@@ -19,7 +19,7 @@ check_capture:
 	python3 scripts/capture_sites.py $(CAPTURE_NETLIST) $(CAPTURE_SOURCE) --sites $(CHECKS)/capture_sites.txt \
 	  --enables $(CHECKS)/capture_enables.svh > $(CHECKS)/capture_sites.log 2>&1 \
 	  || { grep -E '^(FAIL|Traceback)' $(CHECKS)/capture_sites.log; exit 1; }
-	@grep -E '^bank .* forced at' $(CHECKS)/capture_sites.log || true
+	@grep -E '^bank .* (forced at|not observed)' $(CHECKS)/capture_sites.log || true
 	$(call run_sim,capture_tb,$(GATE_SIM_OPTIONS) +define+CAPTURE_TOP=$(DESIGN_NAME) +incdir+$(CHECKS) \
 	  scripts/capture_tb.sv $(CAPTURE_NETLIST) $(CHECKS)/capture_cells.v $(TB_DIR)/cells/ICGx1_ASAP7_75t_L.v \
 	  $(TB_DIR)/fakeram_256x128.v +sites=$(CHECKS)/capture_sites.txt,$(CHECKS)/capture.log)

@@ -151,6 +151,9 @@ def map_observers(path, enable_nets, place):
         observers.append((name, banks, 0))
     if not observers:
         raise Fail(f"{path} names no observation register")
+    observed = {bank for _, banks, _ in observers for bank in banks}
+    for bank in sorted(set(enable_nets) - observed):
+        print(f"bank {bank} not observed: the map gives its enable ({enable_nets[bank]}) no observation register")
     return observers, {bank: (net, 0) for bank, net in enable_nets.items()}
 
 
