@@ -22,6 +22,10 @@ define check_pnr_log
 	  echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
+# The router's DRC check reports opens and dead ends of wiring in its log only, not in its report, so the log
+# ($(1)) must not hold that warning.
+wiring_clean = ! grep -E '\[WARNING DRT-9953\]' $(1)
+
 # simulation
 SIM_TOOL = poppy
 
