@@ -210,7 +210,8 @@ signoff_level: $(BUILD)/6_final.gds $(SIGNOFF_SYNTH)
 	  || echo views >> $(BUILD)/own_checks.failed
 ifeq ($(ECO_KIND),metal)
 	$(MAKE) equiv_final equiv_final_refuses_bad equiv_eco_synth equiv_eco_synth_refuses_bad eco_check_refuses_bad mask_list mask_list_refuses_bad \
-	  check_capture check_capture_refuses_bad spares_map_refuses_bad || echo metal_fix >> $(BUILD)/own_checks.failed
+	  check_capture check_capture_refuses_bad check_capture_map_refuses_bad spares_map_refuses_bad \
+	  || echo metal_fix >> $(BUILD)/own_checks.failed
 endif
 ifneq ($(DERIVATIVE),)
 	$(MAKE) equiv_final check_capture check_capture_refuses_bad repeat_trial || echo derivative >> $(BUILD)/own_checks.failed
@@ -235,8 +236,9 @@ define equiv_refuses
 	if $(MAKE) --no-print-directory equiv_final -o $(BUILD)/6_final.def EQUIV_FINAL_NETLIST=$(1) \
 	  EQUIV_DIR=$(EQUIV_DIR)_$(2) LOGS=$(LOGS)/$(2) > $(LOGS)/$(2).log 2>&1; then \
 	  echo "FAIL the equivalence check passed $(3)"; exit 1; fi
-	grep -q 'Verdict' $(LOGS)/$(2)/5_equiv.log || { echo "FAIL the equivalence check gave no verdict"; tail -5 $(LOGS)/$(2).log; exit 1; }
-	grep 'Verdict' $(LOGS)/$(2)/5_equiv.log
+	grep -q 'Verdict: NOT-EQUIVALENT' $(LOGS)/$(2)/5_equiv.log \
+	  || { echo "FAIL the equivalence check failed for another reason"; tail -5 $(LOGS)/$(2).log; exit 1; }
+	grep 'Verdict' $(LOGS)/$(2)/5_equiv.log | cut -c1-120
 	@echo "PASS the equivalence check refuses $(3)"
 endef
 
@@ -250,8 +252,17 @@ equiv_eco_synth: $(BUILD)/eco_synth.v
 	$(MAKE) --no-print-directory equiv_final -o $(BUILD)/6_final.def EQUIV_FINAL_NETLIST=$(BUILD)/eco_synth.v \
 	  EQUIV_DIR=$(EQUIV_DIR)_eco_synth LOGS=$(LOGS)/equiv_eco_synth
 
-equiv_eco_synth_refuses_bad: $(BASE_BUILD)/synth.v
-	$(call equiv_refuses,$(BASE_BUILD)/synth.v,equiv_eco_synth_bad,the release's synthesized netlist without the fix)
+# The bad input is the ECO synthesis built without the clock gate enables, which keeps the ring node's old payload
+# gate enable.
+ECO_SYNTH_BAD = $(CHECKS)/bad/eco_synth_without_enables
+equiv_eco_synth_refuses_bad: $(BUILD)/eco_synth.v
+	rm -rf $(ECO_SYNTH_BAD) && mkdir -p $(ECO_SYNTH_BAD)
+	python3 scripts/eco_cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(ECO_SYNTH_BAD)/cones.tcl --prefix $(ECO)_ \
+	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') > $(ECO_SYNTH_BAD)/cones.log 2>&1 \
+	  || { tail -5 $(ECO_SYNTH_BAD)/cones.log; exit 1; }
+	NETLIST_IN=$(abspath $(BASE_BUILD))/synth.v DESIGN_NAME=$(DESIGN_NAME) ECO_CONES=$(abspath $(ECO_SYNTH_BAD))/cones.tcl \
+	  ECO_SYNTH_OUT=$(abspath $(ECO_SYNTH_BAD))/eco_synth.v $(call run_pnr,flow/eco_synth.tcl,eco_synth_bad)
+	$(call equiv_refuses,$(ECO_SYNTH_BAD)/eco_synth.v,equiv_eco_synth_bad,the ECO synthesis without the clock gate enables)
 
 # Synthesis repeat trial: a copy of the level's RTL with one expression rewritten (REPEAT_TRIAL_PATCH, no change of
 # function) is synthesized afresh, and sign-off's equivalence compares it with the level's final layout, as it

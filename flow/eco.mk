@@ -5,6 +5,13 @@
 SOURCE_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_REGISTERS ?=
 -include eco/$(ECO)/settings.mk
+
+# A net named in ECO_BRANCH_NETS keeps its release wire, and only the branch to its new pins is routed, in a second
+# pass up to ECO_BRANCH_MAX_LAYER and around ECO_BRANCH_BLOCKAGES ({LAYER X0 Y0 X1 Y1} in um). Release 1.5 names
+# none.
+ECO_BRANCH_NETS ?=
+ECO_BRANCH_MAX_LAYER ?= $(ECO_MAX_LAYER)
+ECO_BRANCH_BLOCKAGES ?=
 include flow/sources.mk
 
 # the release database, rebuilt by its own stages
@@ -23,9 +30,11 @@ ECO_SYNTH_INPUTS = $(BASE_BUILD)/synth.v $(BUILD)/synth.v flow/kit.tcl flow/eco_
 SIGNOFF_SYNTH = $(BUILD)/eco_synth.v
 
 $(BUILD)/eco_synth.stamp: $(BASE_BUILD)/synth.v $(BUILD)/synth.v FORCE
-	$(call stamp,$(ECO_SYNTH_INPUTS),$(ECO_REGISTERS))
+	$(call stamp,$(ECO_SYNTH_INPUTS),$(ECO_REGISTERS) $(ECO_BASE_SYNTH_SHA256))
 
 $(BUILD)/eco_synth.v: $(BUILD)/eco_synth.stamp
+	@test -z "$(ECO_BASE_SYNTH_SHA256)" || test "$$(sha256sum < $(BASE_BUILD)/synth.v | cut -d' ' -f1)" = $(ECO_BASE_SYNTH_SHA256) \
+	  || { echo "FAIL $(BASE_BUILD)/synth.v is not the synthesis of the release's layout ($(ECO_BASE_SYNTH_SHA256))"; exit 1; }
 	python3 scripts/eco_cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/eco_synth_cones.tcl --prefix $(ECO)_ \
 	  --enables --registers $(foreach register,$(ECO_REGISTERS),'$(register)') > $(LOGS)/1_eco_synth_cones.log 2>&1 \
 	  || { tail -20 $(LOGS)/1_eco_synth_cones.log; exit 1; }
@@ -56,18 +65,25 @@ $(BUILD)/5_route.def: $(BUILD)/5_route.stamp
 	$(call run_pnr,flow/eco_check.tcl,5_4_check,$(ROUTE_THREADS))
 	@if [ -s $(BUILD)/5_2_eco_route_drc.rpt ]; then echo "FAIL the spliced wiring has router DRC violations:"; \
 	  grep -c '^violation' $(BUILD)/5_2_eco_route_drc.rpt; rm $@; exit 1; fi
+	@$(call wiring_clean,$(LOGS)/5_4_check.log) || { echo "FAIL the spliced wiring has opens"; rm $@; exit 1; }
 
 route: $(BUILD)/5_route.def
 
-# The whole-layout check must fail on the spliced layout with a held net's M2 segment copied onto a changed net.
+# The whole-layout check must fail on the spliced layout with a held net's M2 segment copied onto a changed net (a
+# short) and with a wire segment of a changed net removed (an open).
 ECO_CHECK_BAD = $(CHECKS)/bad/eco_check
 eco_check_refuses_bad: $(BUILD)/5_route.def
-	rm -rf $(ECO_CHECK_BAD) && mkdir -p $(ECO_CHECK_BAD)
-	cp $(BUILD)/eco_changed_nets.txt $(ECO_CHECK_BAD)/
-	python3 tests/cases/short_changed_net.py $(BUILD)/5_route.def $(BUILD)/eco_changed_nets.txt $(ECO_CHECK_BAD)/5_route.def
-	ECO_CHECK_DIR=$(abspath $(ECO_CHECK_BAD)) $(call run_pnr,flow/eco_check.tcl,eco_check_bad,$(ROUTE_THREADS))
-	@test -s $(ECO_CHECK_BAD)/5_2_eco_route_drc.rpt || { echo "FAIL the whole-layout check passed a short"; exit 1; }
-	@echo "PASS the whole-layout check refuses a short: $$(grep -c '^violation' $(ECO_CHECK_BAD)/5_2_eco_route_drc.rpt) violations"
+	rm -rf $(ECO_CHECK_BAD) && mkdir -p $(ECO_CHECK_BAD)/short $(ECO_CHECK_BAD)/open
+	for kind in short open; do \
+	  cp $(BUILD)/eco_changed_nets.txt $(ECO_CHECK_BAD)/$$kind/ && \
+	  python3 tests/cases/changed_net_fault.py $$kind $(BUILD)/5_route.def $(BUILD)/eco_changed_nets.txt \
+	    $(ECO_CHECK_BAD)/$$kind/5_route.def || exit 1; \
+	done
+	ECO_CHECK_DIR=$(abspath $(ECO_CHECK_BAD))/short $(call run_pnr,flow/eco_check.tcl,eco_check_short,$(ROUTE_THREADS))
+	@test -s $(ECO_CHECK_BAD)/short/5_2_eco_route_drc.rpt || { echo "FAIL the whole-layout check passed a short"; exit 1; }
+	ECO_CHECK_DIR=$(abspath $(ECO_CHECK_BAD))/open $(call run_pnr,flow/eco_check.tcl,eco_check_open,$(ROUTE_THREADS))
+	@if $(call wiring_clean,$(LOGS)/eco_check_open.log) > /dev/null; then echo "FAIL the whole-layout check passed an open"; exit 1; fi
+	@echo "PASS the whole-layout check refuses a short ($$(grep -c '^violation' $(ECO_CHECK_BAD)/short/5_2_eco_route_drc.rpt) violations) and an open"
 
 ECO_FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl \
   flow/eco_final.tcl flow/final_reports.tcl

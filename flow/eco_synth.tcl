@@ -19,4 +19,4 @@ source $::env(ECO_CONES)
 remove_dead_gates
 puts "eco synthesis: $cells_before cells, [llength $new_cells] added, [llength $removed_cells] dead cells removed: $removed_cells"
 
-write_verilog $::env(STAGE_DIR)/eco_synth.v
+write_verilog [expr {[info exists ::env(ECO_SYNTH_OUT)] ? $::env(ECO_SYNTH_OUT) : "$::env(STAGE_DIR)/eco_synth.v"}]

@@ -2,7 +2,8 @@
 # and they are found by name in the netlist.
 CAPTURE_MAP ?= $(if $(ECO),eco/$(ECO)/spare_map.txt)
 CAPTURE_OBSERVERS ?= u_sram\.macro_enable_seen
-CAPTURE_SOURCE = $(if $(CAPTURE_MAP),--map $(CAPTURE_MAP),--observers '$(CAPTURE_OBSERVERS)')
+CAPTURE_UNOBSERVED ?=
+CAPTURE_SOURCE = $(if $(CAPTURE_MAP),--map $(CAPTURE_MAP) --unobserved $(CAPTURE_UNOBSERVED),--observers '$(CAPTURE_OBSERVERS)')
 CAPTURE_NETLIST = $(if $(filter file,$(origin SCAN_NETLIST)),$(BUILD)/6_final.v,$(SCAN_NETLIST))
 CAPTURE_BAD_REGISTER ?= $(if $(CAPTURE_MAP),spare_c14_dff0,g_bank[4].u_sram.macro_enable_seen)
 CAPTURE_BAD_BANK ?= 4
@@ -40,6 +41,19 @@ check_capture_refuses_bad:
 	@grep -m 1 '^FAIL $(CAPTURE_BAD_REGISTER) unloaded 0 with the enable of bank $(CAPTURE_BAD_BANK) forced to 0 and 0' \
 	  $(CHECKS)/bad/capture/capture.log || { tail -5 $(CHECKS)/bad/capture.log; echo "FAIL check_capture failed for another reason"; exit 1; }
 	@echo "PASS check_capture refuses a netlist with the D of $(CAPTURE_BAD_REGISTER) tied low"
+
+# A map without the observation of bank 7 leaves one more bank unobserved than the level lists.
+CAPTURE_BAD_MAP = $(CHECKS)/bad/capture_map_without_bank7.txt
+check_capture_map_refuses_bad:
+	@mkdir -p $(CHECKS)/bad
+	sed '/^use spare_c27_dff0 /d' $(CAPTURE_MAP) > $(CAPTURE_BAD_MAP)
+	@if cmp -s $(CAPTURE_MAP) $(CAPTURE_BAD_MAP); then echo "FAIL the map has no observation of bank 7 to drop"; exit 1; fi
+	@if python3 scripts/capture_sites.py $(CAPTURE_NETLIST) --map $(CAPTURE_BAD_MAP) --unobserved $(CAPTURE_UNOBSERVED) \
+	  --sites $(CHECKS)/bad/capture_map_sites.txt --enables $(CHECKS)/bad/capture_map_enables.svh \
+	  > $(CHECKS)/bad/capture_map.log 2>&1; then echo "FAIL the capture sites passed a map without bank 7"; exit 1; fi
+	@grep -m 1 '^FAIL banks \[6, 7\] are not observed' $(CHECKS)/bad/capture_map.log \
+	  || { tail -3 $(CHECKS)/bad/capture_map.log; echo "FAIL the capture sites failed for another reason"; exit 1; }
+	@echo "PASS check_capture refuses a map that leaves bank 7 unobserved"
 else
 # Two copies: one with an observation register's D tied low, which leaves its bank unobserved, and one with its
 # scan enable tied high, which the netlist query passes and only the capture itself can catch.

@@ -126,7 +126,7 @@ def trace_chains(cells, loads):
     return chains
 
 
-def map_observers(path, enable_nets, place):
+def map_observers(path, enable_nets, place, unobserved):
     bank_of_net = {net: bank for bank, net in enable_nets.items()}
     uses, map_pins = read_map(path)
 
@@ -152,8 +152,11 @@ def map_observers(path, enable_nets, place):
     if not observers:
         raise Fail(f"{path} names no observation register")
     observed = {bank for _, banks, _ in observers for bank in banks}
-    for bank in sorted(set(enable_nets) - observed):
+    missing = set(enable_nets) - observed
+    for bank in sorted(missing):
         print(f"bank {bank} not observed: the map gives its enable ({enable_nets[bank]}) no observation register")
+    if missing != set(unobserved):
+        raise Fail(f"banks {sorted(missing)} are not observed, where the level leaves {sorted(unobserved)} out")
     return observers, {bank: (net, 0) for bank, net in enable_nets.items()}
 
 
@@ -202,6 +205,8 @@ def main():
     source.add_argument("--observers", help="pattern of the observation registers' names, each of one bank")
     parser.add_argument("--sites", required=True)
     parser.add_argument("--enables", required=True)
+    parser.add_argument("--unobserved", type=int, nargs="*", default=[],
+                        help="banks that a spare map leaves unobserved, each a pending item of the level")
     args = parser.parse_args()
 
     cells, loads = read_netlist(args.netlist)
@@ -226,7 +231,7 @@ def main():
             raise Fail(f"bank {bank} has no chip_enable register on a chain")
 
     if args.map:
-        observers, forced = map_observers(args.map, enable_nets, place)
+        observers, forced = map_observers(args.map, enable_nets, place, args.unobserved)
     else:
         observers, forced = named_observers(args.observers, cells, enable_nets, place)
 
