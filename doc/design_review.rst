@@ -58,7 +58,13 @@ counted the route guides across the band and the channel mouths.
 W1 to W4 were found in release 1.5.1 by the diagnosis of release 1.5's
 equivalence check, which compared each synthesis with each layout and counted
 the inner nets that the netlists share by function, and by the further routing
-attempts for bank 6 (run record "Release 1.5.1: release 1.5 signed off").
+attempts for bank 6 (run record "Release 1.5.1: release 1.5 signed off"). X1
+to X9 were found by a review of that change with the commits, the documents
+and the built netlists in hand. It built the ECO synthesis again without the
+clock gate enables and ran the project's and sign-off's equivalence on it,
+repeated every share of the lane comparison, copied a wire between two held
+nets to see what the whole-layout check judges, and probed the pin and wire
+geometry around bank 6's enable in release 1.4's layout.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +554,7 @@ attempts for bank 6 (run record "Release 1.5.1: release 1.5 signed off").
        data wire with the register in c21 and with M5 allowed. A route that
        keeps the old wire and adds only the branch was not tried.
      - low
-     - Bank 6 stays unobserved.
+     - Bank 6 stays unobserved. Release 1.5.1 tried the kept wire (W4).
      - listed as open in the README
    * - U13
      - The capture results in the build folder came from an earlier map with
@@ -561,8 +567,9 @@ attempts for bank 6 (run record "Release 1.5.1: release 1.5 signed off").
      - Sign-off's equivalence of release 1.5 leaves 115 multiplier registers
        of lane 1 undecided. No multiplier cell changed between the releases.
      - medium
-     - The check is pending with a tool reason, and the project's equivalence
-       check of the final netlist against the patched RTL stands in.
+     - The check was pending with a tool reason, and the project's equivalence
+       check of the final netlist against the patched RTL stood in. Release
+       1.5.1 found the cause and removed the row (W1).
      - ``make equiv_final ECO=eco2`` and its refusal
    * - U15
      - The configuration said that M5 loses wires of three nets, and the
@@ -698,3 +705,87 @@ attempts for bank 6 (run record "Release 1.5.1: release 1.5 signed off").
        and the stage fails on any violation. Opens (U9) are still found only
        by sign-off's routing check.
      - ``make eco_check_refuses_bad ECO=eco2``
+   * - W4
+     - Bank 6's enable, tried five more times: a branch from the kept wire,
+       the router's completion of the kept wires, a second pass up to M5, the
+       same with the M3 gap blocked, and a drawn first leg. Each left a short
+       or end-of-line fault, and the drawn leg shorts the clock gate's own CLK
+       pin. A detour of a neighbour's local M3 piece was not tried.
+     - low
+     - Bank 6 stays in ``signoff/pending`` under a key of the project's own.
+       The level lists it as unobserved, and the capture check fails if
+       another bank is left out.
+     - ``make check_capture check_capture_map_refuses_bad ECO=eco2``
+   * - X1
+     - The run record and commit messages named the ECO synthesis proved and
+       release 1.5 signed off before the own checks had run, and cited no
+       whole sign-off run of the level. ``runs/signoff.csv`` still held
+       release 1.5's ``synth_cells``.
+     - medium
+     - The record cites the whole sign-off and own checks of the level, and
+       the clean-checkout run renews ``runs/signoff.csv``.
+     - ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+   * - X2
+     - The whole-layout check names opens and dead ends of wiring in its log
+       only, and the stage tested only its report.
+     - medium
+     - The stage also fails on that log message, and the refusal removes a
+       wire segment of a changed net.
+     - ``make eco_check_refuses_bad ECO=eco2``
+   * - X3
+     - The refusal of the ECO synthesis's proof fed release 1.4's whole
+       netlist, which differs in 45 registers, not the fault that W2 fixes,
+       and it passed on any verdict, also on no answer. Built without
+       ``--enables``, the ECO synthesis fails the project's equivalence at
+       the payload gate and sign-off's with 40 registers.
+     - medium
+     - The refusal builds the ECO synthesis without ``--enables`` and
+       requires NOT-EQUIVALENT, as the final netlist's refusal now does.
+     - ``make equiv_eco_synth_refuses_bad ECO=eco2``
+   * - X4
+     - The review table, the README and the specification still said that
+       a kept-wire route was not tried and that the equivalence row was
+       pending, and the table announced W4 before it had a row.
+     - low
+     - The texts were corrected and W4 added.
+     - none needed
+   * - X5
+     - The bank 6 record said every neighbour has M6 and M7 wire (``net3605``
+       has M6 only), listed a track below the ENA pin, argued only the east
+       side, and did not say that a routed try would have raised the
+       ``nets_rerouted`` bound to 53. A local detour of a neighbour's M3
+       piece, which keeps its frozen wire, was not considered.
+     - low
+     - The record was corrected, gives the west side and the bound, and
+       names the detour as not tried.
+     - none needed
+   * - X6
+     - The settings of the bank 6 tries, the run of the shares of release
+       1.5's synthesis against release 1.4's, and the configuration of the
+       64 s equivalence run were not named.
+     - low
+     - The record names the settings and the command. Tries 2 and 5 and the
+       scratch configuration were not kept, as it says.
+     - none needed
+   * - X7
+     - The ECO synthesis is right only if release 1.4's synthesized netlist
+       is the one its layout was built from, and nothing held it to that.
+     - low
+     - ``ECO_BASE_SYNTH_SHA256`` holds the netlist's sha256, and the ECO
+       synthesis stops on any other.
+     - ``make eco_synth ECO=eco2``
+   * - X8
+     - The run record quoted a message code of the router, the branch
+       settings were not documented, and ``ECO_BRANCH_MAX_LAYER`` had no
+       default.
+     - low
+     - The record says it in words, ``flow/eco.mk`` documents the settings
+       and takes ``ECO_MAX_LAYER`` as the default.
+     - none needed
+   * - X9
+     - The capture check printed bank 6 as not observed but would have passed
+       a map that loses another bank.
+     - low
+     - The level lists its unobserved banks (``CAPTURE_UNOBSERVED``), and the
+       check fails on any other.
+     - ``make check_capture_map_refuses_bad ECO=eco2``

@@ -1522,7 +1522,8 @@ Bank 6 is not observed. Its enable net joins two abutting cells under the
 tightest routing of the block (cluster c21's region), and no branch of it
 routes with the other wires held: the router found the pins walled in or left
 an end-of-line fault against the read data wires of bank 2 with registers in
-c28, c21 and, through an exclusive OR with bank 7, c27.
+c28, c21 and, through an exclusive OR with bank 7, c27. Release 1.5.1 gives
+the later tries.
 
 The observed faults are the stuck-at faults of the enable net, of the OR gate
 that makes it and of the chip-enable branch from its register to that gate,
@@ -1560,6 +1561,18 @@ of the five ring registers and of the payload clock gate's enable (25 gates).
 The ECO synthesis is proved equal to the patched RTL, and the final netlist is
 proved equal to the patched RTL and to the ECO synthesis. The fresh synthesis
 remains the source of the changed cones and of the spare map.
+
+Bank 6
+------
+
+Bank 6's enable stays unobserved. Every M2 track out of its clock gate's ENA
+pin is closed within a few tracks: toward the east by the gate's own M2
+obstruction, by its CLK pin and by M3 tracks of neighbouring nets whose wire
+reaches M6 or M7, and toward the west under M3 tracks that are taken. Five
+further tries, with the old wire kept and a branch routed from it, up to M5,
+with a blocked gap and with a drawn first leg, left a fault each. The level
+lists bank 6 as its one unobserved bank, so the capture check fails if a
+second bank loses its observation.
 
 Release 1.6
 ===========

@@ -53,8 +53,9 @@ multiplier share 18.7 to 36.1% of their inner nets with the layout, against
 96.1 to 98.9% for ``*_low_high`` and 96.6 to 100% for every other word of the
 lane. The two netlists part right behind the partial products, so the
 undecided words are those whose adder trees synthesis redrew. Release 1.5's
-synthesis against release 1.4's synthesis gives the same shares, so the
-redraw is synthesis's, before any layout step. Flat synthesis maps the whole
+synthesis against release 1.4's synthesis (``scripts/lane_matches.py
+build/tuloma_fft/synth.v build/tuloma_fft_eco2/synth.v``) gives the same
+shares, so the redraw is synthesis's, before any layout step. Flat synthesis maps the whole
 design in one step whose result depends on the order of the gates (run
 record "Synthesis repeat trial"), and the ring node's patch changed that
 order.
@@ -88,28 +89,32 @@ enable the patch narrows to writable addresses, keeps its old enable, as in
 the second scratch run, where the 40 write address and data registers behind
 that gate differ.
 
-Two own checks prove the ECO synthesis: ``make equiv_eco_synth ECO=eco2``
+Two own checks prove the ECO synthesis. ``make equiv_eco_synth ECO=eco2``
 proves it equal to the patched RTL (EQUIVALENT), and
-``equiv_eco_synth_refuses_bad`` sees the same check refuse release 1.4's
-synthesized netlist. ``make equiv_final ECO=eco2`` still proves the final
-netlist equal to the patched RTL, and sign-off's ``rtl`` check still compares
-the final netlist with the patched RTL. ``[[retimed]]`` and ``[[inserted]]``
-are as in release 1.5: the five observation registers, which the layout adds,
-are the only inserted registers. With the ECO synthesis, ``--only equiv`` on
-release 1.5's layout passed 6 of 6 items in 64 s, and
+``equiv_eco_synth_refuses_bad`` builds it again without ``--enables`` and sees
+the same check give NOT-EQUIVALENT at the payload gate. ``make equiv_final
+ECO=eco2`` still proves the final netlist equal to the patched RTL, and
+sign-off's ``rtl`` check still compares the final netlist with the patched
+RTL. ``[[retimed]]`` and ``[[inserted]]`` are as in release 1.5: the five
+observation registers, which the layout adds, are the only inserted
+registers. A scratch configuration with the ECO synthesis passed
+``--only equiv`` on release 1.5's layout with 6 of 6 items in 64 s, and
 ``scripts/lane_matches.py`` finds every lane of the ECO synthesis at 99.9 to
-100% against the final netlist.
+100% against the final netlist. The ECO synthesis starts from release 1.4's
+synthesized netlist only if that has the recorded sha256 (``e54e7ea4...``,
+``ECO_BASE_SYNTH_SHA256``), since the layout was built from it.
 
 Whole-layout wiring check
 -------------------------
 
 The route stage now checks the spliced layout as a whole with the router's
 DRC check (``flow/eco_check.tcl``), every net that the fix leaves alone held
-as special wiring, and fails on any violation. On release 1.5 it reports 0
-violations in 1.7 s. ``make eco_check_refuses_bad ECO=eco2`` copies one M2
-segment of a held net onto a changed net and sees the check report a short
-and two end-of-line faults. Opens are still found only by sign-off's routing
-check.
+as special wiring, and fails on any violation in its report and on opens or
+dead ends of wiring, which the check names in its log only. On release 1.5 it
+reports 0 violations and no open in 1.7 s. ``make eco_check_refuses_bad
+ECO=eco2`` sees it refuse two copies of the spliced layout: one with an M2
+segment of a held net copied onto a changed net (a short and two end-of-line
+faults), and one with a wire segment of a changed net removed (opens).
 
 Bank 6
 ------
@@ -118,27 +123,27 @@ Bank 6's enable ``_012877_`` runs on M2 at y = 85.743 um from the Y pin of
 ``_050967_`` (x = 117.423 um) to the ENA pin of its clock gate (x = 118.071
 um). Every M3 track over that wire is taken, and the M2 track is closed by
 ``net4852`` at x = 117.297 um on the west and by an M2 jog of ``_010651_`` (bank
-2 read data) at x = 118.197 um on the east. The other M2 tracks out of the ENA
-pin are closed as well:
+2 read data) at x = 118.197 um on the east. The ENA pin (M1, y = 85.661 to
+85.790 um) has three more M2 tracks. Toward the west they end after at most
+0.15 um against the M2 wires of ``_010666_`` (y = 85.671 um), ``_010718_``
+(85.707 um) and ``net1722`` (85.779 um), under M3 tracks that are taken.
+Toward the east:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - M2 track (um)
-     - What closes it
-   * - y = 85.635
-     - ``net3598``
+     - What closes it toward the east
    * - y = 85.671
      - the clock gate's own M2 obstruction at x = 118.286 um; the M3 tracks
-       that it reaches (x = 118.089 to 118.233 um) carry ``net3605``,
-       ``_010654_``, ``_004975_`` and ``_010651_``, long nets with M6 and M7
-       wire
+       that it reaches (x = 118.089 to 118.233 um) carry ``net3605`` (wire up
+       to M6), ``_010654_``, ``_004975_`` and ``_010651_`` (up to M7)
    * - y = 85.707
      - free only up to x = 118.219 um, where the clock gate's own CLK pin
        (M2, net ``sram_clock_6``) lies on it
    * - y = 85.779
-     - ``scan_enable_1_6``
+     - ``scan_enable_1_6`` from x = 118.125 um
 
 Five tries were made beside release 1.5's four, each with
 ``spare_c27_xor0`` as the exclusive OR of banks 6 and 7 in front of bank 7's
@@ -152,11 +157,15 @@ were::
    pin spare_c27_xor0 Y - eco2_observe_67
    pin spare_c27_dff0 D spare_c27_low eco2_observe_67
 
-Tries 1, 3 and 4 run with the stage's branch settings (``ECO_BRANCH_NETS``,
-``ECO_BRANCH_MAX_LAYER``, ``ECO_BRANCH_BLOCKAGES``): a branch net keeps its
+With ``_012877_`` and ``eco2_observe_67`` the map would change 53 nets, so a
+try that routed would have raised the ``nets_rerouted`` goal from 51 to 53.
+Tries 1, 3 and 4 run with the stage's branch settings: a branch net keeps its
 release wire, and a scratch net joins its new pins and its nearest old pin in
-a second routing pass, with the old wire held as that net's own. Tries 2 and
-5 were scratch sessions.
+a second routing pass, with the old wire held as that net's own. Try 1 named
+the 21 nets of the map that gain pins and lose none in ``ECO_BRANCH_NETS`` on
+M2 to M4, try 3 named ``_012877_`` with ``ECO_BRANCH_MAX_LAYER = M5``, and try
+4 added an M3 box over the gap at x = 118.197 um in ``ECO_BRANCH_BLOCKAGES``.
+Tries 2 and 5 were scratch sessions, whose files were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +174,7 @@ a second routing pass, with the old wire held as that net's own. Tries 2 and
    * - Try
      - Result
    * - 1: every net that only gains pins (21) keeps its wire, M2 to M4
-     - ENA walled in (DRT-9911). The branch shorts ``net3605`` on M3 at
+     - The router found ENA walled in. The branch shorts ``net3605`` on M3 at
        (118.080, 85.675) to (118.098, 85.721). ``_012438_``'s branch leaves an
        end-of-line fault against ``_046081_`` on M2 at (40.865, 91.440).
    * - 2: the router completes the 21 nets from their loaded wires
@@ -192,8 +201,14 @@ Tries 3 to 5 were judged by the whole-layout check, so the scratch nets'
 false faults at the old pin do not count there. An M2 leg that stops clear of
 the CLK pin reaches only the M3 tracks at x = 118.089, 118.125 and 118.161 um,
 which ``net3605``, ``_010654_`` and ``_004975_`` hold. A cell pin can't move in
-a metal fix, and each neighbour on those tracks has M6 and M7 wire, which the
-frozen layers keep. Bank 6 therefore stays unobserved, and its row stays in
-``signoff/pending`` under the key ``check_capture_eco2_bank6`` with 7 of 8
-enables observed. The stage without branch nets rebuilds release 1.5 to the
-final DEF ``a549cae8...``.
+a metal fix. Rerouting one of those neighbours whole would move its M6 (and
+M7) wire, which the frozen layers keep. A detour of only its local M3 piece
+on M2 to M5, which would leave its upper wire and V5 in place, was not tried:
+the stage routes between pins, and such a piece ends in wire on both sides.
+Bank 6 therefore stays unobserved, and its row stays in ``signoff/pending``
+under the key ``check_capture_eco2_bank6`` with 7 of 8 enables observed. The
+level lists bank 6 as unobserved (``CAPTURE_UNOBSERVED`` in
+``eco/eco2/settings.mk``), and the capture check fails if any other bank is
+left out (``check_capture_map_refuses_bad``, a map without bank 7's
+register). The stage without branch nets rebuilds release 1.5 to the final
+DEF ``a549cae8...``.
