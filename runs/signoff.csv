@@ -47,7 +47,7 @@ tuloma_fft_eco2,max_delays_ns,0.909
 tuloma_fft_eco2,period_ns,0.909
 tuloma_fft_eco2,power_mw,44.2555
 tuloma_fft_eco2,setup_slack_ns,0.02051
-tuloma_fft_eco2,synth_cells,45031
+tuloma_fft_eco2,synth_cells,45290
 tuloma_fft_eco2,timed_endpoints,42820
 tuloma_fft_eco2,wire_length_um,553944
 tuloma_fft_square,bench_compute4096_cycles,6232
