@@ -212,3 +212,111 @@ level lists bank 6 as unobserved (``CAPTURE_UNOBSERVED`` in
 left out (``check_capture_map_refuses_bad``, a map without bank 7's
 register). The stage without branch nets rebuilds release 1.5 to the final
 DEF ``a549cae8...``.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of ``7403b91``
+with an empty HOME and build folder, and rebuilt every level from the sources
+in 2 hours 12 minutes; the memory in use, sampled every 30 s, peaked at 26 GB.
+It shared its sign-off lock with an earlier clean run of ``80e575f``, which
+had given SIGNOFF PASS for releases 1.4 and 1.6 and was stopped before the
+metal fix's level, once the review's checks were in (X1 to X9). The record
+(``runs/signoff_clean_checkout.txt``, by ``make signoff_excerpt``)::
+
+   SIGNOFF PASS tuloma_fft: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tuloma_fft_square: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tuloma_fft_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every own check group of the three levels passed, and ``make`` ended with exit
+0. The final DEFs are ``8f3a9429...``, ``0c254cb5...`` and ``a549cae8...``, and
+the ECO synthesis is ``3bb26224...``, byte for byte the working build's. The
+metal fix's own checks gave, among the rest::
+
+   Verdict: EQUIVALENT (exit 0)          equiv_final
+   PASS the equivalence check refuses the release's final netlist without the fix
+   Verdict: EQUIVALENT (exit 0)          equiv_eco_synth
+   PASS the equivalence check refuses the ECO synthesis without the clock gate enables
+   PASS the whole-layout check refuses a short (3 violations) and an open
+   PASS 9 of 45 layers differ, masks to remake: M1 V1 M2 V2 M3 V3 M4 V4 M5
+   PASS capture: 280 checks, 5 observation registers, 21 captures
+   PASS check_capture refuses a map that leaves bank 7 unobserved
+
+The run renewed ``synth_cells`` of ``tuloma_fft_eco2`` in ``runs/signoff.csv``
+(45,290) and no other figure. With that file, ``signoff run
+signoff/tuloma_fft_eco2.toml --release`` in the project folder, on the working
+build whose final DEF and ECO synthesis are byte for byte those of the clean
+clone, gave::
+
+   PASS  equiv        6 of 6 items passed, 838 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tuloma_fft_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Before it, ``make signoff_level ECO=eco2`` on the working build of
+``96ef3f5`` had given SIGNOFF PASS with 30 checks passed and no failed own
+check. ``make handoff ECO=eco2`` collected 21 views, the mask list and the
+spare list among them.
+
+Before and after
+----------------
+
+Release 1.5 from its run record, release 1.5.1 from the clean-checkout run
+above and the release bars on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5
+     - Release 1.5.1
+   * - ``equiv``
+     - FAIL, 115 lane-1 registers undecided (2,552 s at four times the time)
+     - PASS, 6 of 6 items
+   * - Netlist that ``equiv`` compares (``synth_cells``)
+     - fresh synthesis, 45,031 cells
+     - ECO synthesis, 45,290 cells
+   * - Verdict of the level
+     - SIGNOFF FAIL, 28 passed; release bars FAIL
+     - SIGNOFF PASS, 28 passed on the clean clone; release bars PASS, 30
+       passed
+   * - Rows in ``signoff/pending``
+     - ``equiv`` ('tool:') and bank 6
+     - bank 6 only, a row of the project's own
+   * - Final DEF
+     - ``a549cae8...``
+     - ``a549cae8...``
+   * - Setup ``func`` SS, TT, FF (ps)
+     - +20.5, +81.6, +112.8
+     - +20.5, +81.6, +112.8
+   * - Hold SS, TT, FF (ps)
+     - +19.3, +12.4, +8.0
+     - +19.3, +12.4, +8.0
+   * - Setup ``shift`` SS, TT, FF (ps)
+     - +513.7, +648.2, +720.3
+     - +513.7, +648.2, +720.3
+   * - ``power_mw``, IR drop
+     - 44.26, 1.78%
+     - 44.26, 1.78%
+   * - Cells added, moved, removed, resized; nets rerouted
+     - 0, 0, 0, 0; 49
+     - 0, 0, 0, 0; 49
+   * - SRAM clock gate enables observed
+     - 7 of 8
+     - 7 of 8
+   * - Own checks of the metal fix
+     - final equivalence, mask list, capture, spare map
+     - also the ECO synthesis's equivalence and its refusal, the
+       whole-layout wiring check's refusal and the capture map's refusal
+
+What was not run
+----------------
+
+Bank 6 is still not observed, and a detour of a neighbour's local M3 piece,
+which keeps its frozen wire, was not tried. Tries 2 and 5 ran in scratch
+sessions whose files were not kept, and the scratch configuration of the
+first 64 s equivalence run was not committed (the committed configuration
+differs from it only in the ECO synthesis's path, whose netlist is byte for
+byte the same). The release bars ran on the working build, not on the clean
+clone's, with the same final DEF and ECO synthesis. The whole-layout wiring
+check reads the router's DRC rules, not sign-off's deck.

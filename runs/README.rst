@@ -308,6 +308,19 @@ sign-off report where sign-off ran.
      - 8,260.2
      - SIGNOFF PASS, release bars, ``power_mw`` 44.29, utilization 52.75%,
        36 spare clusters
+   * - Release 1.5.1: release 1.5 signed off
+     - ``7403b91``, layout of ``29e594e`` unchanged (final DEF ``a549cae8...``)
+     - die 153.9 x 246.24
+     - scratch equivalence runs, whole sign-off and own checks, five routing
+       tries at bank 6, ``make signoff`` of every level on a clean checkout
+     - +20.5
+     - 0
+     - +8.0
+     - none (held-wire route of 49 nets)
+     - 0
+     - 8,256.2
+     - SIGNOFF PASS against the ECO synthesis, release bars, every level
+       signed off in one clean ``make signoff``; bank 6 still unobserved
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
