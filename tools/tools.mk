@@ -46,6 +46,10 @@ define run_equiv
 	tail -3 $(LOGS)/5_equiv.log
 endef
 
+# the verdict line of an equivalence log ($(1)), and whether it found a difference
+equiv_verdict = grep 'Verdict' $(1) | cut -c1-120
+equiv_refused = grep -q 'Verdict: NOT-EQUIVALENT' $(1)
+
 # versions
 tool_versions:
 	@gatesyn --version | head -1
