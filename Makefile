@@ -236,9 +236,9 @@ define equiv_refuses
 	if $(MAKE) --no-print-directory equiv_final -o $(BUILD)/6_final.def EQUIV_FINAL_NETLIST=$(1) \
 	  EQUIV_DIR=$(EQUIV_DIR)_$(2) LOGS=$(LOGS)/$(2) > $(LOGS)/$(2).log 2>&1; then \
 	  echo "FAIL the equivalence check passed $(3)"; exit 1; fi
-	grep -q 'Verdict: NOT-EQUIVALENT' $(LOGS)/$(2)/5_equiv.log \
+	$(call equiv_refused,$(LOGS)/$(2)/5_equiv.log) \
 	  || { echo "FAIL the equivalence check failed for another reason"; tail -5 $(LOGS)/$(2).log; exit 1; }
-	grep 'Verdict' $(LOGS)/$(2)/5_equiv.log | cut -c1-120
+	$(call equiv_verdict,$(LOGS)/$(2)/5_equiv.log)
 	@echo "PASS the equivalence check refuses $(3)"
 endef
 
