@@ -2,10 +2,10 @@ Release 1.5.1: release 1.5 signed off
 =====================================
 
 Release 1.5.1 is release 1.5 with the netlist that sign-off's equivalence
-check reads made by an ECO synthesis, and with the enable of bank 6's SRAM
-clock gate observed by scan. The level stays ``tuloma_fft_eco2``, with
-release 1.5's function and ``ID`` 0x7F0F0102, and the fix stays metal-only
-against release 1.4's final layout.
+check reads made by an ECO synthesis. The level stays ``tuloma_fft_eco2``,
+with release 1.5's function, ``ID`` 0x7F0F0102 and layout, and the fix stays
+metal-only against release 1.4's final layout. The enable of bank 6's SRAM
+clock gate was tried five more times and stays unobserved.
 
 Undecided lane 1
 ----------------
@@ -35,8 +35,7 @@ release 1.4's synthesis proves every lane against the fixed layout. The cause
 is the fresh synthesis. ``points.txt`` lists bits 5 to 14 of three byte
 products of each of lane 1's four multipliers (``*_low_low``,
 ``*_high_low`` and ``*_high_high``). Both netlists build these products as
-trees of full adders of similar size (about 125 to 140 cells a bit), but in
-different groupings. ``scripts/lane_matches.py`` simulates both netlists on
+trees of full adders, but in different groupings. ``scripts/lane_matches.py`` simulates both netlists on
 the same random words and counts the inner nets of a cone whose function (or
 its complement) the other netlist also has, which are the points where an
 equivalence check can cut its proof::
@@ -55,10 +54,10 @@ lane. The two netlists part right behind the partial products, so the
 undecided words are those whose adder trees synthesis redrew. Release 1.5's
 synthesis against release 1.4's synthesis (``scripts/lane_matches.py
 build/tuloma_fft/synth.v build/tuloma_fft_eco2/synth.v``) gives the same
-shares, so the redraw is synthesis's, before any layout step. Flat synthesis maps the whole
-design in one step whose result depends on the order of the gates (run
-record "Synthesis repeat trial"), and the ring node's patch changed that
-order.
+shares, so the redraw is synthesis's, before any layout step. Flat
+synthesis maps the whole design in one step whose result depends on the order
+of the gates, and an edit of the ring node alone redraws the lanes (run record
+"Synthesis repeat trial").
 
 ECO synthesis
 -------------
@@ -147,7 +146,7 @@ Toward the east:
 
 Five tries were made beside release 1.5's four, each with
 ``spare_c27_xor0`` as the exclusive OR of banks 6 and 7 in front of bank 7's
-register ``spare_c27_dff0`` (53 changed nets), so that the register, its clock
+register ``spare_c27_dff0``, so that the register, its clock
 leaf and its chain place stay those of bank 7. The map lines of these tries
 were::
 
