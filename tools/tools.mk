@@ -4,6 +4,13 @@ define run_synth
 	DESIGN_TOP=$(DESIGN_NAME) SYNTH_DIR=$(abspath $(BUILD)) SYNTH_SDC=$(SDC_FUNC) \
 	RTL_FILES="$(RTL_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	$(call check_synth_log,$(LOGS)/1_synth.log)
+endef
+
+# Synthesis only warns about a constraint line that it cannot run (such as a source whose file is missing), so the
+# log is searched for that warning.
+define check_synth_log
+	@if grep -E '\[SDC-002\]' $(1); then echo "$(1): a constraint line did not run"; exit 1; fi
 endef
 
 # place and route
