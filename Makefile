@@ -25,6 +25,14 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FUNC := constraints/$(BLOCK_NAME).func.sdc
 SDC_SHIFT := constraints/$(BLOCK_NAME).shift.sdc
 
+# drivers and loads of the abutting ports (constraints/abutment), which both modes source from ABUTMENT_PORTS
+# Sign-off, the hand-off and every check read the level's derived file. The stages read STAGE_ABUTMENT_PORTS, which
+# is the derived file too unless a released level keeps the figures that its layout was built with.
+export ABUTMENT_PORTS
+STAGE_ABUTMENT_PORTS ?= $(ABUTMENT_PORTS)
+STAGE_TARGETS = $(addprefix $(BUILD)/,synth.v 2_floorplan.def 3_place.def 4_cts.def 5_route.def 6_final.def)
+$(STAGE_TARGETS): ABUTMENT_PORTS = $(STAGE_ABUTMENT_PORTS)
+
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # the reference needs the kit cells that the RTL instantiates, besides the flops (the revision ties are RVT)
 EQUIV_CELLS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz) \
@@ -33,7 +41,7 @@ EQUIV_MACRO = $(LIB_DIR)/fakeram_256x128.lib
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(EQUIV_MACRO)
 EQUIV_DIR = $(realpath build)/$(SIGNOFF_NAME)/equiv
 
-.PHONY: all sources synth floorplan place cts route final gds image floorplan_image route_probe signoff signoff_level signoff_excerpt signoff_excerpt_refuses_bad equiv repeat_trial early check_floorplan ci clean versions tools_used FORCE
+.PHONY: all sources synth synth_refuses_bad floorplan place cts route final gds image floorplan_image route_probe signoff signoff_level signoff_excerpt signoff_excerpt_refuses_bad equiv repeat_trial early check_floorplan ci clean versions tools_used FORCE
 all: place
 
 # Each stage has a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when that hash
@@ -44,12 +52,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FUNC) flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(BUILD)/2_floorplan.def $(SDC_FUNC) flow/kit.tcl tools/pnr_settings.tcl flow/place.tcl flow/ports.tcl flow/units.tcl flow/scan_stitch.tcl flow/spares.tcl
-CTS_INPUTS = $(BUILD)/3_place.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/cts.tcl
-ROUTE_INPUTS = $(BUILD)/4_cts.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/route.tcl
-FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/final.tcl flow/final_reports.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) $(STAGE_ABUTMENT_PORTS) tools/synth.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FUNC) $(STAGE_ABUTMENT_PORTS) flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS = $(BUILD)/2_floorplan.def $(SDC_FUNC) $(STAGE_ABUTMENT_PORTS) flow/kit.tcl tools/pnr_settings.tcl flow/place.tcl flow/ports.tcl flow/units.tcl flow/scan_stitch.tcl flow/spares.tcl
+CTS_INPUTS = $(BUILD)/3_place.def $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_ABUTMENT_PORTS) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/cts.tcl
+ROUTE_INPUTS = $(BUILD)/4_cts.def $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_ABUTMENT_PORTS) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/route.tcl
+FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_ABUTMENT_PORTS) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl flow/final.tcl flow/final_reports.tcl
 TIMING_ENV = CORNERS="$(CORNERS)" SDC_SHIFT=$(SDC_SHIFT)
 
 # synthesis
@@ -60,6 +68,15 @@ $(BUILD)/synth.v: $(BUILD)/1_synth.stamp
 	$(run_synth)
 
 synth: $(BUILD)/synth.v
+
+# Synthesis must stop on a constraint line that does not run, here an abutment file that sources a missing file.
+SYNTH_BAD = $(BUILD)_synth_bad
+synth_refuses_bad:
+	rm -rf $(SYNTH_BAD)
+	@if $(MAKE) --no-print-directory synth BUILD=$(SYNTH_BAD) STAGE_ABUTMENT_PORTS=tests/cases/abutment_missing.sdc \
+	  > $(SYNTH_BAD).log 2>&1; then echo "FAIL synthesis passed a constraint line that did not run"; exit 1; fi
+	@grep 'a constraint line did not run' $(SYNTH_BAD).log || { tail -5 $(SYNTH_BAD).log; exit 1; }
+	@echo "PASS synthesis refuses a constraint line that does not run"
 
 ifeq ($(ECO),)
 # floorplan, pins, taps, power grid and scan flops
@@ -206,7 +223,7 @@ signoff_level: $(BUILD)/6_final.gds $(SIGNOFF_SYNTH)
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/6_final.v || echo checks >> $(BUILD)/own_checks.failed
 	$(MAKE) check_floorplan floorplan_image PLACED_DEF=$(BUILD)/6_final.def || echo check_floorplan >> $(BUILD)/own_checks.failed
 	$(MAKE) worst_paths port_paths paths_refuse_bad || echo paths >> $(BUILD)/own_checks.failed
-	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
+	$(MAKE) views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment_ports check_abutment check_column checks_views_refuse_bad \
 	  || echo views >> $(BUILD)/own_checks.failed
 ifeq ($(ECO_KIND),metal)
 	$(MAKE) equiv_final equiv_final_refuses_bad equiv_eco_synth equiv_eco_synth_refuses_bad eco_check_refuses_bad mask_list mask_list_refuses_bad \

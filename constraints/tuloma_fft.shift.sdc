@@ -31,10 +31,12 @@ set south_outputs [get_ports {timebase_out[*] ring_out_valid ring_out_data[*]}]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $west_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $east_inputs
-set_driving_cell -lib_cell SDFHx2_ASAP7_75t_L -pin QN $north_inputs
 set_load 10 $west_outputs
 set_load 10 $east_outputs
-set_load 0.5 $south_outputs
+# The abutting instances drive the north inputs and load the south outputs. The file that ABUTMENT_PORTS names gives
+# the port buffer that drives each north input and the north input net that each south output loads, derived for
+# each level from its own layout (specification, Release 1.7, Abutting ports).
+source $::env(ABUTMENT_PORTS)
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]

@@ -85,7 +85,7 @@ eco_check_refuses_bad: $(BUILD)/5_route.def
 	@if $(call wiring_clean,$(LOGS)/eco_check_open.log) > /dev/null; then echo "FAIL the whole-layout check passed an open"; exit 1; fi
 	@echo "PASS the whole-layout check refuses a short ($$(grep -c '^violation' $(ECO_CHECK_BAD)/short/5_2_eco_route_drc.rpt) violations) and an open"
 
-ECO_FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl \
+ECO_FINAL_INPUTS = $(BUILD)/5_route.def $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_ABUTMENT_PORTS) flow/kit.tcl tools/pnr_settings.tcl flow/timing.tcl \
   flow/eco_final.tcl flow/final_reports.tcl
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_route.def FORCE
@@ -98,7 +98,7 @@ else
 # the change carried into the routed database
 # Besides the registers that the change adds, ECO_REGISTERS names changed registers whose new logic the cone
 # comparison finds only by chance, such as registers behind a wide decode (release 1.1: the ring node's read data).
-ECO_INPUTS = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.v $(BUILD)/synth.v $(SDC_FUNC) $(SDC_SHIFT) flow/kit.tcl \
+ECO_INPUTS = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.v $(BUILD)/synth.v $(SDC_FUNC) $(SDC_SHIFT) $(STAGE_ABUTMENT_PORTS) flow/kit.tcl \
   tools/pnr_settings.tcl flow/timing.tcl flow/eco.tcl flow/eco_edits.tcl scripts/eco_cones.py
 
 $(BUILD)/5_route.stamp: $(BASE_BUILD)/6_final.odb $(BUILD)/synth.v FORCE

@@ -6,9 +6,12 @@ source [file dirname [info script]]/timing_common.tcl
 require_inputs $views/${design}_$corner.lib $views/${design}_$corner.arrival $::env(NETLIST) $::env(BLOCK_SDC)
 file mkdir $out
 
-# kit flops for the north drivers, and the block's model
+# kit buffers and flops for the north drivers, and the block's model
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+foreach vt {LVT SLVT RVT} {
+  read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_*.lib.gz]] 0]
+}
 read_liberty $views/${design}_$corner.lib
 
 # column of two instances
@@ -58,7 +61,8 @@ while {[gets $file line] >= 0} {
   if {[regexp {^(create_clock|set_clock_uncertainty)\s} $line]
       || ([regexp {^set_timing_derate\s} $line] && ![string match *get_lib_cells* $line])
       || [regexp {^set (north_inputs|south_outputs)\s} $line]
-      || [regexp {^set_(driving_cell|load)\s.*\$(north_inputs|south_outputs)$} $line]} {
+      || [regexp {^set_(driving_cell|load)\s.*\$(north_inputs|south_outputs)$} $line]
+      || [regexp {^source \$::env\(ABUTMENT_PORTS\)$} $line]} {
     eval $line
   } elseif {[regexp {^set_(input|output)_delay\s+\{\*\}\$(core|ring)_outside\s+-(max|min)\s+(\S+)\s+(\[get_ports .*\])$} \
       $line -> kind domain side value ports] && [regexp {get_ports \{?(timebase|ring_in|ring_out)_} $ports]} {

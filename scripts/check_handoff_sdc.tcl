@@ -1,5 +1,7 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set grade $::env(GRADE)
+set label "$mode $corner $grade"
 set side $::env(SIDE)
 set sdc $::env(SDC)
 set out $::env(OUT_DIR)
@@ -71,7 +73,7 @@ if {$side eq "handoff"} {
         append where " and [expr {[llength $numbers] - 5}] more"
       }
     }
-    puts "FAIL $mode $corner: $sdc: $fault$where"
+    puts "FAIL $label: $sdc: $fault$where"
   }
   if {[dict size $faults]} {
     exit 1
@@ -88,6 +90,16 @@ if {$side eq "project"} {
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# the grade's core period
+# The shift mode clocks the core from the tester, so only the functional mode carries the grade in its clock.
+if {$mode eq "func"} {
+  set period [get_property [get_clocks clk] period]
+  if {abs($period - $::env(GRADE_PERIOD)) > 0.001} {
+    puts [format "FAIL %s: clk has a period of %g ps, and the grade's is %s ps" $label $period $::env(GRADE_PERIOD)]
+    exit 1
+  }
+}
+
 # The project timing credits each output path with the clock path that its register shares with the reference
 # register, which a delay against the clock alone can't state. The worst slacks with that credit are only
 # reported, and both sides are compared without it.
@@ -100,13 +112,13 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
   lappend slacks "setup at $port" [get_property [get_ports $port] slack_max]
   lappend slacks "hold at $port" [get_property [get_ports $port] slack_min]
 }
-set record $out/handoff_sdc_${mode}_${corner}
+set record $out/handoff_sdc_${mode}_${corner}_$grade
 if {$side eq "project"} {
   set file [open $record.project w]
   puts $file $credited
   puts $file [join $slacks \n]
   close $file
-  puts "$mode $corner project: [expr {[llength $slacks] / 2}] slacks"
+  puts "$label project: [expr {[llength $slacks] / 2}] slacks"
   exit 0
 }
 
@@ -121,10 +133,10 @@ if {![file exists $record.project]} {
 set file [open $record.project]
 set project [lassign [split [string trim [read $file]] \n] project_credited]
 close $file
-puts [format "%s %s with reconvergence credit: worst setup %.2f ps, hold %.2f ps with the project constraints, %.2f ps and %.2f ps with the hand-off" \
-  $mode $corner {*}$project_credited {*}$credited]
+puts [format "%s with reconvergence credit: worst setup %.2f ps, hold %.2f ps with the project constraints, %.2f ps and %.2f ps with the hand-off" \
+  $label {*}$project_credited {*}$credited]
 if {[llength $project] != [llength $slacks]} {
-  puts "FAIL $mode $corner: [expr {[llength $project] / 2}] project slacks, [expr {[llength $slacks] / 2}] hand-off slacks"
+  puts "FAIL $label: [expr {[llength $project] / 2}] project slacks, [expr {[llength $slacks] / 2}] hand-off slacks"
   exit 1
 }
 set failures 0
@@ -132,12 +144,12 @@ set largest 0
 set largest_at ""
 foreach {what value} $slacks {what_project reference} $project {
   if {$what ne $what_project} {
-    puts "FAIL $mode $corner: $what against the project's $what_project"
+    puts "FAIL $label: $what against the project's $what_project"
     exit 1
   }
   if {$value eq $reference} continue
   if {![string is double -strict $value] || ![string is double -strict $reference]} {
-    puts "FAIL $mode $corner $what: project $reference, hand-off $value"
+    puts "FAIL $label $what: project $reference, hand-off $value"
     incr failures
     continue
   }
@@ -147,15 +159,15 @@ foreach {what value} $slacks {what_project reference} $project {
     set largest_at $what
   }
   if {$difference > $tolerance} {
-    puts [format "FAIL %s %s %s: project %.4f ps, hand-off %.4f ps" $mode $corner $what $reference $value]
+    puts [format "FAIL %s %s: project %.4f ps, hand-off %.4f ps" $label $what $reference $value]
     incr failures
   }
 }
-puts [format "%s %s without reconvergence credit: worst setup %.2f ps, hold %.2f ps, %d slacks, largest difference %.4f ps%s" $mode $corner \
+puts [format "%s without reconvergence credit: worst setup %.2f ps, hold %.2f ps, %d slacks, largest difference %.4f ps%s" $label \
   [lindex $slacks 1] [lindex $slacks 3] [expr {[llength $slacks] / 2}] $largest \
   [expr {$largest_at eq "" ? "" : " ($largest_at)"}]]
 if {$failures} {
-  puts "FAIL $mode $corner: $failures slacks differ from the project timing"
+  puts "FAIL $label: $failures slacks differ from the project timing"
   exit 1
 }
-puts "PASS $mode $corner"
+puts "PASS $label"

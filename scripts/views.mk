@@ -11,6 +11,7 @@ LIBERTY_VIEWS ?= $(VIEWS)
 HANDOFF_SDC_DIR ?= $(VIEWS)
 HANDOFF_SDC_MODES ?= $(VIEW_MODES)
 HANDOFF_SDC_CORNERS ?= $(VIEW_CORNERS)
+HANDOFF_SDC_GRADES ?= $(GRADES)
 PIN_ORDER ?= $(VIEWS)/$(DESIGN_NAME)_pin_order.txt
 PIN_ORDER_LEF ?= $(VIEWS)/$(DESIGN_NAME).lef
 ABUTMENT_SDC ?= $(SDC_FUNC)
@@ -24,17 +25,29 @@ define newline
 
 endef
 
+# speed grades of the hand-off constraints
+# Sign-off and the layout take the 1.1 GHz grade. The 1.0 GHz product takes the same constraints with the core clock
+# and the bounds of one core period at 1000 ps, and the same port budgets, which are absolute times.
+GRADES ?= 1100mhz 1000mhz
+SIGNOFF_GRADE = 1100mhz
+GRADE_PERIODS = 1100mhz=909 1000mhz=1000
+grade_period = $(patsubst $(1)=%,%,$(filter $(1)=%,$(GRADE_PERIODS)))
+
 # names of a mode's views
 # The functional views keep the plain names that the abutment check reads.
 view_name = $(DESIGN_NAME)$(if $(filter-out func,$(1)),_$(1))_$(2)
 views_sdc = $(if $(filter func,$(1)),$(VIEWS_SDC),$(VIEWS_SHIFT_SDC))
 project_sdc = $(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT))
+grade_sdc = $(if $(filter $(SIGNOFF_GRADE),$(2)),$(call project_sdc,$(1)),$(VIEWS)/$(BLOCK_NAME).$(1).$(2).sdc)
+handoff_sdc_name = $(DESIGN_NAME)_$(1)_$(2)_$(3).sdc
+GRADE_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach grade,$(filter-out $(SIGNOFF_GRADE),$(GRADES)),$(call grade_sdc,$(mode),$(grade))))
 
 VIEW_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_pin_order.txt \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival $(DESIGN_NAME)_$(mode)_$(corner).sdc))
+    $(call view_name,$(mode),$(corner)).lib $(call view_name,$(mode),$(corner)).arrival \
+    $(foreach grade,$(GRADES),$(call handoff_sdc_name,$(mode),$(corner),$(grade)))))
 
-.PHONY: views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment check_column checks_views_refuse_bad \
+.PHONY: views check_liberty_accuracy check_handoff_sdc check_pin_order check_abutment_ports check_abutment check_column checks_views_refuse_bad \
   handoff check_abstract check_abstract_refuses_bad spare_inventory spare_inventory_refuses_bad check_spare_inventory
 
 # abstract, pin order, and a timing view and hand-off constraints for each mode at each corner
@@ -46,13 +59,19 @@ views: $(addprefix $(VIEWS)/,$(filter-out %.lef %.arrival,$(VIEW_FILES)))
 	done
 	@ls $(VIEWS)
 
-$(VIEWS_SDC): $(SDC_FUNC)
+# The level's abutment file is written into the copy, so that its drivers leave it too.
+define views_sdc_copy
 	@mkdir -p $(VIEWS) $(LOGS)
-	grep -v '^set_driving_cell' $< > $@
+	sed -e '/^source $$::env(ABUTMENT_PORTS)$$/{r $(ABUTMENT_PORTS)' -e 'd}' $< | grep -v '^set_driving_cell' > $@
+	@grep -q '^set_load .*timebase_out' $@ || { echo "FAIL $@ lacks the south output loads of $(ABUTMENT_PORTS)"; exit 1; }
+	@if grep -q '^source .*ABUTMENT_PORTS' $@; then echo "FAIL $@ still sources the abutment file"; exit 1; fi
+endef
 
-$(VIEWS_SHIFT_SDC): $(SDC_SHIFT)
-	@mkdir -p $(VIEWS) $(LOGS)
-	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_SDC): $(SDC_FUNC) $(ABUTMENT_PORTS)
+	$(views_sdc_copy)
+
+$(VIEWS_SHIFT_SDC): $(SDC_SHIFT) $(ABUTMENT_PORTS)
+	$(views_sdc_copy)
 
 # the abstract comes with the slow functional view
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/6_final.odb $(VIEWS_SDC) flow/views.tcl
@@ -66,18 +85,23 @@ $(VIEWS)/$(DESIGN_NAME)_shift_%.lib: $(BUILD)/6_final.odb $(VIEWS_SHIFT_SDC) flo
 	VIEW_CORNER=$* VIEW_NAME=$(DESIGN_NAME)_shift_$* VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_SDC=$(abspath $(VIEWS_SHIFT_SDC)) \
 	  VIEWS_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef $(call run_pnr,flow/views.tcl,6_views_shift_$*)
 
-# hand-off constraints, with every clock reference resolved at the corner
-$(VIEWS)/$(DESIGN_NAME)_func_%.sdc: $(BUILD)/6_final.odb $(SDC_FUNC) scripts/handoff_sdc.tcl scripts/timing_common.tcl
-	@test -f $(SIGNOFF_PARASITICS)/$*.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$*.spef does not exist"; exit 1; }
-	@mkdir -p $(VIEWS) $(LOGS)
-	MODE=func CORNER=$* PROJECT_SDC=$(SDC_FUNC) HANDOFF_SDC=$(abspath $@) SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef \
-	  $(call run_pnr,scripts/handoff_sdc.tcl,6_handoff_sdc_func_$*)
+# project constraints of the other grades
+$(VIEWS)/$(BLOCK_NAME).%.sdc: scripts/grade_sdc.py $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(VIEWS)
+	python3 scripts/grade_sdc.py constraints/$(BLOCK_NAME).$(word 1,$(subst ., ,$*)).sdc \
+	  --period $(call grade_period,$(SIGNOFF_GRADE)) --grade-period $(call grade_period,$(word 2,$(subst ., ,$*))) -o $@
 
-$(VIEWS)/$(DESIGN_NAME)_shift_%.sdc: $(BUILD)/6_final.odb $(SDC_SHIFT) scripts/handoff_sdc.tcl scripts/timing_common.tcl
-	@test -f $(SIGNOFF_PARASITICS)/$*.spef || { echo "FAIL $(SIGNOFF_PARASITICS)/$*.spef does not exist"; exit 1; }
+# hand-off constraints of a mode, corner and grade (DESIGN_NAME_MODE_CORNER_GRADE.sdc), with every clock reference
+# resolved at the corner
+handoff_part = $(word $(1),$(subst _, ,$*))
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(ABUTMENT_PORTS) $(GRADE_SDCS) \
+  scripts/handoff_sdc.tcl scripts/timing_common.tcl
+	@test -f $(SIGNOFF_PARASITICS)/$(call handoff_part,2).spef \
+	  || { echo "FAIL $(SIGNOFF_PARASITICS)/$(call handoff_part,2).spef does not exist"; exit 1; }
 	@mkdir -p $(VIEWS) $(LOGS)
-	MODE=shift CORNER=$* PROJECT_SDC=$(SDC_SHIFT) HANDOFF_SDC=$(abspath $@) SPEF=$(abspath $(SIGNOFF_PARASITICS))/$*.spef \
-	  $(call run_pnr,scripts/handoff_sdc.tcl,6_handoff_sdc_shift_$*)
+	MODE=$(call handoff_part,1) CORNER=$(call handoff_part,2) GRADE=$(call handoff_part,3) \
+	  PROJECT_SDC=$(call grade_sdc,$(call handoff_part,1),$(call handoff_part,3)) HANDOFF_SDC=$(abspath $@) \
+	  SPEF=$(abspath $(SIGNOFF_PARASITICS))/$(call handoff_part,2).spef $(call run_pnr,scripts/handoff_sdc.tcl,6_handoff_sdc_$*)
 
 $(VIEWS)/$(DESIGN_NAME)_pin_order.txt: $(BUILD)/6_final.odb scripts/pin_order.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
@@ -121,31 +145,33 @@ check_liberty_accuracy: $(foreach mode,$(VIEW_MODES),$(call views_sdc,$(mode))) 
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL liberty accuracy"; exit 1; fi
 
-# the hand-off constraints alone against the project constraints, on the routed design
+# the hand-off constraints alone against the project constraints of their grade, on the routed design
 # The project side runs first and records its slacks, and the hand-off side compares.
-HANDOFF_SDC_CASES = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
-  $(mode):$(corner):$(call project_sdc,$(mode))))
+HANDOFF_SDC_CASES = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(foreach grade,$(HANDOFF_SDC_GRADES),\
+  $(mode):$(corner):$(grade):$(call grade_period,$(grade)):$(call grade_sdc,$(mode),$(grade)))))
 
-check_handoff_sdc:
+handoff_case = $(word 1,$(subst :, ,$(1)))_$(word 2,$(subst :, ,$(1)))_$(word 3,$(subst :, ,$(1)))
+
+check_handoff_sdc: $(GRADE_SDCS)
 	@mkdir -p $(CHECKS)
 	@for case in $(HANDOFF_SDC_CASES); do \
-	  IFS=: read -r mode corner project <<< "$$case"; \
+	  IFS=: read -r mode corner grade period project <<< "$$case"; \
 	  ( for side in project handoff; do \
 	      sdc=$$project; \
-	      if [ $$side = handoff ]; then sdc=$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$${mode}_$$corner.sdc; fi; \
-	      MODE=$$mode CORNER=$$corner SIDE=$$side SDC=$$sdc OUT_DIR=$(abspath $(CHECKS))/handoff_sdc \
-	        STAGE_DIR=$(abspath $(BUILD)) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
-	        $(PNR_TOOL) -threads 4 -exit scripts/check_handoff_sdc.tcl > $(CHECKS)/handoff_sdc_$${mode}_$${corner}_$$side.log 2>&1 \
-	        || break; \
+	      if [ $$side = handoff ]; then sdc=$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$${mode}_$${corner}_$$grade.sdc; fi; \
+	      MODE=$$mode CORNER=$$corner GRADE=$$grade GRADE_PERIOD=$$period SIDE=$$side SDC=$$sdc \
+	        OUT_DIR=$(abspath $(CHECKS))/handoff_sdc STAGE_DIR=$(abspath $(BUILD)) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+	        $(PNR_TOOL) -threads 4 -exit scripts/check_handoff_sdc.tcl \
+	        > $(CHECKS)/handoff_sdc_$${mode}_$${corner}_$${grade}_$$side.log 2>&1 || break; \
 	    done ) & \
 	  while [ $$(jobs -rp | wc -l) -ge $(VIEW_JOBS) ]; do wait -n; done; \
 	done; wait
-	$(foreach case,$(HANDOFF_SDC_CASES),$(call check_pnr_log,$(CHECKS)/handoff_sdc_$(word 1,$(subst :, ,$(case)))_$(word 2,$(subst :, ,$(case)))_handoff.log)$(newline))
+	$(foreach case,$(HANDOFF_SDC_CASES),$(call check_pnr_log,$(CHECKS)/handoff_sdc_$(call handoff_case,$(case))_handoff.log)$(newline))
 	@status=0; for case in $(HANDOFF_SDC_CASES); do \
-	  IFS=: read -r mode corner project <<< "$$case"; \
-	  log=$(CHECKS)/handoff_sdc_$${mode}_$${corner}_handoff.log; \
-	  grep -h -E '^(FAIL|Error)' $(CHECKS)/handoff_sdc_$${mode}_$${corner}_project.log | head -5 || true; \
-	  grep -E "^($$mode $$corner |FAIL|PASS|Error)" $$log | head -20 || true; \
+	  IFS=: read -r mode corner grade period project <<< "$$case"; \
+	  log=$(CHECKS)/handoff_sdc_$${mode}_$${corner}_$${grade}_handoff.log; \
+	  grep -h -E '^(FAIL|Error)' $(CHECKS)/handoff_sdc_$${mode}_$${corner}_$${grade}_project.log | head -5 || true; \
+	  grep -E "^($$mode $$corner $$grade |FAIL|PASS|Error)" $$log | head -20 || true; \
 	  tail -1 $$log | grep -q '^PASS' || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL hand-off constraints"; exit 1; fi
@@ -181,6 +207,15 @@ check_abstract_refuses_bad:
 	  echo "FAIL the abstract check passed a moved pin"; exit 1; fi
 	@grep -q '^FAIL the abstract differs' $(CHECKS)/bad/abstract.log || { tail -3 $(CHECKS)/bad/abstract.log; exit 1; }
 	@echo "PASS the abstract check refuses a moved pin"
+
+# the level's abutment constraints and sign-off entries against its own timing views and final netlist
+check_abutment_ports:
+	@mkdir -p $(CHECKS)
+	python3 scripts/abutment_ports.py --level $(SIGNOFF_NAME) --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def \
+	  --liberty $(foreach corner,SS TT FF,$(LIBERTY_VIEWS)/$(call view_name,func,$(corner)).lib) \
+	  --sdc $(ABUTMENT_PORTS) --toml $(ABUTMENT_TOML) --check \
+	  > $(CHECKS)/abutment_ports.log 2>&1 || { cat $(CHECKS)/abutment_ports.log; exit 1; }
+	@cat $(CHECKS)/abutment_ports.log
 
 # two instances abutted in a column, timed with the views
 check_abutment:
@@ -229,24 +264,31 @@ check_column: $(KIT_SEQUENTIAL_VIEWS)
 # of the abstract. The project constraints stand in for hand-off constraints that still source the sign-off SDC library.
 BAD := $(CHECKS)/bad
 checks_views_refuse_bad:
-	@mkdir -p $(BAD)/views $(BAD)/handoff_budget $(BAD)/handoff_sourced
+	@mkdir -p $(BAD)/views $(BAD)/handoff_budget $(BAD)/handoff_sourced $(BAD)/handoff_grade
 	cp $(VIEWS)/$(DESIGN_NAME)_SS.arrival $(BAD)/views/
 	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_SS.lib 'timebase_in[3]' setup_rising 20 \
 	  $(BAD)/views/$(DESIGN_NAME)_SS.lib
 	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_shift_SS.lib rst_n hold_rising 20 \
 	  $(BAD)/views/$(DESIGN_NAME)_shift_SS.lib
-	python3 tests/cases/shift_port_delay.py $(VIEWS)/$(DESIGN_NAME)_func_SS.sdc set_input_delay 'timebase_in[3]' max 20 \
-	  $(BAD)/handoff_budget/$(DESIGN_NAME)_func_SS.sdc
-	cp $(SDC_FUNC) $(BAD)/handoff_sourced/$(DESIGN_NAME)_func_SS.sdc
+	python3 tests/cases/shift_port_delay.py $(VIEWS)/$(call handoff_sdc_name,func,SS,1100mhz) set_input_delay 'timebase_in[3]' max 20 \
+	  $(BAD)/handoff_budget/$(call handoff_sdc_name,func,SS,1100mhz)
+	cp $(SDC_FUNC) $(BAD)/handoff_sourced/$(call handoff_sdc_name,func,SS,1100mhz)
+	sed 's/^create_clock -name clk -period 1000.0000 /create_clock -name clk -period 909.0000 /' \
+	  $(VIEWS)/$(call handoff_sdc_name,func,SS,1000mhz) > $(BAD)/handoff_grade/$(call handoff_sdc_name,func,SS,1000mhz)
+	grep -q -- '-period 909.0000 ' $(BAD)/handoff_grade/$(call handoff_sdc_name,func,SS,1000mhz)
+	sed '0,/^set_load [0-9.]* /s//set_load 0.5000 /' $(ABUTMENT_PORTS) > $(BAD)/abutment_ports.sdc
+	@if cmp -s $(ABUTMENT_PORTS) $(BAD)/abutment_ports.sdc; then echo "FAIL no load was changed"; exit 1; fi
 	python3 tests/cases/move_lef_pin.py $(VIEWS)/$(DESIGN_NAME).lef 'timebase_out[3]' 0.144 $(BAD)/$(DESIGN_NAME).lef
 	sed 's/^create_clock -name clk -period 909 /create_clock -name clk -period 350 /' $(SDC_FUNC) > $(BAD)/column_fast_clock.sdc
 	grep -q -- '-period 350 ' $(BAD)/column_fast_clock.sdc
 	@for case in \
 	  "liberty_func|func SS setup timebase_in\[3\]|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=func VIEW_CORNERS=SS" \
 	  "liberty_shift|shift SS hold rst_n|check_liberty_accuracy LIBERTY_VIEWS=$(BAD)/views VIEW_MODES=shift VIEW_CORNERS=SS" \
-	  "handoff_budget|func SS setup at timebase_in\[3\]|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_budget HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
-	  "handoff_sourced|source is no SDC command|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_sourced HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS" \
+	  "handoff_budget|func SS 1100mhz setup at timebase_in\[3\]|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_budget HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1100mhz" \
+	  "handoff_sourced|source is no SDC command|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_sourced HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1100mhz" \
+	  "handoff_grade|func SS 1000mhz: clk has a period of 909|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_grade HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1000mhz" \
 	  "pin_order|timebase_out\[3\]|check_pin_order PIN_ORDER_LEF=$(BAD)/$(DESIGN_NAME).lef" \
+	  "abutment_ports|is not what the views and netlist|check_abutment_ports ABUTMENT_PORTS=$(BAD)/abutment_ports.sdc" \
 	  "abutment|timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \
 	  "column|func timebase chain misses setup|check_column COLUMN_MODES=func=$(BAD)/column_fast_clock.sdc COLUMN_CORNERS=SS"; do \
 	  name=$${case%%|*}; \

@@ -5,10 +5,12 @@ model = ["tb/fakeram_256x128.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/tuloma_fft.func.sdc"]
+vars = { ABUTMENT_PORTS = "$abutment_ports" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tuloma_fft.shift.sdc"]
+vars = { ABUTMENT_PORTS = "$abutment_ports" }
 
 # ports the specification leaves to the project
 [[timing.port]]
@@ -37,15 +39,8 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# drivers and loads, north and south from the abutting instance
-[[timing.port]]
-name = ["timebase_in*", "ring_in_*"]
-driver = "SDFHx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = ["timebase_out*", "ring_out_*"]
-load_ff = 0.5
-
+# drivers and loads
+# The north and south ports' entries come from the level's own file, included ahead of this one.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"

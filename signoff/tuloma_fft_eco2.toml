@@ -1,5 +1,9 @@
-include = ["signoff/tuloma_fft_eco2.limits.toml", "signoff/tuloma_fft.implementation.toml", "signoff/tuloma_fft.power.toml"]
+include = ["signoff/tuloma_fft_eco2.limits.toml", "signoff/tuloma_fft.abutment.toml", "signoff/tuloma_fft.implementation.toml", "signoff/tuloma_fft.power.toml"]
 design = "eco/eco2/design.json"
+
+# the level's drivers and loads of the abutting ports, which both modes source
+[vars]
+abutment_ports = "constraints/abutment/tuloma_fft.sdc"
 
 # The ECO synthesis: release 1.4's synthesized netlist with the cones that the patched RTL changes taken from its
 # fresh synthesis (make eco_synth ECO=eco2).

@@ -10,8 +10,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set north_inputs [get_ports {timebase_in[*] ring_in_valid ring_in_data[*]}]
 set south_outputs [get_ports {timebase_out[*] ring_out_valid ring_out_data[*]}]
-set_driving_cell -lib_cell SDFHx2_ASAP7_75t_L -pin QN $north_inputs
-set_load 0.5 $south_outputs
+source $::env(ABUTMENT_PORTS)
 set_input_delay {*}$core_outside -max 650 [get_ports {timebase_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {timebase_in[*]}]
 set_output_delay {*}$core_outside -max 650 [get_ports {timebase_out[*]}]
