@@ -25,11 +25,14 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FUNC := constraints/$(BLOCK_NAME).func.sdc
 SDC_SHIFT := constraints/$(BLOCK_NAME).shift.sdc
 
-# drivers and loads of the abutting ports (constraints/abutment), which both modes source from ABUTMENT_PORTS
-# Sign-off, the hand-off and every check read the level's derived file. The stages read STAGE_ABUTMENT_PORTS, which
-# is the derived file too unless a released level keeps the figures that its layout was built with.
-export ABUTMENT_PORTS
-STAGE_ABUTMENT_PORTS ?= $(ABUTMENT_PORTS)
+# drivers and loads of the abutting ports
+# Both modes source the file that ABUTMENT_PORTS names, which sign-off, the hand-off and every check take from the
+# level's outline. The stages of the released layouts read the figures that these were built with instead, so that
+# they rebuild byte for byte (constraints/abutment/as_built.sdc gives the reason). A level laid out anew reads its own.
+export ABUTMENT_PORTS = constraints/abutment/$(DESIGN_NAME).sdc
+ABUTMENT_TOML = signoff/$(DESIGN_NAME).abutment.toml
+AS_BUILT_LEVELS = tuloma_fft tuloma_fft_eco2 tuloma_fft_square
+STAGE_ABUTMENT_PORTS = $(if $(filter $(SIGNOFF_NAME),$(AS_BUILT_LEVELS)),constraints/abutment/as_built.sdc,$(ABUTMENT_PORTS))
 STAGE_TARGETS = $(addprefix $(BUILD)/,synth.v 2_floorplan.def 3_place.def 4_cts.def 5_route.def 6_final.def)
 $(STAGE_TARGETS): ABUTMENT_PORTS = $(STAGE_ABUTMENT_PORTS)
 
@@ -69,12 +72,13 @@ $(BUILD)/synth.v: $(BUILD)/1_synth.stamp
 
 synth: $(BUILD)/synth.v
 
-# Synthesis must stop on a constraint line that does not run, here an abutment file that sources a missing file.
+# Synthesis must stop on a constraint line that does not run, here the source of a missing abutment file.
 SYNTH_BAD = $(BUILD)_synth_bad
 synth_refuses_bad:
 	rm -rf $(SYNTH_BAD)
-	@if $(MAKE) --no-print-directory synth BUILD=$(SYNTH_BAD) STAGE_ABUTMENT_PORTS=tests/cases/abutment_missing.sdc \
+	@if $(MAKE) --no-print-directory synth BUILD=$(SYNTH_BAD) ABUTMENT_PORTS=constraints/abutment/missing.sdc \
 	  > $(SYNTH_BAD).log 2>&1; then echo "FAIL synthesis passed a constraint line that did not run"; exit 1; fi
+	@grep 'missing.sdc' $(SYNTH_BAD)/logs/1_synth.log | head -1
 	@grep 'a constraint line did not run' $(SYNTH_BAD).log || { tail -5 $(SYNTH_BAD).log; exit 1; }
 	@echo "PASS synthesis refuses a constraint line that does not run"
 

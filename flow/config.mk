@@ -1,16 +1,6 @@
 export DESIGN_NAME = tuloma_fft
 # the block whose constraints every level shares
 BLOCK_NAME = tuloma_fft
-
-# drivers and loads of the abutting ports, derived from the tall outline's layout; its metal fix shares them
-ABUTMENT_PORTS = constraints/abutment/tuloma_fft.sdc
-ABUTMENT_TOML = signoff/tuloma_fft.abutment.toml
-# Release 1.4's layout, on which the metal fix of release 1.5 stands, was built with the figures of
-# constraints/abutment/as_built.sdc, and its stages keep them so that it rebuilds byte for byte (the file gives the
-# reason). A derivative laid out anew takes its derived file.
-ifeq ($(DERIVATIVE),)
-STAGE_ABUTMENT_PORTS = constraints/abutment/as_built.sdc
-endif
 export PLATFORM = asap7
 
 # synthesis

@@ -64,6 +64,9 @@ while {[gets $file line] >= 0} {
       || [regexp {^set_(driving_cell|load)\s.*\$(north_inputs|south_outputs)$} $line]
       || [regexp {^source \$::env\(ABUTMENT_PORTS\)$} $line]} {
     eval $line
+  } elseif {[regexp {^source\s} $line] && $line ne "source /opt/signoff/sdc.tcl"} {
+    puts "FAIL the block constraints source a file that this check does not know: $line"
+    exit 1
   } elseif {[regexp {^set_(input|output)_delay\s+\{\*\}\$(core|ring)_outside\s+-(max|min)\s+(\S+)\s+(\[get_ports .*\])$} \
       $line -> kind domain side value ports] && [regexp {get_ports \{?(timebase|ring_in|ring_out)_} $ports]} {
     set ports [eval list $ports]

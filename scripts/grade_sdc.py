@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Constraints of another speed grade, from the project constraints of the grade that sign-off uses.
-
-    grade_sdc.py PROJECT.sdc --period 909 --grade-period 1000 -o GRADE.sdc
-
-The core clock's period and the bounds of one core period (set_max_delay) take the grade's period. Port budgets,
-uncertainty, derates, loads and every other figure stay as they are, since the specification gives them as
-absolute times. The script fails if a command other than those holds the old period, or if nothing was changed.
-"""
+"""Project constraints of another speed grade: the core clock and the bounds of one core period take the grade's
+period, and every other figure stays, since the port budgets are absolute times."""
 import argparse
 import re
 import sys
@@ -20,7 +14,7 @@ def main():
     parser.add_argument("-o", dest="out", required=True)
     args = parser.parse_args()
 
-    old = re.escape(args.period)
+    old = re.escape(args.period) + r"(?:\.0*)?"
     clock = re.compile(rf"^(create_clock -name clk -period ){old}(\s)")
     bound = re.compile(rf"^(set_max_delay ){old}(\s)")
     lines = []
@@ -34,7 +28,7 @@ def main():
         if not count:
             new, count = bound.subn(rf"\g<1>{args.grade_period}\g<2>", line)
         changed += count
-        if not count and re.search(rf"(?<![\d.]){old}(?![\d.])", line):
+        if not count and re.search(rf"(?<![\d.]){old}(?![\d.])", new):
             print(f"FAIL {args.project} line {number} holds {args.period} in a command that the grade does not change: {line}")
             sys.exit(1)
         lines.append(new)

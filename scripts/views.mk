@@ -100,6 +100,7 @@ $(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(A
 	  || { echo "FAIL $(SIGNOFF_PARASITICS)/$(call handoff_part,2).spef does not exist"; exit 1; }
 	@mkdir -p $(VIEWS) $(LOGS)
 	MODE=$(call handoff_part,1) CORNER=$(call handoff_part,2) GRADE=$(call handoff_part,3) \
+	  PROJECT_SOURCE=$(call project_sdc,$(call handoff_part,1)) \
 	  PROJECT_SDC=$(call grade_sdc,$(call handoff_part,1),$(call handoff_part,3)) HANDOFF_SDC=$(abspath $@) \
 	  SPEF=$(abspath $(SIGNOFF_PARASITICS))/$(call handoff_part,2).spef $(call run_pnr,scripts/handoff_sdc.tcl,6_handoff_sdc_$*)
 
@@ -146,7 +147,8 @@ check_liberty_accuracy: $(foreach mode,$(VIEW_MODES),$(call views_sdc,$(mode))) 
 	if [ $$status -ne 0 ]; then echo "FAIL liberty accuracy"; exit 1; fi
 
 # the hand-off constraints alone against the project constraints of their grade, on the routed design
-# The project side runs first and records its slacks, and the hand-off side compares.
+# The project side runs first and records its slacks, and the hand-off side compares. A grade's files must then equal
+# the sign-off grade's but for the core period, since both grades' project constraints come from one file.
 HANDOFF_SDC_CASES = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(foreach grade,$(HANDOFF_SDC_GRADES),\
   $(mode):$(corner):$(grade):$(call grade_period,$(grade)):$(call grade_sdc,$(mode),$(grade)))))
 
@@ -173,6 +175,13 @@ check_handoff_sdc: $(GRADE_SDCS)
 	  grep -h -E '^(FAIL|Error)' $(CHECKS)/handoff_sdc_$${mode}_$${corner}_$${grade}_project.log | head -5 || true; \
 	  grep -E "^($$mode $$corner $$grade |FAIL|PASS|Error)" $$log | head -20 || true; \
 	  tail -1 $$log | grep -q '^PASS' || status=1; \
+	done; \
+	for case in $(HANDOFF_SDC_CASES); do \
+	  IFS=: read -r mode corner grade period project <<< "$$case"; \
+	  [ $$grade = $(SIGNOFF_GRADE) ] && continue; \
+	  python3 scripts/compare_grades.py $(VIEWS)/$(DESIGN_NAME)_$${mode}_$${corner}_$(SIGNOFF_GRADE).sdc \
+	    $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$${mode}_$${corner}_$$grade.sdc \
+	    --periods $(call grade_period,$(SIGNOFF_GRADE)) $$period || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL hand-off constraints"; exit 1; fi
 
@@ -209,8 +218,12 @@ check_abstract_refuses_bad:
 	@echo "PASS the abstract check refuses a moved pin"
 
 # the level's abutment constraints and sign-off entries against its own timing views and final netlist
-check_abutment_ports:
+check_abutment_ports: views
 	@mkdir -p $(CHECKS)
+	@grep -q '^abutment_ports = "$(ABUTMENT_PORTS)"$$' signoff/$(SIGNOFF_NAME).toml \
+	  || { echo "FAIL signoff/$(SIGNOFF_NAME).toml does not take $(ABUTMENT_PORTS)"; exit 1; }
+	@grep -q '"$(ABUTMENT_TOML)"' signoff/$(SIGNOFF_NAME).toml \
+	  || { echo "FAIL signoff/$(SIGNOFF_NAME).toml does not include $(ABUTMENT_TOML)"; exit 1; }
 	python3 scripts/abutment_ports.py --level $(SIGNOFF_NAME) --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def \
 	  --liberty $(foreach corner,SS TT FF,$(LIBERTY_VIEWS)/$(call view_name,func,$(corner)).lib) \
 	  --sdc $(ABUTMENT_PORTS) --toml $(ABUTMENT_TOML) --check \
@@ -264,7 +277,7 @@ check_column: $(KIT_SEQUENTIAL_VIEWS)
 # of the abstract. The project constraints stand in for hand-off constraints that still source the sign-off SDC library.
 BAD := $(CHECKS)/bad
 checks_views_refuse_bad:
-	@mkdir -p $(BAD)/views $(BAD)/handoff_budget $(BAD)/handoff_sourced $(BAD)/handoff_grade
+	@mkdir -p $(BAD)/views $(BAD)/handoff_budget $(BAD)/handoff_sourced $(BAD)/handoff_grade $(BAD)/handoff_bounds
 	cp $(VIEWS)/$(DESIGN_NAME)_SS.arrival $(BAD)/views/
 	python3 tests/cases/shift_liberty_arc.py $(VIEWS)/$(DESIGN_NAME)_SS.lib 'timebase_in[3]' setup_rising 20 \
 	  $(BAD)/views/$(DESIGN_NAME)_SS.lib
@@ -276,6 +289,9 @@ checks_views_refuse_bad:
 	sed 's/^create_clock -name clk -period 1000.0000 /create_clock -name clk -period 909.0000 /' \
 	  $(VIEWS)/$(call handoff_sdc_name,func,SS,1000mhz) > $(BAD)/handoff_grade/$(call handoff_sdc_name,func,SS,1000mhz)
 	grep -q -- '-period 909.0000 ' $(BAD)/handoff_grade/$(call handoff_sdc_name,func,SS,1000mhz)
+	sed 's/^\(set_max_delay .*\) 1000.0000$$/\1 909.0000/' \
+	  $(VIEWS)/$(call handoff_sdc_name,func,SS,1000mhz) > $(BAD)/handoff_bounds/$(call handoff_sdc_name,func,SS,1000mhz)
+	grep -q -- '^set_max_delay .* 909.0000$$' $(BAD)/handoff_bounds/$(call handoff_sdc_name,func,SS,1000mhz)
 	sed '0,/^set_load [0-9.]* /s//set_load 0.5000 /' $(ABUTMENT_PORTS) > $(BAD)/abutment_ports.sdc
 	@if cmp -s $(ABUTMENT_PORTS) $(BAD)/abutment_ports.sdc; then echo "FAIL no load was changed"; exit 1; fi
 	python3 tests/cases/move_lef_pin.py $(VIEWS)/$(DESIGN_NAME).lef 'timebase_out[3]' 0.144 $(BAD)/$(DESIGN_NAME).lef
@@ -287,6 +303,7 @@ checks_views_refuse_bad:
 	  "handoff_budget|func SS 1100mhz setup at timebase_in\[3\]|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_budget HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1100mhz" \
 	  "handoff_sourced|source is no SDC command|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_sourced HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1100mhz" \
 	  "handoff_grade|func SS 1000mhz: clk has a period of 909|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_grade HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1000mhz" \
+	  "handoff_bounds|does not hold the grade's 1000 ps: set_max_delay|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_bounds HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1000mhz" \
 	  "pin_order|timebase_out\[3\]|check_pin_order PIN_ORDER_LEF=$(BAD)/$(DESIGN_NAME).lef" \
 	  "abutment_ports|is not what the views and netlist|check_abutment_ports ABUTMENT_PORTS=$(BAD)/abutment_ports.sdc" \
 	  "abutment|timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \

@@ -3,13 +3,6 @@
 # observation registers of the SRAM clock gate enables).
 DESIGN_NAME = tuloma_fft_square
 DESIGN_JSON = derivative/square/design.json
-
-# drivers and loads of the abutting ports, derived from the square outline's layout
-# Release 1.6's layout was built with the figures of constraints/abutment/as_built.sdc, and its stages keep them so
-# that it rebuilds byte for byte (the file gives the reason).
-ABUTMENT_PORTS = constraints/abutment/tuloma_fft_square.sdc
-ABUTMENT_TOML = signoff/tuloma_fft_square.abutment.toml
-STAGE_ABUTMENT_PORTS = constraints/abutment/as_built.sdc
 SOURCE_PATCHES = eco/eco2/rtl.patch eco/eco2/tb.patch derivative/square/rtl.patch $(wildcard derivative/square/tb.patch)
 TB_DIR = $(BUILD)/src/tb
 # the revision byte that the spare check reads back from the ties

@@ -1,2 +1,0 @@
-# an abutment file whose source is missing, which synthesis must refuse
-source constraints/abutment/missing.sdc
