@@ -361,7 +361,7 @@ geometry around bank 6's enable in release 1.4's layout.
      - low
      - The Test section states it, and that the macros are written at random
        during shift. A gate stuck closed is found by any functional read.
-     - none for scan (listed as open in the README)
+     - none for scan (listed as open in the runs index)
    * - P6
      - The text said that the gate's enable comes from one register and
        named the wrong clock phase.
@@ -379,7 +379,7 @@ geometry around bank 6's enable in release 1.4's layout.
      - The release was not described and its reason was not given.
      - medium
      - The specification's Release 1.2 section derives the saving from the
-       access pattern, and the README's release table gives the commit from
+       access pattern, and the runs index's release table gives the commit from
        which each release builds.
      - run record "Release 1.2: SRAM clock gates"
    * - Q1
@@ -408,7 +408,7 @@ geometry around bank 6's enable in release 1.4's layout.
        each gated register holds its ungated value when read.
      - low
      - No change. The gates' effect is measured by the power check.
-     - listed as open in the README
+     - listed as open in the runs index
    * - S1
      - The specification bounded the magnitude of the full product below 2^31, but
        (-32768 - j32768) x (-32768 - j32768) gives an imaginary part of
@@ -428,7 +428,7 @@ geometry around bank 6's enable in release 1.4's layout.
      - No change in release 1.4, whose spares are all idle. The metal fix that
        first uses a spare must declare it, and the scan and clock tree checks
        must then set aside only spare registers still clocked from their tie.
-     - listed as open in the README
+     - release 1.5: the spare, scan and clock tree checks follow its spare map (run record "Release 1.5: first metal revision of release 1.4", Own checks)
    * - T2
      - The text said that a revision step changes only V1 and M2. For bits 1
        and 6 of the routed layout no M2 track of the read net crosses the
@@ -468,7 +468,7 @@ geometry around bank 6's enable in release 1.4's layout.
      - low
      - No change in release 1.4. The cluster search does not weigh
        congestion.
-     - listed as open in the README
+     - kept open in this table
    * - T7
      - The text gave a cluster 14 cells and 73 sites and placed the clusters
        after the first global placement. It holds 13 cells and 92 sites, and
@@ -535,7 +535,7 @@ geometry around bank 6's enable in release 1.4's layout.
        routing check would find it.
      - low
      - No change in the flow. Sign-off's routing check passed.
-     - sign-off routing, listed as open in the README
+     - sign-off routing; superseded by X2
    * - U10
      - Bit 1 of the revision needs V2 and an M3 jog as the Release 1.4 text
        says. Bit 0's read net runs up to M4, so its step changes V1 to V3 and
@@ -789,3 +789,25 @@ geometry around bank 6's enable in release 1.4's layout.
      - The level lists its unobserved banks (``CAPTURE_UNOBSERVED``), and the
        check fails on any other.
      - ``make check_capture_map_refuses_bad ECO=eco2``
+   * - Y1
+     - The constraints loaded the south outputs with 0.5 fF and drove the
+       north inputs from ``SDFHx2_ASAP7_75t_L``, where the abutting
+       instance's input nets are 3.8 to 17.0 fF (tall) and 5.3 to 15.4 fF
+       (square) and its south outputs are driven by port buffers (V3).
+     - low
+     - Each level's constraints and sign-off entries take the load and
+       driver derived from its own views and netlist (Tuloma-FFT
+       specification, Release 1.7, Abutting ports). The stages of the
+       released layouts keep the figures they were built with, because the
+       derived figures change synthesis.
+     - ``make check_abutment_ports``; sign-off ``sdc`` and ``slack``; run
+       record "Release 1.7: hand-off for chip integration"
+   * - Y2
+     - The hand-off constraints were written at 1.1 GHz only, while the
+       product is the 1.0 GHz modem.
+     - low
+     - ``make handoff`` writes the constraints of both modes at each corner
+       for both grades, and the hand-off constraint check compares each with
+       the project constraints of its grade and checks the clock period.
+     - ``make check_handoff_sdc``; ``checks_views_refuse_bad`` (a 1.0 GHz
+       file at 909 ps)

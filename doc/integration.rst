@@ -38,7 +38,17 @@ power straps to those above, with no routing.
 The chained ports are constrained to 450 ps (timebase) and 5 ns (ring) on each
 side, which leaves each side under half of the cycle and is tighter than the
 350 ps and 4 ns budgets of the specification, so that any two abutted instances
-close.
+close. Each south output is loaded with the capacitance of the matching north
+input net of the instance below, and each north input is driven by the port
+buffer of the matching south output of the instance above (Tuloma-FFT
+specification, Release 1.7, Abutting ports).
+
+At the ends of the column the chip stands in for the missing neighbour. The
+top instance's north inputs must be driven no more weakly than those buffers,
+``BUFx2`` and ``BUFx3`` cells, and the bottom instance's south outputs must not
+be loaded with more than the block's own north input nets, 17.0 fF on the tall
+outline and 15.4 fF on the square. The hand-off constraints name those buffers
+in the RVT, LVT and SLVT libraries, so the chip's timer must read all three.
 
 Clocks and resets
 =================
@@ -435,14 +445,24 @@ by the block's query on the square core, where the block has 42.
 Views
 =====
 
-``make handoff`` collects the views in ``build/tuloma_fft/handoff`` and fails
-if any of them is missing or empty. The abstract and pin order of release 1.4
-equal those of releases 1.0 to 1.3, so a floorplan built for an earlier
-release takes release 1.4 unchanged. The GDS, netlist, parasitics, timing
-models and constraints are replaced. The timing models and hand-off
-constraints are characterized at 1.1 GHz (909 ps) and serve a 1.0 GHz chip as
-they are, with more slack than they show. The chip's power budget takes the
-README's figure, which is measured at 1.1 GHz.
+A chip takes one level for each outline. The tall outline is release 1.5.1,
+``tuloma_fft_eco2`` (``make handoff ECO=eco2``), the metal revision of release
+1.4, whose views carry the name ``tuloma_fft``. The square outline is release
+1.6, ``tuloma_fft_square`` (``make handoff DERIVATIVE=square``). Release 1.4
+(``make handoff``) is the base of the metal revision and is not for a new chip.
+
+``make handoff`` collects the views of a level in its build folder's
+``handoff`` folder and fails if any of them is missing or empty. The abstract
+and pin order of release 1.4 equal those of releases 1.0 to 1.3, so a
+floorplan built for an earlier release takes release 1.4 and 1.5.1 unchanged.
+The GDS, netlist, parasitics, timing models and constraints are replaced.
+
+Only the constraints depend on the speed grade. A 1.0 GHz chip takes the
+``_1000mhz`` constraints and a 1.1 GHz chip the ``_1100mhz`` ones, and both
+take the same GDS, netlist, abstract, pin order, parasitics, timing models,
+spare list and, for release 1.5.1, mask list. The timing models hold the block's arcs, which do not depend on the
+clock period. The chip's power budget takes the README's figure, which is
+measured at 1.1 GHz and is an upper bound at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -463,14 +483,24 @@ README's figure, which is measured at 1.1 GHz.
      - Timing model of functional operation
    * - ``tuloma_fft_shift_SS.lib``, ``_TT``, ``_FF``
      - Timing model of scan shift
-   * - ``tuloma_fft_func_SS.sdc``, ``_TT``, ``_FF``
-     - Constraints of functional operation at each corner
-   * - ``tuloma_fft_shift_SS.sdc``, ``_TT``, ``_FF``
-     - Constraints of scan shift at each corner
+   * - ``tuloma_fft_func_SS_1000mhz.sdc``, ``_TT``, ``_FF``
+     - Constraints of functional operation at each corner, 1.0 GHz product
+   * - ``tuloma_fft_func_SS_1100mhz.sdc``, ``_TT``, ``_FF``
+     - Constraints of functional operation at each corner, 1.1 GHz grade
+   * - ``tuloma_fft_shift_SS_1000mhz.sdc``, ``_TT``, ``_FF``
+     - Constraints of scan shift at each corner, 1.0 GHz product
+   * - ``tuloma_fft_shift_SS_1100mhz.sdc``, ``_TT``, ``_FF``
+     - Constraints of scan shift at each corner, 1.1 GHz grade
    * - ``tuloma_fft_SS.spef``, ``_TT``, ``_FF``
      - Extracted parasitics
    * - ``tuloma_fft_spares.txt``
      - Spare cells and revision ties (section "Spare cells")
+   * - ``tuloma_fft_mask_list.txt``
+     - Masks that release 1.5.1 changes against release 1.4 (release 1.5.1
+       only)
+
+The square outline's files carry the name ``tuloma_fft_square`` in place of
+``tuloma_fft`` and have no mask list.
 
 Timing models
 -------------
@@ -520,7 +550,9 @@ arrival at the reference to its maximum and the early arrival to its minimum,
 and an output delay takes the reference as its capture clock, so the early
 arrival is subtracted from its maximum and the late arrival from its minimum.
 The arrival differs by corner, with the cell delays, so there is a file for
-each mode and corner. Each file starts with the script that wrote it and the
+each mode, corner and grade. The 1.0 GHz files have the core clock and the
+bounds of one core period at 1000 ps and the same absolute port budgets as the
+1.1 GHz files (Tuloma-FFT specification, Release 1.7, Speed grades). Each file starts with the script that wrote it and the
 reference register and arrivals of each clock, and it states its units (ps and
 fF) and propagates the clocks.
 
@@ -534,9 +566,12 @@ alone can't state, and which a receiver at the chip does not share. Timed with
 the hand-off constraints, each output therefore shows less slack, by the 10%
 derate spread over that shared path.
 
-``make check_handoff_sdc`` times the routed design at each corner, once with a
-hand-off file alone and once with the project file, both without the
-reconvergence credit. The worst setup and hold slack of the mode, and the
+``make check_handoff_sdc`` times the routed design at each corner and grade,
+once with a hand-off file alone and once with the project file of that grade,
+both without the reconvergence credit, and fails if the functional clock's
+period is not the grade's. Each 1.0 GHz file must also equal the 1.1 GHz file
+of its mode and corner in every command but the core clock and the bounds of
+one core period, which must hold 1000 ps. The worst setup and hold slack of the mode, and the
 setup and hold slack at every port, must agree within 0.05 ps. The delays are
 written to 0.0001 ps and the timer keeps single-precision times, about
 0.001 ps at a 10 ns period, so the tolerance covers the rounding, and any

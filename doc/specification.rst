@@ -423,6 +423,9 @@ half of the 879 ps that the cycle less uncertainty gives two sides, and 5 ns on
 the ring ports, half the cycle each side. Release 1.2 set 650 ps on the
 timebase ports at 1.0 GHz. At 909 ps that left 229 ps from the north pin to a
 register a block height away, which missed by 24 ps after the clock tree.
+From release 1.7 the south outputs carry the load and the north inputs the
+driver of an abutting instance, derived from each level's layout (Release 1.7,
+Abutting ports).
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -1985,3 +1988,85 @@ port fence and the north tier's channels. By the trial selects' cost of
 31.5 + 3.43 d ps the north channels' reach is 22.7 um, 0.2 um short of their
 farthest register. As in the block, a fix in front of a fetch or descriptor
 register takes its spares on the core side of the register.
+
+Release 1.7
+===========
+
+Release 1.7 is the hand-off of both outlines for chip integration. It changes
+no RTL, testbench, floorplan or layout. Its constraints load the south outputs
+and drive the north inputs as an abutting instance does, and the hand-off
+gives constraints for both speed grades.
+
+Abutting ports
+--------------
+
+In a column the south outputs of an instance drive the north inputs of the
+instance below, and each north input is driven by the south output port buffer
+of the instance above. Each level's figures are derived from its own routed
+layout:
+
+* The load of a south output is the largest capacitance of the matching north
+  input (``timebase_out[k]`` and ``timebase_in[k]``, ``ring_out_valid`` and
+  ``ring_in_valid``, ``ring_out_data[k]`` and ``ring_in_data[k]``) in the
+  level's functional timing models at SS, TT and FF. The model's input
+  capacitance is that of the routed input net and the pins on it. FF gives the
+  largest value at every pin.
+* The driver of a north input is the cell that drives the matching south output
+  in the level's final netlist, its port buffer, which stands between the
+  output register and the pin. The wire of the upper instance's own south net
+  is not part of the driver. The four-instance check times the joined nets
+  with their parasitics, and the two-instance check joins the timing models.
+
+``scripts/abutment_ports.py`` writes the figures of each outline into
+``constraints/abutment/`` as one ``set_driving_cell`` and one ``set_load`` for
+each chained port, and ``make check_abutment_ports`` fails if the files differ
+from what the level's views and netlist give. Release 1.5 shares the file of
+release 1.4, whose figures its views give unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``tuloma_fft``, ``tuloma_fft_eco2``
+     - ``tuloma_fft_square``
+   * - ``timebase_out`` load
+     - 5.79 to 9.54 fF, mean 7.46
+     - 9.98 to 15.38 fF, mean 12.02
+   * - ``ring_out_valid`` load
+     - 5.83 fF
+     - 12.03 fF
+   * - ``ring_out_data`` load
+     - 3.84 to 16.97 fF, mean 7.12
+     - 5.31 to 14.39 fF, mean 10.80
+   * - North input drivers
+     - 39 ``BUFx2_ASAP7_75t_R``, 10 ``BUFx3_ASAP7_75t_R``, 10
+       ``BUFx2_ASAP7_75t_SL``, 7 ``BUFx2_ASAP7_75t_L``, 1
+       ``BUFx3_ASAP7_75t_SL``
+     - 67 ``BUFx2_ASAP7_75t_R``
+
+Releases 1.0 to 1.6 loaded every south output with 0.5 fF and drove every north
+input from ``SDFHx2_ASAP7_75t_L``. The same script writes the port entries of
+each level's sign-off configuration (``signoff/tuloma_fft.abutment.toml`` and
+``signoff/tuloma_fft_square.abutment.toml``), which hold each north input to
+its driver and each south output to its load as the least.
+
+Synthesis and layout read the constraints too. With the derived figures the
+flat synthesis maps the block afresh, so the released layouts would not be
+rebuilt. The stages of the released levels (``AS_BUILT_LEVELS``:
+``tuloma_fft``, ``tuloma_fft_eco2`` and ``tuloma_fft_square``) therefore read
+the figures that they were built with (``constraints/abutment/as_built.sdc``),
+which sign-off, the hand-off and the checks never read. Any other level, a new
+metal fix or derivative among them, takes the derived file of its outline.
+
+Speed grades
+------------
+
+The block is signed off at the 1.1 GHz grade (909 ps), and the 1.0 GHz product
+takes the same layout. The hand-off gives constraints for each grade. Those of
+the 1.0 GHz grade are the project constraints with the core clock and the
+bounds of one core period (the reset pins and the two crossings) at 1000 ps.
+Every port budget, uncertainty, derate, driver and load is the same absolute
+figure at both grades. The ring clock and the scan shift clocks do not depend
+on the grade, so the shift constraints of the two grades differ only in the
+crossing bounds.
