@@ -218,6 +218,7 @@ check_abstract_refuses_bad:
 	@echo "PASS the abstract check refuses a moved pin"
 
 # the level's abutment constraints and sign-off entries against its own timing views and final netlist
+ABUTMENT_CHECKED ?= $(ABUTMENT_PORTS)
 check_abutment_ports: views
 	@mkdir -p $(CHECKS)
 	@grep -q '^abutment_ports = "$(ABUTMENT_PORTS)"$$' signoff/$(SIGNOFF_NAME).toml \
@@ -226,7 +227,7 @@ check_abutment_ports: views
 	  || { echo "FAIL signoff/$(SIGNOFF_NAME).toml does not include $(ABUTMENT_TOML)"; exit 1; }
 	python3 scripts/abutment_ports.py --level $(SIGNOFF_NAME) --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def \
 	  --liberty $(foreach corner,SS TT FF,$(LIBERTY_VIEWS)/$(call view_name,func,$(corner)).lib) \
-	  --sdc $(ABUTMENT_PORTS) --toml $(ABUTMENT_TOML) --check \
+	  --sdc $(ABUTMENT_CHECKED) --toml $(ABUTMENT_TOML) --check \
 	  > $(CHECKS)/abutment_ports.log 2>&1 || { cat $(CHECKS)/abutment_ports.log; exit 1; }
 	@cat $(CHECKS)/abutment_ports.log
 
@@ -305,7 +306,7 @@ checks_views_refuse_bad:
 	  "handoff_grade|func SS 1000mhz: clk has a period of 909|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_grade HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1000mhz" \
 	  "handoff_bounds|does not hold the grade's 1000 ps: set_max_delay|check_handoff_sdc HANDOFF_SDC_DIR=$(BAD)/handoff_bounds HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_GRADES=1000mhz" \
 	  "pin_order|timebase_out\[3\]|check_pin_order PIN_ORDER_LEF=$(BAD)/$(DESIGN_NAME).lef" \
-	  "abutment_ports|is not what the views and netlist|check_abutment_ports ABUTMENT_PORTS=$(BAD)/abutment_ports.sdc" \
+	  "abutment_ports|is not what the views and netlist|check_abutment_ports ABUTMENT_CHECKED=$(BAD)/abutment_ports.sdc" \
 	  "abutment|timebase chain misses setup|check_abutment ABUTMENT_SDC=tests/cases/abutment_tight.sdc ABUTMENT_CORNERS=SS" \
 	  "column|func timebase chain misses setup|check_column COLUMN_MODES=func=$(BAD)/column_fast_clock.sdc COLUMN_CORNERS=SS"; do \
 	  name=$${case%%|*}; \
