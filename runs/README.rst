@@ -321,8 +321,166 @@ sign-off report where sign-off ran.
      - 8,256.2
      - SIGNOFF PASS against the ECO synthesis, release bars, every level
        signed off in one clean ``make signoff``; bank 6 still unobserved
+   * - Release 1.7: hand-off for chip integration
+     - clean checkout of ``5450e88``, view refusals on ``835f3d5``
+     - die 153.9 x 246.24 and 196.56 x 196.56
+     - layouts with the derived figures to the clock tree, ``make signoff`` of
+       every level on a clean checkout, release bars, hand-off at both grades
+     - +20.5 and +5.5
+     - 0
+     - +8.0 and +4.7
+     - none (layouts unchanged)
+     - 0
+     - 8,256.2 and 8,260.2
+     - SIGNOFF PASS for every level with the derived south loads and north
+       drivers; ``power_mw`` 44.26 and 44.29
 
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
 the figures that the sign-off ``record`` check compares against, written by the
 last run.
+
+Releases
+--------
+
+Each release, the commit that it builds from and its verdict, with the run
+record that gives its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Release
+     - Builds from
+     - Verdict
+   * - 1.0
+     - ``4ab2ca5``
+     - SIGNOFF PASS at 1.0 GHz, release bars (run record "Release 1.0")
+   * - 1.1
+     - ``9547295``, as an ECO of release 1.0 (``make signoff``, configuration
+       ``tuloma_fft_eco1``)
+     - SIGNOFF PASS at 1.0 GHz, release bars (run record "Release 1.1 as an
+       ECO of release 1.0")
+   * - 1.2
+     - ``9c6a6ef`` (figures from the identical layout of ``8ad0462``)
+     - SIGNOFF PASS at 1.0 GHz, release bars, ``power_mw`` 42.33 (run record
+       "Release 1.2: SRAM clock gates")
+   * - 1.3
+     - ``e466d7e`` (figures from the identical layout of ``a08844d``)
+     - SIGNOFF PASS at 1.1 GHz, release bars, ``power_mw`` 44.48 (run record
+       "Release 1.3: 1.1 GHz")
+   * - 1.4
+     - ``6029547`` (layout), views from ``a2c827d`` on, base for metal-only
+       fixes with 42 spare clusters
+     - SIGNOFF PASS at 1.1 GHz, release bars, ``power_mw`` 44.24 (run record
+       "Release 1.4: base for metal-only fixes")
+   * - 1.5
+     - ``29e594e``, metal revision of release 1.4 (``make signoff ECO=eco2``,
+       configuration ``tuloma_fft_eco2``)
+     - not signed off: SIGNOFF FAIL on equivalence alone, pending with a tool
+       reason, ``power_mw`` 44.26 (run record "Release 1.5: first metal
+       revision of release 1.4")
+   * - 1.5.1
+     - ``7403b91``, the layout of release 1.5 (final DEF ``a549cae8...``)
+       signed off against the ECO synthesis (``make signoff ECO=eco2``,
+       configuration ``tuloma_fft_eco2``), rebuilt by a clean clone
+     - SIGNOFF PASS at 1.1 GHz, release bars, ``power_mw`` 44.26; bank
+       6's enable not observed, a pending row of the project's own (run
+       record "Release 1.5.1: release 1.5 signed off")
+   * - 1.6
+     - ``c964615``, square-outline derivative ``tuloma_fft_square`` (``make
+       signoff_level DERIVATIVE=square``, configuration
+       ``tuloma_fft_square``); a clean clone of ``59aff2a`` rebuilt it byte
+       for byte in ``make signoff``
+     - SIGNOFF PASS at 1.1 GHz, release bars, ``power_mw`` 44.29 (run record
+       "Release 1.6: square-outline derivative")
+   * - 1.7
+     - ``5450e88`` (clean checkout of ``make signoff``) and ``835f3d5`` (view
+       refusals), the layouts of releases 1.4, 1.5.1 and 1.6 unchanged, with
+       constraints of both speed grades in the hand-off
+     - SIGNOFF PASS at 1.1 GHz for every level with the derived abutting
+       loads and drivers, release bars for ``tuloma_fft_eco2`` and
+       ``tuloma_fft_square`` (run record "Release 1.7: hand-off for chip
+       integration")
+
+Pictures
+--------
+
+* ``doc/floorplan.png`` (``make floorplan_image``) is the floorplan of the
+  release 1.4 layout, whose cells and places release 1.5 keeps: the two SRAM
+  tiers in the east corners, the compute engine in the middle band and its
+  channels, the control units in the west column above and below the fetch
+  and descriptor registers, the 42 spare clusters (yellow) and the revision
+  ties (cyan).
+* ``runs/layout_routed.png`` (``make image``) is the routed layout of release
+  1.0.
+* ``runs/layout_square.png`` (``make image DERIVATIVE=square``) is the routed
+  release 1.6 layout of ``tuloma_fft_square``, with the tiers in the east
+  corners, the 24 um band between them and the west region, where the control
+  units lie above and below the port fence.
+* ``runs/congestion_release_1_6.png`` (``make route_probe DERIVATIVE=square``)
+  is the congestion map of that layout at placement.
+
+Open items of earlier releases
+------------------------------
+
+These items are kept here because no run record or review finding holds them
+whole.
+
+* Release 1.6: the placer keeps about 1,530 um2 of the multiplier lanes and
+  most of the slot multiplexer's read registers in the tier channels, which end
+  at 72% density (range 15 to 75%), and the band at 64%. The congestion map of
+  the route probe counts route guides, which overstate the tracks used (run
+  record "Release 1.6: square-outline derivative", section First floorplan;
+  Tuloma-FFT design review, finding V1).
+* Release 1.6: the synthesis repeat trial proves one rewritten ring-node
+  expression against the final layout. It covers no edit inside the
+  multiplier lanes and no layout changed by a spare map (run record "Synthesis
+  repeat trial", section What the trial leaves out). A metal fix of the
+  derivative would be proved against an ECO synthesis, as release 1.5.1 is,
+  which the trial does not use.
+* Release 1.5.1: the ECO synthesis finds the changed cones by simulation on
+  random words, as the ECO stage of release 1.1 does, so a change behind a
+  wide decode is found only by chance. Its own equivalence check against the
+  patched RTL (``make equiv_eco_synth ECO=eco2``) is what proves it. It is
+  built from release 1.4's synthesized netlist, which synthesis must rebuild
+  byte for byte (run record "Release 1.5.1: release 1.5 signed off", section
+  ECO synthesis).
+* Release 1.5: after the fix the nearest free spare register is 49.4 um from
+  the farthest register and the nearest free exclusive OR 34.5 um, beyond the
+  30 um reach. The other kinds keep 26.3 um (Tuloma-FFT integration notes,
+  Release 1.5).
+* Releases 1.5 and 1.6: sign-off allows 12 bench runs, so ``refused`` runs
+  after ``ring`` in one run, which makes room for the second seed of
+  ``promote``. The counters run on between the two tests, so ``ring``, which
+  reads them at their reset values, must come first, and the bench does not
+  enforce that order. ``refused`` draws from seed 6, not 13 (Tuloma-FFT
+  specification, Release 1.6, Function).
+* Releases 1.2 to 1.4: the enable logic of each SRAM clock gate drives only
+  its macro, a black box for scan, so its stuck-at faults (about 14 a bank)
+  cannot be observed by scan. Release 1.5 observes seven of the eight banks.
+  A gate stuck closed is found by any functional read. A clock gate that opens
+  more often than needed changes no result, so no functional test catches it,
+  and the testbench checks results rather than that each gated register holds
+  its ungated value when read. The review of the engine gating compared the
+  gated and ungated engines cycle by cycle with the gated registers made
+  unknown while closed, and found no difference, but that comparison is not
+  part of the project's tests (Tuloma-FFT design review, findings P5 and Q4).
+* Release 1.1: the ECO stage finds changed registers by simulation, which
+  finds a change behind a wide decode only by chance, so an ECO names such
+  registers in its ``settings.mk`` (release 1.1 named the ring node's read
+  data registers 0 to 4). The testbench knows the edge at which a write to
+  0x07 is applied only to within about 45 cycles, so a write applied at an
+  edge that inserts or removes an entry is checked within a range. No test
+  forces a core reset at a chosen cycle of a register copy, and a write to
+  0x07 that overlaps a ring reset is not tested (run record "Release 1.1 as an
+  ECO of release 1.0", section What was not run).
+* The duplicate-block scan still lists short repeated blocks in the stage and
+  check scripts: the clock-root walk of the ECO stage and of the floorplan
+  check, the report commands of the clock tree, route, final and ECO stages,
+  and the reading of the kit's LEF files at the head of several scripts.
+  Release 1.2 folded the two blocks that it added (the lookup of an SRAM's
+  clock gate and the removal of wires for rerouting). The capture testbench
+  and the proof of the queue's slot tags repeat the port connections of the
+  locked testbenches and of the RTL, and the route probe reads the kit's LEF
+  files as the other scripts do. No run record keeps this item.

@@ -11,7 +11,7 @@ tuloma_fft,exceptions,14
 tuloma_fft,hold_slack_ns,0.007967
 tuloma_fft,max_delays_ns,0.909
 tuloma_fft,period_ns,0.909
-tuloma_fft,power_mw,44.236
+tuloma_fft,power_mw,44.2402
 tuloma_fft,setup_slack_ns,0.019999
 tuloma_fft,synth_cells,45284
 tuloma_fft,timed_endpoints,42800
@@ -45,7 +45,7 @@ tuloma_fft_eco2,exceptions,14
 tuloma_fft_eco2,hold_slack_ns,0.007967
 tuloma_fft_eco2,max_delays_ns,0.909
 tuloma_fft_eco2,period_ns,0.909
-tuloma_fft_eco2,power_mw,44.2555
+tuloma_fft_eco2,power_mw,44.2597
 tuloma_fft_eco2,setup_slack_ns,0.02051
 tuloma_fft_eco2,synth_cells,45290
 tuloma_fft_eco2,timed_endpoints,42820
@@ -62,7 +62,7 @@ tuloma_fft_square,exceptions,14
 tuloma_fft_square,hold_slack_ns,0.00466
 tuloma_fft_square,max_delays_ns,0.909
 tuloma_fft_square,period_ns,0.909
-tuloma_fft_square,power_mw,44.2865
+tuloma_fft_square,power_mw,44.2923
 tuloma_fft_square,setup_slack_ns,0.005535
 tuloma_fft_square,synth_cells,46177
 tuloma_fft_square,timed_endpoints,42832
