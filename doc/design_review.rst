@@ -66,6 +66,15 @@ repeated every share of the lane comparison, copied a wire between two held
 nets to see what the whole-layout check judges, and probed the pin and wire
 geometry around bank 6's enable in release 1.4's layout.
 
+Y1 and Y2 are the two items that release 1.7 was made for, the load at the
+south outputs (V3) and the hand-off at one grade. Y3 to Y10 were found by a
+review of the change with the commits, the documents and the working build in
+hand. It recomputed every load and driver of the three levels from their views
+and netlists, checked sign-off's matching of port names and the order of the
+configuration's entries, traced which abutment file every reader of the
+constraints takes, and compared the two grades' hand-off files of the square
+command by command.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 29 28
@@ -811,3 +820,63 @@ geometry around bank 6's enable in release 1.4's layout.
        the project constraints of its grade and checks the clock period.
      - ``make check_handoff_sdc``; ``checks_views_refuse_bad`` (a 1.0 GHz
        file at 909 ps)
+   * - Y3
+     - The released stages' figures were chosen by outline, so a new metal fix
+       of the tall outline would have been laid out with the old figures, and a
+       level without its own abutment file took the tall outline's.
+     - medium
+     - ``AS_BUILT_LEVELS`` names the three released levels. The abutment files
+       follow the level's name, and the check fails if the sign-off
+       configuration names others. No stamp of the three levels changed.
+     - ``make check_abutment_ports``; stamps of ``make final`` for each level
+   * - Y4
+     - The synthesis refusal used an abutment file outside ``constraints/``,
+       which synthesis may not read at all, so the missing nested file was
+       never reached.
+     - medium
+     - The case names a missing file under ``constraints/abutment``.
+     - ``make synth_refuses_bad``, also in CI
+   * - Y5
+     - Both sides of the 1.0 GHz hand-off comparison come from the same grade
+       script, so a wrong grade file could pass.
+     - medium
+     - Each 1.0 GHz file must equal the 1.1 GHz file of its mode and corner in
+       every command but the core clock and the bounds of one core period,
+       which must hold 1000 ps. A file with the bounds at 909 ps is refused by
+       both comparisons.
+     - ``make check_handoff_sdc``; ``checks_views_refuse_bad``
+   * - Y6
+     - The grade script missed the period written with decimals (909.0).
+     - low
+     - It matches the decimal forms.
+     - none needed
+   * - Y7
+     - The abutment check ran only the exact source line of the abutment file,
+       and would have timed the pair with no drivers or loads for any other
+       form.
+     - low
+     - It fails on a source line that it does not know.
+     - ``make check_abutment``
+   * - Y8
+     - The integration notes gave no rule for the column ends, did not say
+       that the hand-off names buffers of all three Vt libraries, and listed
+       neither the square's file names nor the mask list.
+     - medium
+     - The notes give the ends' driver and load, the libraries, the names and
+       the mask list.
+     - none needed
+   * - Y9
+     - The specification said that both abutment checks time the joined nets
+       with parasitics, and that releases 1.1 to 1.6 had the old figures.
+     - low
+     - Only the four-instance check reads parasitics, and release 1.0 had the
+       same figures. Both are corrected.
+     - none needed
+   * - Y10
+     - The first line of a 1.0 GHz hand-off file named a build intermediate,
+       and the abutment files always wrote the driver pin as Y.
+     - low
+     - The first line names the project file and the grade, and the script
+       writes the pin that it found.
+     - none needed
+
