@@ -231,6 +231,14 @@ arrive with sharper edges, which gains setup on the tall outline and costs
 hold. Every budget keeps a positive slack, and the least setup and hold of each
 level are the fetch port's, as before.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of ``ee4217b``, with an empty HOME and nothing
+else running, gave 22 passed, 0 failed in 6.8 minutes. The new step runs
+``make synth_refuses_bad`` beside the flow through placement (46 s), and both
+early sign-offs passed ``sdc`` with the derived figures (21 of 21 items).
+
 What was not run
 ----------------
 
