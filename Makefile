@@ -94,7 +94,7 @@ floorplan: $(BUILD)/2_floorplan.def
 
 # global placement, scan stitching and legal placement
 $(BUILD)/3_place.stamp: $(BUILD)/2_floorplan.def FORCE
-	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PORT_FENCE_WIDTH) $(PORT_FENCE_MARGIN) $(PORT_REGISTER_REACH) $(COLUMN_UNITS) $(CORE_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_CELLS) $(SPARE_GRID) $(SPARE_TILE_CELLS) $(SPARE_TILE_SPLIT) $(SPARE_COVER))
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PORT_FENCE_WIDTH) $(PORT_FENCE_MARGIN) $(PORT_REGISTER_REACH) $(COLUMN_UNITS) $(CORE_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_CELLS) $(SPARE_GRID) $(SPARE_TILE_CELLS) $(SPARE_TILE_SPLIT) $(SPARE_COVER) $(SPARE_REACH))
 
 $(BUILD)/3_place.def: $(BUILD)/3_place.stamp
 	STAGE_IN=$(abspath $(BUILD))/2_floorplan.odb $(call run_pnr,flow/place.tcl,3_place)

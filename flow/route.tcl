@@ -55,7 +55,13 @@ foreach inst [$block getInsts] {
   lappend routed_cells $inst [$inst getPlacementStatus]
 }
 global_route -start_incremental
+
+# Case analysis holds scan_en and test_mode constant in both modes, so the timer takes no slew on their trees, which
+# sign-off checks all the same. Their design rules are repaired with the case analysis lifted, and hold with it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
 repair_hold $::env(ROUTED_HOLD_MARGIN)
 foreach {inst status} $routed_cells {
   $inst setPlacementStatus LOCKED

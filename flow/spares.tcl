@@ -61,10 +61,22 @@ proc free_at {x y width} {
 }
 
 # nearest free spot of two rows for the given width, searched outward from a point
+# A register that global placement leaves over the seam of two abutting macros can lie more than 20 um from every
+# row, so the search widens to the spare reach before it gives up.
 proc find_spot {x y width} {
-  set rows [expr {[ord::microns_to_dbu 20] / $::row_height}]
+  foreach reach [list 20 $::env(SPARE_REACH)] {
+    set spot [find_spot_within $x $y $width $reach]
+    if {[llength $spot]} {
+      return $spot
+    }
+  }
+  error "no free spot of two rows within $::env(SPARE_REACH) um of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
+proc find_spot_within {x y width reach} {
+  set rows [expr {[ord::microns_to_dbu $reach] / $::row_height}]
   set step [expr {10 * $::site_width}]
-  set steps [expr {[ord::microns_to_dbu 20] / $step}]
+  set steps [expr {[ord::microns_to_dbu $reach] / $step}]
   set y0 [expr {$y - ($y - [$::core yMin]) % $::row_height}]
   set x0 [expr {$x - $width / 2}]
   set x0 [expr {$x0 - ($x0 - [$::core xMin]) % $::site_width}]
@@ -82,7 +94,7 @@ proc find_spot {x y width} {
       return [list $spot_x $spot_y]
     }
   }
-  error "no free spot of two rows within 20 um of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  return {}
 }
 
 # lays cells left to right in two rows of the given width from a spot, and fixes them
