@@ -214,7 +214,11 @@ Descriptor port
 A descriptor is transferred at every ``clk`` edge at which ``desc_valid`` and
 ``desc_ready`` are both 1. ``desc_ready`` comes from a register and does not
 depend on ``desc_valid``. It is 0 while the core is in reset, while
-``CONTROL.intake`` is 0 and while the queue is full.
+``CONTROL.intake`` is 0 and while the queue is full. Otherwise it is 1 for
+single cycles and never 0 for more than five cycles in a row. After a transfer
+it stays 0 until the descriptor has entered the queue or been discarded, so the
+port takes at most one descriptor every five cycles (every three for an invalid
+size code).
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +449,8 @@ Bits not listed read 0 and ignore writes.
      - ``INVALID_COUNT``
      - RO
      - 0x00000000
-     - [31:0] descriptors discarded for an invalid size code
+     - [31:0] descriptors discarded for an invalid size code, counted at
+       the second ``clk`` edge after the transfer
    * - 0x07
      - ``QUEUE_PEAK``
      - RW
@@ -494,8 +499,8 @@ The core applies a taken write at the third or fourth ``clk`` edge after the
 samples the write packet. The two clocks are asynchronous, so an occupancy change
 at one of those four ``clk`` edges may or may not be counted in the restarted
 peak. The same holds for the copy that a read returns: it was launched at least
-two ``ring_clk`` cycles before the read is sampled, and its age is not otherwise
-bounded, so a read reflects changes up to that launch.
+two and less than eight ``ring_clk`` cycles before the read is sampled, so a
+read reflects changes up to that launch.
 
 Resets at the ports
 ===================
@@ -509,7 +514,7 @@ high.
 * Descriptor port. ``desc_ready`` can rise after the fourth ``clk`` edge, so a
   descriptor presented in the first cycle after the reset ends is transferred
   at the fifth edge.
-* Fetch port. A response is sampled normally from the fourth ``clk`` edge. No
+* Fetch port. A response is sampled normally from the third ``clk`` edge. No
   response is due then, because the reset outlasts the response latency.
 * Ring. A packet sampled at the fourth ``ring_clk`` edge is the first one
   handled, so a packet presented in the first cycle after the reset ends gets
@@ -532,10 +537,12 @@ Requests that meet
      - Outcome
    * - Two descriptors with equal control flag and deadline
      - Queued in arrival order.
-   * - Deadlines more than 2^19 ticks apart in the queue
-     - Deadline order is valid only while all queued deadlines lie within
-       2^19 ticks of each other. Outside that the order is unspecified, and
-       every window is still delivered once.
+   * - Insertion with the queued deadlines outside one interval d to
+       d + 2^19 - 1
+     - Deadline order holds while every insertion since the queue was last
+       empty has found all queued deadlines, its own included, in one interval
+       d to d + 2^19 - 1 (modulo 2^20). Otherwise the order is unspecified,
+       and every window is still delivered once.
    * - Descriptor against a full queue
      - ``desc_ready`` is 0 and the descriptor waits at the port.
    * - Descriptor with size code 6 or 7
@@ -548,10 +555,11 @@ Requests that meet
        applies the write, and ``desc_ready`` is 0 from then on.
    * - Control descriptor while a data window loads, or waits loaded with no
        slot free
-     - The data load is dropped, its queue entry stays, and the slot loads the
-       control window. Every accepted request of the dropped load whose
-       response has not arrived is counted, including one waiting at the port,
-       which stays valid until accepted.
+     - The data load is dropped and its queue entry stays. The control window
+       is then loaded by the load start rule (Tuloma-FFT specification, Queue
+       and scheduling), into slot 0 when both slots are FREE. Every accepted
+       request of the dropped load whose response has not arrived is counted,
+       including one waiting at the port, which stays valid until accepted.
        That many responses are discarded. The dropped window is fetched again
        later from its first word.
    * - Control descriptor while another control window computes
@@ -576,8 +584,10 @@ Requests that meet
        three ``ring_clk`` cycles after the core enters reset can still return
        the last copy as valid.
    * - Ring write that overlaps a ring reset
-     - Applied completely or not at all. A packet that arrives during the ring
-       reset gets no response.
+     - Applied completely or not at all. A packet sampled at the first
+       ``ring_clk`` edge that samples ``ring_rst_n`` low is still handled and
+       answered. From the second edge until the reset ends, packets are
+       ignored and get no response, and a write among them is not applied.
    * - Ring write that overlaps a core reset
      - Lost if the core applied it before or during the reset. Applied after
        the reset ends if its request is still held then, which includes a write
@@ -597,8 +607,9 @@ Requests that meet
      - Forwarded with the hop count decremented, like any request for another
        node.
    * - Refused write that overlaps a ring or core reset
-     - Changes nothing. Like any packet, one that arrives during the ring
-       reset gets no response.
+     - Changes nothing. Like any packet, one sampled at the first ``ring_clk``
+       edge that samples ``ring_rst_n`` low is still answered, and one sampled
+       from the second edge until the reset ends gets no response.
    * - Write to ``QUEUE_PEAK`` applied at an edge that also inserts or removes
        a queue entry
      - The peak restarts from the occupancy after that edge, which includes

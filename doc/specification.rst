@@ -137,9 +137,10 @@ pin (edge 1). A pin change close to an edge can resolve one edge later.
        can be answered 64 cycles later. The reset must outlast that latency,
        the three synchronizer edges and the fetch pipeline behind the response
        register (13 cycles are left for it), so that every response to a request made before the reset
-       arrives and is ignored during it. The 80 ns also span eight ``ring_clk``
-       cycles, so the ring side sees the core-in-reset level and the copy
-       handshake returns to idle before the core leaves reset.
+       arrives and is ignored during it. The 80 cycles (72.7 ns at 909 ps)
+       also span seven ``ring_clk`` cycles, so the ring side sees the
+       core-in-reset level and the copy handshake returns to idle before the
+       core leaves reset.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - The node's packet registers and the write request clear at the first
@@ -795,9 +796,12 @@ cycles. From compute start to the last result beat of a 4,096-point transform::
 
    6 x 1,024 + 6 L <= 6,400        so  L <= 42
 
-L is planned at 24 or less, which gives 6,288 cycles. The testbench reports the
+L is at most 24 in every stage of every size, so a transform that is not
+suspended finishes within the figure of the table. The testbench reports the
 largest such time of any unsuspended 4,096-point transform as
-``compute4096_cycles``.
+``compute4096_cycles``. With the engine idle, a transform starts computing (its
+slot enters COMPUTING) four cycles after the edge that samples the last fetch
+response of its load.
 
 .. list-table::
    :header-rows: 1
@@ -834,9 +838,10 @@ key goes after those already queued. Deadlines are compared modulo 2^20::
 
    a before b  when  ((a - b) mod 2^20) >= 2^19
 
-This order is valid while all queued deadlines lie within 2^19 ticks of each
-other. Each entry carries a slot tag (none, 0 or 1) that moves with it. A
-descriptor with an invalid size code never enters the queue.
+This order holds while every insertion since the queue was last empty has found
+all queued deadlines, its own included, in one interval d to d + 2^19 - 1
+(modulo 2^20). Each entry carries a slot tag (none, 0 or 1) that moves with it.
+A descriptor with an invalid size code never enters the queue.
 
 .. list-table::
    :header-rows: 1
@@ -861,7 +866,9 @@ The scheduler applies these rules:
   and no load is in progress, the slot takes the first untagged entry, tags it
   and starts loading. Slot 0 goes before slot 1. Because the entry is chosen
   only when the fetch port is free, a more urgent descriptor that arrives during
-  a load is taken next.
+  a load is taken next. A descriptor enters the queue at the third or fourth
+  ``clk`` edge after its transfer, and a load start decided after that takes it
+  into account.
 * Compute start. When no slot computes, a LOADED control window starts first, a
   SUSPENDED transform resumes next, and a LOADED data window starts last. A
   compute start, but not a resume, removes the entry tagged with that slot.
@@ -869,8 +876,9 @@ The scheduler applies these rules:
   slot is FREE or the fetch port is busy with a data load, a slot that is
   LOADING or LOADED with a data window is dropped, whatever the engine
   computes. The entry's tag is cleared and the entry stays in the queue, and
-  the slot then loads the control window. Two droppable slots cannot occur,
-  because a LOADED window starts computing as soon as the engine is idle.
+  the control window is then loaded by the load start rule, into slot 0 when
+  both slots are FREE. Two droppable slots cannot occur, because a LOADED
+  window starts computing as soon as the engine is idle.
 * Suspension. While one slot holds a LOADED control window and the other
   computes a data transform that has not begun its last stage, the engine
   suspends that transform at its next stage boundary. The boundary into the
@@ -919,9 +927,8 @@ crossing is not idle, and that write is dropped. The address and data payload
 registers have no reset and hold from the launch until the acknowledge returns,
 so a ring reset that drops the request cannot change the word that the core
 sees. The core applies the write when it sees the synchronized request and then
-raises the acknowledge. A write to a read-only or unused address crosses like
-any other and changes nothing. From release 1.5 the ring node refuses such a
-write instead (Release 1.5).
+raises the acknowledge. The ring node refuses a write to a read-only or unused
+address (Release 1.5).
 
 The core copies ``CONTROL``, ``SCRATCH``, ``STATUS``, ``QUEUE_PEAK`` and the
 three counters to
@@ -940,6 +947,11 @@ The copy is stale after any of these events:
 * a core reset, from the time the ring side sees its synchronized
   core-in-reset level until two captures have completed after the level falls.
 
+While both domains are out of reset, a capture completes at least once every
+six ``ring_clk`` cycles. Reads are therefore ready again at most 12
+``ring_clk`` cycles after the ring reset ends, the acknowledge of a taken write
+returns or the ring side sees the core-in-reset level fall.
+
 Two captures are needed because the first may carry a snapshot that the core
 took before the event. A read while the copy is stale gets the not-ready
 response given in the Tuloma-FFT interface, Register ring. The core-in-reset
@@ -949,8 +961,10 @@ reset, and a read executed before then returns the last copy as valid.
 A write that overlaps a reset has one of these outcomes:
 
 * Ring reset. The write is applied completely or not at all, depending on
-  whether the core saw the request before it fell. A write packet that arrives
-  during the ring reset is ignored and gets no response.
+  whether the core saw the request before it fell. A packet sampled at the
+  first edge that samples ``ring_rst_n`` low is still handled and answered.
+  From the second edge to the end of the reset, packets are ignored and get no
+  response, and a write among them is not applied.
 * Core reset. A write that the core applied before or during its reset is lost,
   because the reset returns the register to its default. A write whose request
   is still held when the core leaves reset is applied after the reset ends. This
