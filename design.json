@@ -51,12 +51,12 @@
   "bench": {
     "top": "tuloma_fft_tb",
     "files": [
-      "tb/fakeram_256x128.v",
-      "tb/tuloma_model_pkg.sv",
-      "tb/tuloma_fft_tb.sv"
+      "build/tuloma_fft/src/tb/fakeram_256x128.v",
+      "build/tuloma_fft/src/tb/tuloma_model_pkg.sv",
+      "build/tuloma_fft/src/tb/tuloma_fft_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/tuloma_fft/src/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -65,8 +65,8 @@
       "+test=sizes +seed=2",
       "+test=suspend +seed=3",
       "+test=promote +seed=4",
-      "+test=queue +seed=5",
-      "+test=ring +seed=6",
+      "+test=queue+queue_span +seed=5",
+      "+test=ring+refused +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=both_reset +seed=9",
@@ -76,7 +76,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/tuloma_model_pkg.sv",
+  "model": "build/tuloma_fft/src/tb/tuloma_model_pkg.sv",
   "macros": [
     "fakeram_256x128"
   ],

@@ -65,13 +65,19 @@ module tuloma_queue #(
   assign new_control = entry_descriptor[19];
   assign new_deadline = entry_descriptor[39:20];
 
+  // The modular compare is not transitive where the queued deadlines span more than half the circle. The new
+  // descriptor therefore goes ahead of the first entry that it is earlier than and of every entry after it, which
+  // keeps behind a run of zeros then ones, so place and shift_down write exactly one position.
   always_comb begin
+    logic ahead;
+    ahead = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       logic [19:0] difference;
       logic        earlier;
       difference = new_deadline - descriptor[i][39:20];
       earlier = (new_control & ~descriptor[i][19]) | ((new_control == descriptor[i][19]) & difference[19]);
-      behind_next[i] = valid[i] & earlier;
+      ahead = ahead | earlier;
+      behind_next[i] = valid[i] & ahead;
     end
   end
 

@@ -19,6 +19,8 @@ module tuloma_sram (
   logic         data_clock;
   logic         capture_clock;
   logic         macro_clock;
+  logic         macro_enable;
+  (* keep *) logic macro_enable_seen;
 
   // macro pin registers
   always_ff @(posedge clk) begin
@@ -64,12 +66,19 @@ module tuloma_sram (
   // The macro takes an edge only when it is accessed: chip_enable is high before exactly those edges, and an edge
   // with chip_enable low changes nothing in the macro but its output, which is read only in the cycle after a read.
   // Open in reset and in scan shift, like the other gates.
+  assign macro_enable = chip_enable | rst;
+
   tuloma_icg u_macro_gate (
     .clk(clk),
-    .enable(chip_enable | rst),
+    .enable(macro_enable),
     .test_enable(scan_en),
     .gated_clk(macro_clock)
   );
+
+  // The gate's enable has no other load, so a register samples it for scan to observe. Nothing reads the register.
+  always_ff @(posedge clk) begin
+    macro_enable_seen <= macro_enable;
+  end
 
   fakeram_256x128 u_macro (
     .rd_out(data_out),

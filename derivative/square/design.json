@@ -65,7 +65,7 @@
       "+test=sizes +seed=2",
       "+test=suspend +seed=3",
       "+test=promote +seed=4",
-      "+test=queue +seed=5",
+      "+test=queue+queue_span +seed=5",
       "+test=ring+refused +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
