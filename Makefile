@@ -15,7 +15,11 @@ include scripts/checks.mk
 
 # A functional ECO on the routed database of the release (flow/eco.mk): with ECO=NAME every target works on the
 # ECO's patches and settings in eco/NAME, its build folder and its sign-off configuration signoff/tuloma_fft_NAME.toml.
+# The metal revision eco2 patches release 1.4's layout, which the RTL of release 1.8 no longer builds.
 ECO ?=
+ifeq ($(ECO),eco2)
+$(error eco2 is the metal revision of release 1.4 and builds at commit b152ea1)
+endif
 SIGNOFF_NAME := $(DESIGN_NAME)$(if $(ECO),_$(ECO))
 BASE_BUILD := build/$(DESIGN_NAME)
 BUILD := build/$(SIGNOFF_NAME)
@@ -27,12 +31,10 @@ SDC_SHIFT := constraints/$(BLOCK_NAME).shift.sdc
 
 # drivers and loads of the abutting ports
 # Both modes source the file that ABUTMENT_PORTS names, which sign-off, the hand-off and every check take from the
-# level's outline. The stages of the released layouts read the figures that these were built with instead, so that
-# they rebuild byte for byte (constraints/abutment/as_built.sdc gives the reason). A level laid out anew reads its own.
+# level's own layout. The stages read fixed figures instead (constraints/abutment/as_built.sdc gives the reason).
 export ABUTMENT_PORTS = constraints/abutment/$(DESIGN_NAME).sdc
 ABUTMENT_TOML = signoff/$(DESIGN_NAME).abutment.toml
-AS_BUILT_LEVELS = tuloma_fft tuloma_fft_eco2 tuloma_fft_square
-STAGE_ABUTMENT_PORTS = $(if $(filter $(SIGNOFF_NAME),$(AS_BUILT_LEVELS)),constraints/abutment/as_built.sdc,$(ABUTMENT_PORTS))
+STAGE_ABUTMENT_PORTS = constraints/abutment/as_built.sdc
 STAGE_TARGETS = $(addprefix $(BUILD)/,synth.v 2_floorplan.def 3_place.def 4_cts.def 5_route.def 6_final.def)
 $(STAGE_TARGETS): ABUTMENT_PORTS = $(STAGE_ABUTMENT_PORTS)
 
@@ -123,7 +125,13 @@ else
 include flow/eco.mk
 endif
 
-ifneq ($(DERIVATIVE),)
+# The testbench stays as frozen at release 1.4, and the block's later tests come as a patch to a copy of it.
+ifeq ($(ECO)$(DERIVATIVE),)
+SOURCE_PATCHES = bench/tuloma_fft_tb.patch
+TB_DIR = $(BUILD)/src/tb
+endif
+
+ifeq ($(ECO),)
 include flow/sources.mk
 endif
 
@@ -172,16 +180,14 @@ route_probe: $(BUILD)/3_place.def scripts/route_probe.tcl scripts/congestion_map
 	python3 scripts/congestion_map.py $(ROUTE_PROBE)/route.guide $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  --image $(ROUTE_PROBE)/congestion.png --band $(ROUTE_PROBE)/band.txt | tee $(ROUTE_PROBE)/congestion.txt
 
-# the derivative and the metal fix that make signoff signs off after the release
+# the derivative that make signoff signs off beside the block
 DERIVATIVE_LEVEL = square
-METAL_FIX = eco2
 
 # Sign-off rebuilds every stage from the sources and runs the whole check. It runs for long, so its output goes to a
 # file beside the build.
 # The own checks cover what sign-off does not measure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# The derivative shares no stage with the release, so it is built and checked beside the release and then its metal
-# fix, which starts from the release's routed database. Whole sign-off runs take a lock one at a time, because two of
-# them at once need more memory than one machine is sure to have.
+# The derivative shares no stage with the block, so it is built and checked beside it. Whole sign-off runs take a
+# lock one at a time, because two of them at once need more memory than one machine is sure to have.
 SIGNOFF_LOCK = build/signoff.lock
 BESIDE_LOG = build/signoff_$(DERIVATIVE_LEVEL).log
 signoff:
@@ -190,7 +196,6 @@ ifeq ($(ECO)$(DERIVATIVE),)
 	status=0; \
 	$(MAKE) --no-print-directory signoff_level DERIVATIVE=$(DERIVATIVE_LEVEL) > $(BESIDE_LOG) 2>&1 & beside=$$!; \
 	$(MAKE) --no-print-directory signoff_level || status=1; \
-	$(MAKE) --no-print-directory signoff_level ECO=$(METAL_FIX) || status=1; \
 	wait $$beside || status=1; \
 	echo "=== level $(DERIVATIVE_LEVEL) ($(BESIDE_LOG))"; tail -25 $(BESIDE_LOG); exit $$status
 else
@@ -198,7 +203,7 @@ else
 endif
 
 # the record of a make signoff run, from each level's build folder; it must refuse a level whose log has no verdict
-SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_$(DERIVATIVE_LEVEL) $(DESIGN_NAME)_$(METAL_FIX)
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_$(DERIVATIVE_LEVEL)
 SIGNOFF_EXCERPT ?= runs/signoff_clean_checkout.txt
 signoff_excerpt:
 	python3 scripts/signoff_excerpt.py $$(git rev-parse --short HEAD) $(SIGNOFF_LEVELS) > $(SIGNOFF_EXCERPT).new
@@ -234,8 +239,11 @@ ifeq ($(ECO_KIND),metal)
 	  check_capture check_capture_refuses_bad check_capture_map_refuses_bad spares_map_refuses_bad \
 	  || echo metal_fix >> $(BUILD)/own_checks.failed
 endif
+ifeq ($(ECO),)
+	$(MAKE) check_capture check_capture_refuses_bad || echo capture >> $(BUILD)/own_checks.failed
+endif
 ifneq ($(DERIVATIVE),)
-	$(MAKE) equiv_final check_capture check_capture_refuses_bad repeat_trial || echo derivative >> $(BUILD)/own_checks.failed
+	$(MAKE) equiv_final repeat_trial || echo derivative >> $(BUILD)/own_checks.failed
 endif
 	$(MAKE) check_abstract check_abstract_refuses_bad spare_inventory_refuses_bad || echo abstract >> $(BUILD)/own_checks.failed
 	@if [ -f $(BUILD)/own_checks.failed ]; then echo "FAIL own checks of $(SIGNOFF_NAME): $$(tr '\n' ' ' < $(BUILD)/own_checks.failed)"; fi

@@ -1,9 +1,8 @@
 # square-outline derivative
-# Release 1.5's function from the metal fix's patches, with the derivative's own patch on top (name, ID and the
-# observation registers of the SRAM clock gate enables).
+# the block's RTL and testbench patch, with the derivative's name and ID on top
 DESIGN_NAME = tuloma_fft_square
 DESIGN_JSON = derivative/square/design.json
-SOURCE_PATCHES = eco/eco2/rtl.patch eco/eco2/tb.patch derivative/square/rtl.patch $(wildcard derivative/square/tb.patch)
+SOURCE_PATCHES = bench/tuloma_fft_tb.patch derivative/square/rtl.patch derivative/square/tb.patch
 TB_DIR = $(BUILD)/src/tb
 # the revision byte that the spare check reads back from the ties
 export RING_NODE_RTL = $(BUILD)/src/rtl/tuloma_ring_node.sv
