@@ -75,6 +75,14 @@ configuration's entries, traced which abutment file every reader of the
 constraints takes, and compared the two grades' hand-off files of the square
 command by command.
 
+Z1 and Z2 are the faults of the function that release 1.8 mends, and Z3 to Z7
+were found while it was tested and laid out. Z8 to Z10 were found in the
+documents, Z8 before the change and Z9 and Z10 by a review of the change with
+the commits, the documents and the RTL in hand. The review compared the new
+queue formally with release 1.7's under the documented ordering rule, checked
+that no insertion, removal or tag loses or doubles a window for any deadlines,
+and traced every reset edge of the ring node in simulation.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 29 28
@@ -879,4 +887,83 @@ command by command.
      - The first line names the project file and the grade, and the script
        writes the pin that it found.
      - none needed
-
+   * - Z1
+     - Three data descriptors with deadlines 0xEDFB5, 0x4DFB5 and 0xADFB5 wait
+       in the queue while fetch is held. The modular compare is not transitive
+       on them, the insertion of 0xADFB5 writes it at two positions and
+       overwrites 0x4DFB5, so one window is never fetched and the other is
+       delivered twice.
+     - high
+     - The new descriptor goes ahead of the first entry that it is earlier
+       than and of every entry after it, so exactly one position is written.
+     - ``queue_span`` (bench patch), with 40 random deadlines over the whole
+       circle as well
+   * - Z2
+     - A ring write sampled at the second ``ring_clk`` edge of a ring reset is
+       executed while its response is already suppressed, and the core applies
+       it.
+     - medium
+     - The node executes no packet while ``rst_early`` is high.
+     - ``ring_reset``: a write sampled at edges 1, 2 and 3 of a ring reset
+   * - Z3
+     - The release 1.5 testbench predicted which writes ``SCRATCH`` takes from
+       the node's reset synchronizer flops, so it passed Z2.
+     - medium
+     - A write with no response must leave the register unchanged.
+     - ``refused``, which fails on release 1.7's RTL
+   * - Z4
+     - Case analysis holds ``scan_en`` and ``test_mode`` constant, so the
+       layout's timer took no slew on their trees, and sign-off found 66 clock
+       gate SE pins over 320 ps at SS (553 ps worst) behind an undersized
+       repair buffer of the scan enable tree.
+     - medium
+     - The repair on the extracted routing lifts the case analysis for the
+       design rules and restores it before the hold repair.
+     - Sign-off ``electrical`` on both outlines
+   * - Z5
+     - Global placement left a register of the square outline over the seam of
+       two abutting SRAMs, more than 20 um from any row that could take a
+       spare cluster, and placement stopped.
+     - low
+     - The search widens to the spare reach (30 um) where 20 um finds nothing.
+     - Placement of both outlines; the tall one is unchanged byte for byte
+   * - Z6
+     - CI ran the block's sources stamp from two steps at once in one build
+       folder, and the flow step failed on the stamp's temporary file.
+     - low
+     - The sources are made once before the steps that read them.
+     - CI on a clean clone
+   * - Z7
+     - The derived abutment figures come from each level's own views and
+       netlist, so a level laid out anew with them would move the figures it
+       reads.
+     - low
+     - The stages of every level read fixed figures, and sign-off, the
+       hand-off and the checks read the derived ones.
+     - ``make check_abutment_ports`` on each level
+   * - Z8
+     - The documents left a reader at the ports to guess when ``desc_ready``
+       is 1, which slot loads a promoted control window, what the 2^19 rule
+       means, how long a read stays not ready, the latencies at the ports and
+       whether the stage table binds every size, and stated three edges or
+       figures wrongly.
+     - medium
+     - Each figure was confirmed from the RTL and stated where a reader looks
+       for it.
+     - none needed
+   * - Z9
+     - Inserting deadlines 0x00000, 0x40000, 0xA0000 and then 0x40000 puts the
+       last one ahead of the first 0x40000, against "queued in arrival order",
+       which the documents stated without a condition.
+     - low
+     - Arrival order among equal keys is stated as part of the order that the
+       interval rule bounds.
+     - none needed
+   * - Z10
+     - "From the second edge until the reset ends" left open whether packets
+       sampled at the first three edges after ``ring_rst_n`` rises are
+       handled. They are ignored.
+     - low
+     - The window is given in pin edges, from the second edge that samples the
+       pin low to the third that samples it high.
+     - ``ring_reset``

@@ -46,8 +46,8 @@ specification, Release 1.7, Abutting ports).
 At the ends of the column the chip stands in for the missing neighbour. The
 top instance's north inputs must be driven no more weakly than those buffers,
 ``BUFx2`` and ``BUFx3`` cells, and the bottom instance's south outputs must not
-be loaded with more than the block's own north input nets, 17.0 fF on the tall
-outline and 15.4 fF on the square. The hand-off constraints name those buffers
+be loaded with more than the block's own north input nets, 18.9 fF on the tall
+outline and 21.0 fF on the square. The hand-off constraints name those buffers
 in the RVT, LVT and SLVT libraries, so the chip's timer must read all three.
 
 Clocks and resets
@@ -55,9 +55,11 @@ Clocks and resets
 
 ``clk`` enters at the centre of the west edge and ``ring_clk`` beside it. Port
 budgets count from the mean clock arrival at the block's registers, which is
-235.5 ps at SS, 172.0 ps at TT and 136.2 ps at FF (run record "Release 1.4:
-base for metal-only fixes"). The chip balances the four instances to that
-figure, and every port register is within 15 ps of it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
+244.9 ps at SS, 179.4 ps at TT and 142.3 ps at FF on ``tuloma_fft`` and 282.1,
+207.3 and 165.4 ps on ``tuloma_fft_square`` (``make check_clock_tree``, run
+record "Release 1.8: the queue and the ring reset mended"). The chip balances
+the four instances to that figure, and every port register is within 20 ps of
+it at SS, TT and FF. ``rst_n`` must stay low for at least 80 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either may be asserted at any
 time, and both are synchronized inside the block.
 
@@ -89,8 +91,8 @@ every spare cell, and the bit, place and use of every revision tie.
 
 A metal-only fix connects spares with new wires and vias on M2 to M7 and V1 to
 V6. The cells with their M1 pins, the M1 rails and the M8 and M9 grid with its
-vias stay as built, so the base layers and the abstract are those of release
-1.4. A fix takes the inputs that it uses off the cluster's tie net
+vias stay as built, so the base layers and the abstract are those of the
+release that it fixes. A fix takes the inputs that it uses off the cluster's tie net
 (``spare_c07_low`` for cluster c07) and leaves the rest on it. A spare register
 has no clock until a fix connects its clock pin to a leaf net of its domain's
 tree, and it stays off the scan chains unless the fix stitches it in. The
@@ -100,11 +102,10 @@ spares at that distance adds about 135 ps at SS to the path it joins.
 
 Bit i of the revision byte of ``ID`` comes from one of the two abutting ties
 ``u_ring_node.u_revision.g_bit[i].u_high`` (TIEHIx1) and ``.u_low``
-(TIELOx1). Release 1.4 reads 0x01, with bit 0 on its high tie and bits 1 to 7
-on their low ties. A fix steps the revision by moving a bit's net from the
-output pin of one tie to that of the other. For bits 0, 2, 3, 4, 5 and 7 that
-changes V1 and M2 beside the pair. For bits 1 and 6 the read net has no M2 on
-a track over the other pin, and the step adds V2 and a short M3 jog.
+(TIELOx1). Release 1.8 reads 0x03, with bits 0 and 1 on their high ties and
+bits 2 to 7 on their low ties. A fix steps the revision by moving a bit's net
+from the output pin of one tie to that of the other, which changes only the
+vias and wires beside the pair.
 
 .. spare inventory begin
 
@@ -117,97 +118,97 @@ a track over the other pin, and the step adds V2 and a short M3 jog.
      - Region
      - Cells
    * - c00
-     - 23.2, 86.1
+     - 22.2, 86.1
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c01
-     - 17.8, 106.1
+     - 15.2, 103.7
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c02
-     - 16.7, 140.9
+     - 17.0, 140.1
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c03
-     - 10.4, 167.1
+     - 9.4, 166.9
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c04
-     - 24.7, 167.1
+     - 23.7, 166.9
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c05
-     - 17.8, 195.2
+     - 17.9, 195.5
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c06
-     - 42.9, 88.6
+     - 47.8, 89.4
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c07
-     - 39.1, 109.6
+     - 39.3, 109.3
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c08
-     - 54.5, 106.1
+     - 54.0, 105.3
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c09
-     - 41.2, 135.0
-     - west column
+     - 43.0, 135.8
+     - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c10
-     - 55.1, 137.7
+     - 55.3, 136.9
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c11
-     - 37.9, 165.2
+     - 40.6, 163.1
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c12
-     - 36.5, 195.5
+     - 36.6, 196.3
      - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c13
-     - 71.3, 49.4
+     - 71.1, 50.2
      - south tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c14
-     - 72.4, 77.5
+     - 71.8, 77.5
      - south tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c15
-     - 68.5, 107.5
+     - 69.2, 107.5
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c16
-     - 84.1, 108.3
+     - 84.5, 108.0
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c17
-     - 74.8, 136.4
+     - 75.0, 136.9
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c18
-     - 72.3, 170.1
+     - 71.4, 167.9
      - north tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
@@ -217,67 +218,67 @@ a track over the other pin, and the step adds V2 and a short M3 jog.
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c20
-     - 72.0, 219.0
+     - 71.7, 216.8
      - north tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c21
-     - 119.3, 82.3
+     - 119.0, 82.3
      - south tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c22
-     - 107.7, 107.2
+     - 107.8, 108.0
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c23
-     - 107.9, 138.5
+     - 107.8, 137.4
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c24
-     - 119.3, 166.6
+     - 119.4, 166.6
      - north tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c25
-     - 119.2, 193.9
+     - 119.0, 192.2
      - north tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c26
-     - 127.7, 54.0
+     - 127.7, 53.2
      - south tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c27
-     - 130.5, 81.5
+     - 130.4, 81.3
      - south tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c28
-     - 129.2, 106.7
+     - 129.1, 106.7
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c29
-     - 143.7, 105.6
+     - 143.0, 106.7
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c30
-     - 134.5, 136.4
+     - 134.2, 135.8
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c31
-     - 128.9, 165.5
+     - 128.3, 165.8
      - north tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c32
-     - 127.8, 191.7
+     - 127.4, 192.0
      - north tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
@@ -302,98 +303,74 @@ a track over the other pin, and the step adds V2 and a short M3 jog.
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c37
-     - 77.3, 31.1
-     - south tier
+     - 130.4, 243.0
+     - north tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c38
-     - 95.3, 88.8
-     - engine band
+     - 40.3, 243.0
+     - west column
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c39
-     - 87.1, 154.2
-     - engine band
+     - 77.3, 243.0
+     - north tier
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
    * - c40
-     - 118.9, 35.1
-     - south tier
-     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
-       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
-   * - c41
-     - 94.5, 125.0
+     - 90.5, 151.7
      - engine band
      - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
        1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c41
+     - 95.1, 88.8
+     - engine band
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
+   * - c42
+     - 119.3, 34.3
+     - south tier
+     - 1 SDFHx1, 2 INVx1, 1 BUFx3, 1 HB1xp67, 1 NAND2x1, 1 NOR2x1, 1 AO21x1,
+       1 OA21x2, 1 XOR2x2, 1 AO22x1, 1 TIELOx1, 1 TIEHIx1
 
-The 42 clusters hold 546 cells: 42 SDFHx1, 84 INVx1, 42 BUFx3, 42 HB1xp67,
-42 NAND2x1, 42 NOR2x1, 42 AO21x1, 42 OA21x2, 42 XOR2x2, 42 AO22x1, 42 TIELOx1,
-42 TIEHIx1.
-
-The spare map ``eco/eco2/spare_map.txt`` uses 13 of them: 1 INVx1, 1 NAND2x1,
-1 NOR2x1, 1 AO21x1, 1 OA21x2, 1 AO22x1, 5 SDFHx1, 2 XOR2x2.
+The 43 clusters hold 559 cells: 43 SDFHx1, 86 INVx1, 43 BUFx3, 43 HB1xp67,
+43 NAND2x1, 43 NOR2x1, 43 AO21x1, 43 OA21x2, 43 XOR2x2, 43 AO22x1, 43 TIELOx1,
+43 TIEHIx1.
 
 The table is written by ``scripts/spare_inventory.py`` from the final database.
 
 .. spare inventory end
 
-Release 1.5
+Release 1.8
 ===========
 
-Release 1.5 is the first metal revision of release 1.4. Its pins, LEF
-abstract, cells, cell places and fill are those of release 1.4, and only the
-masks of M1 to M5 and V1 to V4 are made again (``tuloma_fft_mask_list.txt``
-among the views). M1 changes only where a V1 lands on a cell pin, and M5 and V4
-only lose the wires of two rerouted nets. M6 to M9 and V5 to V9 are those of
-release 1.4.
+Release 1.8 is laid out anew on both outlines from the RTL that mends two
+faults of releases 1.5 to 1.7 (Tuloma-FFT specification, Release 1.8). At the
+ports it differs from release 1.5.1 and release 1.6 in three ways:
 
-At the ports, release 1.5 differs from release 1.4 in two ways. A ring write to
-an address without a writable register is refused and answered with data 2,
-and ``ID`` reads 0x7F0F0102 (interface, Register ring). The limiting path of
-every port budget is that of release 1.4 within 0.6 ps
-(``runs/port_paths_eco2.txt``), and the timing views keep release 1.4's
-accuracy.
+* A descriptor inserted while the queued deadlines span more than half the
+  circle takes exactly one queue entry, so every window is fetched and
+  delivered once.
+* A ring packet sampled after the first ``ring_clk`` edge of a ring reset is
+  ignored, and a write among them is not applied (interface, Requests that
+  meet).
+* ``ID`` reads 0x7F0F0103 on ``tuloma_fft`` and 0x7F0F0203 on
+  ``tuloma_fft_square``.
 
-Five spare registers observe the SRAM clock gate enables of every bank but
-bank 6 in the capture cycle (Tuloma-FFT specification, Release 1.5, Spare
-map). They sit on the core chains, so chains 1, 2 and 13 grow:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - Chain
-     - Flops
-     - Observation registers
-   * - 1
-     - 646
-     - ``spare_c14_dff0`` (bank 4)
-   * - 2
-     - 647
-     - ``spare_c38_dff0`` (bank 5), ``spare_c27_dff0`` (bank 7)
-   * - 13
-     - 647
-     - ``spare_c25_dff0`` (banks 2 and 3), ``spare_c32_dff0`` (banks 0 and 1)
-
-The other core chains keep 645 or 646 flops. Chain 1 takes one more inversion,
-so its polarity between the pins changes, and scan patterns made for release
-1.4 must be generated again. The hand-off spare list marks
-each spare used or free. The fix uses 13 spares: six gates of cluster c06,
-the exclusive ORs of c20 and c25 and the registers of c14, c25, c27, c32 and
-c38. The 533 free spares leave every register within 26.3 um of a free gate
-of each kind that the ring fix used, within 34.5 um of a free exclusive OR
-and within 49.4 um of a free spare register, so a next fix that needs a
-register near the SRAM gates has less reach than release 1.4 gave.
+The pins, abstract and pin order of each outline are those of releases 1.4 and
+1.6. The GDS, netlist, parasitics, timing models, constraints and spare list
+are replaced, and the scan chains are stitched anew, so scan patterns must be
+generated again. Both outlines observe every SRAM clock gate enable by scan
+(``u_engine.u_banks.g_bank[N].u_sram.macro_enable_seen``, a register that
+nothing reads).
 
 Square-outline derivative
 =========================
 
 ``tuloma_fft_square`` (release 1.6) is the same engine on a square outline,
 for a modem that stacks its four instances in a shorter column. It has the
-function of release 1.5, the ports, edges, budgets and constraints of
-``tuloma_fft``, and its own layout, synthesized and placed anew (Tuloma-FFT
-specification, Release 1.6). Its views carry its own name, so both outlines
+function, ports, edges, budgets and constraints of ``tuloma_fft``, and its own
+layout, synthesized and placed anew (Tuloma-FFT specification, Release 1.6). Its views carry its own name, so both outlines
 can stand in one library.
 
 .. list-table::
@@ -413,8 +390,8 @@ can stand in one library.
      - 153.9 x 984.96 um
      - 196.56 x 786.24 um
    * - ``ID``
-     - 0x7F0F0102 (release 1.5)
-     - 0x7F0F0202
+     - 0x7F0F0103
+     - 0x7F0F0203
    * - North and south pins
      - M5, x from 4.16 um at a 0.576 um step
      - the same x and layers
@@ -436,31 +413,28 @@ widths differ. Software that identifies the block must match ``ID[31:16]``
 function from ``ID[7:0]``. Software that matched ``ID[31:8]`` against
 0x7F0F01, as releases 1.1 to 1.5 allowed, rejects the derivative.
 
-At the registers, the derivative adds one scan flop on each SRAM clock gate
-enable, ``u_engine.u_banks.g_bank[N].u_sram.macro_enable_seen``, which
-nothing reads. Its scan chains differ from the block's in order and
-inversions, so its scan patterns are its own. It has 36 spare clusters, found
-by the block's query on the square core, where the block has 42.
+The derivative's scan chains differ from the block's in order and inversions,
+so its scan patterns are its own. It has 38 spare clusters, found by the
+block's query on the square core, where the block has 43.
 
 Views
 =====
 
-A chip takes one level for each outline. The tall outline is release 1.5.1,
-``tuloma_fft_eco2`` (``make handoff ECO=eco2``), the metal revision of release
-1.4, whose views carry the name ``tuloma_fft``. The square outline is release
-1.6, ``tuloma_fft_square`` (``make handoff DERIVATIVE=square``). Release 1.4
-(``make handoff``) is the base of the metal revision and is not for a new chip.
+A chip takes one level for each outline, both of release 1.8. The tall outline
+is ``tuloma_fft`` (``make handoff``) and the square outline
+``tuloma_fft_square`` (``make handoff DERIVATIVE=square``).
 
 ``make handoff`` collects the views of a level in its build folder's
 ``handoff`` folder and fails if any of them is missing or empty. The abstract
-and pin order of release 1.4 equal those of releases 1.0 to 1.3, so a
-floorplan built for an earlier release takes release 1.4 and 1.5.1 unchanged.
-The GDS, netlist, parasitics, timing models and constraints are replaced.
+and pin order of ``tuloma_fft`` equal those of releases 1.0 to 1.5.1, and those
+of ``tuloma_fft_square`` those of release 1.6, so a floorplan built for an
+earlier release takes release 1.8 unchanged. The GDS, netlist, parasitics,
+timing models and constraints are replaced.
 
 Only the constraints depend on the speed grade. A 1.0 GHz chip takes the
 ``_1000mhz`` constraints and a 1.1 GHz chip the ``_1100mhz`` ones, and both
-take the same GDS, netlist, abstract, pin order, parasitics, timing models,
-spare list and, for release 1.5.1, mask list. The timing models hold the block's arcs, which do not depend on the
+take the same GDS, netlist, abstract, pin order, parasitics, timing models and
+spare list. The timing models hold the block's arcs, which do not depend on the
 clock period. The chip's power budget takes the README's figure, which is
 measured at 1.1 GHz and is an upper bound at 1.0 GHz.
 
@@ -495,12 +469,9 @@ measured at 1.1 GHz and is an upper bound at 1.0 GHz.
      - Extracted parasitics
    * - ``tuloma_fft_spares.txt``
      - Spare cells and revision ties (section "Spare cells")
-   * - ``tuloma_fft_mask_list.txt``
-     - Masks that release 1.5.1 changes against release 1.4 (release 1.5.1
-       only)
 
 The square outline's files carry the name ``tuloma_fft_square`` in place of
-``tuloma_fft`` and have no mask list.
+``tuloma_fft``.
 
 Timing models
 -------------
@@ -586,8 +557,8 @@ Port budgets
 Each port budget of the interface is met on the release layout. The table
 names the path that limits each budget, from ``make port_paths`` on the
 sign-off netlist and parasitics with the functional constraints (run record
-"Release 1.4: base for metal-only fixes"), setup at SS and hold at FF. The
-full list is ``runs/port_paths.txt``.
+"Release 1.8: the queue and the ring reset mended"), setup at SS and hold at
+FF. The full list is ``runs/port_paths.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -599,60 +570,60 @@ full list is ``runs/port_paths.txt``.
      - Hold at FF, limiting path
      - Slack (ps)
    * - Descriptor in
-     - ``desc_data[44]`` to ``u_desc_port.port_data[44]``
-     - 290.8
-     - ``desc_data[52]`` to ``u_desc_port.port_data[52]``
-     - 17.6
+     - ``desc_data[4]`` to ``u_desc_port.port_data[4]``
+     - 269.7
+     - ``desc_data[59]`` to ``u_desc_port.port_data[59]``
+     - 15.3
    * - Descriptor out
      - ``u_desc_port.desc_ready`` to ``desc_ready``
-     - 248.7
+     - 266.6
      - ``desc_ready``
-     - 78.9
+     - 71.3
    * - Fetch in
-     - ``fetch_rsp_data[90]`` to ``u_fetch.response_data[90]``
-     - 21.4
-     - ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[11]``
-     - 10.2
+     - ``fetch_req_ready`` to ``u_fetch.fetch_req_valid``
+     - 27.6
+     - ``fetch_req_ready`` to ``u_fetch.fetch_req_addr[0]``
+     - 8.4
    * - Fetch out
-     - ``u_fetch.fetch_req_addr[0]`` to ``fetch_req_addr[0]``
-     - 93.6
-     - ``fetch_req_addr[3]``
-     - 45.9
+     - ``u_fetch.fetch_req_valid`` to ``fetch_req_valid``
+     - 78.9
+     - ``fetch_req_addr[2]``
+     - 45.1
    * - Result out
-     - ``u_result.res_data[57]`` to ``res_data[57]``
-     - 201.5
-     - ``res_carrier[0]``
-     - 62.6
+     - ``u_result.res_data[3]`` to ``res_data[3]``
+     - 207.7
+     - ``res_first``
+     - 57.0
    * - Timebase in
-     - ``timebase_in[14]`` to ``u_timebase.timebase[14]``
-     - 128.3
-     - ``timebase_in[1]`` to ``u_timebase.timebase[1]``
-     - 47.7
+     - ``timebase_in[11]`` to ``u_timebase.timebase[11]``
+     - 161.9
+     - ``timebase_in[12]`` to ``u_timebase.timebase[12]``
+     - 33.7
    * - Timebase out
-     - ``u_timebase.timebase[15]`` to ``timebase_out[15]``
-     - 174.9
-     - ``timebase_out[4]``
-     - 60.8
+     - ``u_timebase.timebase[1]`` to ``timebase_out[1]``
+     - 153.5
+     - ``timebase_out[5]``
+     - 73.1
    * - Ring in
-     - ``ring_in_data[26]`` to ``u_ring_node.in_data[26]``
-     - 4505.5
-     - ``ring_in_data[45]`` to ``u_ring_node.in_data[45]``
-     - 43.7
+     - ``ring_in_data[21]`` to ``u_ring_node.in_data[21]``
+     - 4585.8
+     - ``ring_in_data[14]`` to ``u_ring_node.in_data[14]``
+     - 36.8
    * - Ring out
-     - ``u_ring_node.ring_out_data[8]`` to ``ring_out_data[8]``
-     - 4640.2
-     - ``ring_out_valid``
-     - 67.6
+     - ``u_ring_node.ring_out_data[42]`` to ``ring_out_data[42]``
+     - 4581.7
+     - ``ring_out_data[43]``
+     - 80.7
    * - Scan in
-     - ``scan_in[5]`` to ``u_engine.g_lane[3].u_cmul.imag_imag_high_high[7]``
-     - 154.6
-     - ``scan_in[6]`` to ``u_fetch.response_data[95]``
-     - 22.4
+     - ``scan_in[2]`` to ``u_engine.u_banks.g_bank[0].u_sram.read_data[17]``
+     - 150.1
+     - ``scan_in[5]`` to ``u_engine.g_lane[1].u_cmul.high_sum_imag[2]``
+     - 16.9
    * - Scan out
-     - ``u_queue.g_entry[15].stored[24]`` to ``scan_out[8]``
-     - 130.4
-     - ``scan_out[1]``
-     - 59.6
+     - ``u_queue.g_entry[6].stored[22]`` to ``scan_out[12]``
+     - 135.3
+     - ``scan_out[4]``
+     - 69.0
 
 The fetch budget is the tightest. Its inputs pass the port buffer and the
 delay cells of hold repair, which cost more at SS than at FF, and
@@ -697,8 +668,9 @@ Column timing
 
 A column of four routed instances, each with its extracted parasitics and the
 block's constraints on the outer ports, meets setup and hold in both modes at
-SS, TT and FF, and its worst paths are those of the block alone (run record
-"Release 1.3: 1.1 GHz"). Every instance takes the same clock edge at its ``clk`` and
+SS, TT and FF, and its worst paths are those of the block alone (``make
+check_column``, run record "Release 1.8: the queue and the ring reset
+mended"). Every instance takes the same clock edge at its ``clk`` and
 ``ring_clk`` pins, so skew between adjacent instances comes out of the chained
 margins below. The lower instance's clock may arrive later than the upper
 one's by less than the hold margin, and earlier by less than the setup margin.
@@ -711,10 +683,10 @@ one's by less than the hold margin, and earlier by less than the setup margin.
      - TT
      - FF
    * - Timebase
-     - 364.1 / 256.9
-     - 517.5 / 189.5
-     - 602.7 / 145.2
+     - 378.3 / 214.8
+     - 526.5 / 155.9
+     - 604.1 / 118.8
    * - Register ring
-     - 9254.7 / 286.5
-     - 9504.4 / 198.9
-     - 9642.3 / 147.3
+     - 9290.7 / 252.4
+     - 9517.5 / 173.9
+     - 9644.9 / 127.6

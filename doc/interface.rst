@@ -411,13 +411,14 @@ Bits not listed read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x7F0F0102 (``tuloma_fft``), 0x7F0F0202 (``tuloma_fft_square``)
+     - 0x7F0F0103 (``tuloma_fft``), 0x7F0F0203 (``tuloma_fft_square``)
      - [7:0] revision of the function: 0x00 in release 1.0, 0x01 in releases
-       1.1 to 1.4 and 0x02 in releases 1.5 and 1.6. Releases 1.2 to 1.4 change
-       power, speed and layout, not function. From release 1.4 the byte comes
-       from tie cells that a metal fix can reconnect. [15:8] outline: 0x01 for
-       ``tuloma_fft`` (releases 1.0 to 1.5) and 0x02 for the square outline
-       ``tuloma_fft_square`` (release 1.6). [31:16] constant 0x7F0F.
+       1.1 to 1.4, 0x02 in releases 1.5 to 1.7 and 0x03 in release 1.8.
+       Releases 1.2 to 1.4 change power, speed and layout, not function. From
+       release 1.4 the byte comes from tie cells that a metal fix can
+       reconnect. [15:8] outline: 0x01 for ``tuloma_fft`` and 0x02 for the
+       square outline ``tuloma_fft_square`` (from release 1.6). [31:16]
+       constant 0x7F0F.
    * - 0x01
      - ``CONTROL``
      - RW
@@ -536,7 +537,7 @@ Requests that meet
    * - Case
      - Outcome
    * - Two descriptors with equal control flag and deadline
-     - Queued in arrival order.
+     - Queued in arrival order while the deadline order holds (next row).
    * - Insertion with the queued deadlines outside one interval d to
        d + 2^19 - 1
      - Deadline order holds while every insertion since the queue was last
@@ -586,8 +587,9 @@ Requests that meet
    * - Ring write that overlaps a ring reset
      - Applied completely or not at all. A packet sampled at the first
        ``ring_clk`` edge that samples ``ring_rst_n`` low is still handled and
-       answered. From the second edge until the reset ends, packets are
-       ignored and get no response, and a write among them is not applied.
+       answered. Packets sampled from the second edge that samples the pin
+       low to the third edge that samples it high are ignored and get no
+       response, and a write among them is not applied.
    * - Ring write that overlaps a core reset
      - Lost if the core applied it before or during the reset. Applied after
        the reset ends if its request is still held then, which includes a write
@@ -609,7 +611,8 @@ Requests that meet
    * - Refused write that overlaps a ring or core reset
      - Changes nothing. Like any packet, one sampled at the first ``ring_clk``
        edge that samples ``ring_rst_n`` low is still answered, and one sampled
-       from the second edge until the reset ends gets no response.
+       from the second edge that samples the pin low to the third edge that
+       samples it high gets no response.
    * - Write to ``QUEUE_PEAK`` applied at an edge that also inserts or removes
        a queue entry
      - The peak restarts from the occupancy after that edge, which includes

@@ -838,10 +838,11 @@ key goes after those already queued. Deadlines are compared modulo 2^20::
 
    a before b  when  ((a - b) mod 2^20) >= 2^19
 
-This order holds while every insertion since the queue was last empty has found
-all queued deadlines, its own included, in one interval d to d + 2^19 - 1
-(modulo 2^20). Each entry carries a slot tag (none, 0 or 1) that moves with it.
-A descriptor with an invalid size code never enters the queue.
+This order, arrival order among equal keys included, holds while every
+insertion since the queue was last empty has found all queued deadlines, its
+own included, in one interval d to d + 2^19 - 1 (modulo 2^20). Each entry
+carries a slot tag (none, 0 or 1) that moves with it. A descriptor with an
+invalid size code never enters the queue.
 
 .. list-table::
    :header-rows: 1
@@ -963,8 +964,9 @@ A write that overlaps a reset has one of these outcomes:
 * Ring reset. The write is applied completely or not at all, depending on
   whether the core saw the request before it fell. A packet sampled at the
   first edge that samples ``ring_rst_n`` low is still handled and answered.
-  From the second edge to the end of the reset, packets are ignored and get no
-  response, and a write among them is not applied.
+  Packets sampled from the second edge that samples the pin low to the third
+  edge that samples it high are ignored and get no response, and a write among
+  them is not applied.
 * Core reset. A write that the core applied before or during its reset is lost,
   because the reset returns the register to its default. A write whose request
   is still held when the core leaves reset is applied after the reset ends. This
@@ -988,9 +990,11 @@ The SRAM clock gates are open in shift as well, and the macros then take an
 edge every cycle with ``ce_in``, ``we_in``, the address and the write data taken
 from shifting flops, so memory contents are undefined after a shift. For scan
 the macros are black boxes. The enable logic of each SRAM clock gate (the OR of
-``chip_enable`` and ``rst``, the gate's enable and output) drives only the macro,
-so its stuck-at faults cannot be observed by scan, about 14 per bank. A gate
-stuck closed is found by any functional test that reads a bank.
+``chip_enable`` and ``rst``, the gate's enable and output) drives only the macro.
+A register beside each gate (``macro_enable_seen``, Release 1.6, Function)
+samples the enable, so scan observes the enable's stuck-at faults, about 14 per
+bank. The gate's output stays unobserved, and a gate stuck closed is found by
+any functional test that reads a bank.
 
 Size
 ====
@@ -1431,8 +1435,8 @@ right behind it is therefore not dropped for it, and a read right behind it is
 answered from the copy. Writes to 0x01, 0x02 and 0x07 are answered as before,
 with data 1 when taken and 0 when dropped at a busy crossing. Reads, forwarded
 requests and responses are unchanged. In release 1.4 a write to such an
-address crossed like any other (Register crossings), changed nothing and held
-the crossing for the writes behind it.
+address crossed like any other, changed nothing and held the crossing for the
+writes behind it.
 
 The revision byte of ``ID`` steps to 0x02, so ``ID`` reads 0x7F0F0102.
 
@@ -2065,13 +2069,12 @@ each level's sign-off configuration (``signoff/tuloma_fft.abutment.toml`` and
 ``signoff/tuloma_fft_square.abutment.toml``), which hold each north input to
 its driver and each south output to its load as the least.
 
-Synthesis and layout read the constraints too. With the derived figures the
-flat synthesis maps the block afresh, so the released layouts would not be
-rebuilt. The stages of the released levels (``AS_BUILT_LEVELS``:
-``tuloma_fft``, ``tuloma_fft_eco2`` and ``tuloma_fft_square``) therefore read
-the figures that they were built with (``constraints/abutment/as_built.sdc``),
-which sign-off, the hand-off and the checks never read. Any other level, a new
-metal fix or derivative among them, takes the derived file of its outline.
+Synthesis and layout read the constraints too, but the derived figures come
+from the level's own views and netlist, so stages that read them would move the
+figures they are derived from. The stages therefore read fixed figures
+(``constraints/abutment/as_built.sdc``: the driver ``SDFHx2_ASAP7_75t_L`` and
+0.5 fF, as in releases 1.0 to 1.6), which sign-off, the hand-off and the checks
+never read.
 
 Speed grades
 ------------
@@ -2084,3 +2087,83 @@ Every port budget, uncertainty, derate, driver and load is the same absolute
 figure at both grades. The ring clock and the scan shift clocks do not depend
 on the grade, so the shift constraints of the two grades differ only in the
 crossing bounds.
+
+Release 1.8
+===========
+
+Release 1.8 mends two faults of the function that releases 1.5 to 1.7 share on
+both outlines, and lays both outlines out anew from the mended RTL. ``ID``
+reads 0x7F0F0103 (``tuloma_fft``) and 0x7F0F0203 (``tuloma_fft_square``).
+
+Faults mended
+-------------
+
+* Deadline insertion. The modular compare (Queue and scheduling) is not
+  transitive where the queued deadlines span more than half the circle, and
+  the insertion, which took each entry's compare alone, could then write the
+  new descriptor at two positions and overwrite a third entry, so that one
+  window was lost and another delivered twice. The new descriptor now goes
+  ahead of the first entry that it is earlier than and of every entry after
+  it, so exactly one position is written. While the queued deadlines lie in
+  one half circle the order is that of earlier releases.
+* Ring reset entry. A write packet sampled at the second ``ring_clk`` edge of a
+  ring reset was executed while its response was already suppressed, and the
+  core applied it. The node now executes no packet while ``rst_early`` is
+  high, so a packet is handled only up to the first edge that samples
+  ``ring_rst_n`` low (Register crossings).
+
+The refused writes of release 1.5 and the observation registers of the SRAM
+clock gate enables of release 1.6 (Release 1.6, Function) are part of the
+block's RTL, so ``tuloma_fft`` observes all eight enables by scan. The
+testbench stays as frozen at release 1.4, and the block's later tests are a
+patch to a copy of it (``bench/tuloma_fft_tb.patch``), which the square
+outline's patch follows.
+
+Levels of release 1.8
+---------------------
+
+``tuloma_fft`` is the tall outline and ``tuloma_fft_square`` the square one.
+Both keep the floorplan, settings and constraints of releases 1.4 and 1.6.
+The metal revision of release 1.4 (``tuloma_fft_eco2``, releases 1.5 and
+1.5.1) patches release 1.4's layout, which the RTL of release 1.8 no longer
+builds. Its patches, spare map, scripts and sign-off configuration stay in
+``eco/eco2``, ``flow/eco*`` and ``signoff/tuloma_fft_eco2.toml``, outside the
+build and CI, and build at commit ``b152ea1``.
+
+The stages of both levels read the fixed figures of
+``constraints/abutment/as_built.sdc`` (Release 1.7, Abutting ports), and the
+derived figures of each outline come from its release 1.8 layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``tuloma_fft``
+     - ``tuloma_fft_square``
+   * - ``timebase_out`` load
+     - 5.04 to 11.70 fF, mean 7.77
+     - 9.21 to 15.76 fF, mean 11.08
+   * - ``ring_out_valid`` load
+     - 9.64 fF
+     - 10.96 fF
+   * - ``ring_out_data`` load
+     - 3.56 to 18.93 fF, mean 7.70
+     - 9.31 to 21.00 fF, mean 11.74
+   * - North input drivers
+     - 42 ``BUFx2_ASAP7_75t_R``, 15 ``BUFx2_ASAP7_75t_L``, 5
+       ``BUFx2_ASAP7_75t_SL``, 5 ``BUFx3_ASAP7_75t_R``
+     - 54 ``BUFx2_ASAP7_75t_R``, 13 ``BUFx2_ASAP7_75t_L``
+
+Layout
+------
+
+Two rules of the flow were met anew by the new layouts:
+
+* Case analysis holds ``scan_en`` and ``test_mode`` constant in both modes, so
+  the layout's timer takes no slew on their trees, while sign-off checks it.
+  The repair on the extracted routing lifts the case analysis for the design
+  rules and reads the constraints again before the hold repair.
+* A spare cluster looks for free rows within 20 um of its point and then
+  within the spare reach (30 um), since global placement can leave a register
+  over the seam of two abutting SRAMs.
