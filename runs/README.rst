@@ -335,6 +335,31 @@ sign-off report where sign-off ran.
      - SIGNOFF PASS for every level with the derived south loads and north
        drivers; ``power_mw`` 44.26 and 44.29
 
+   * - Release 1.8, first layouts of the mended RTL
+     - ``68d4b6d``
+     - die 153.9 x 246.24 and 196.56 x 196.56
+     - sign-off
+     - +25.5 and +6.2
+     - 0
+     - +7.3 and +9.6
+     - 0
+     - 0
+     - 8,257.2 and 8,333.4
+     - SIGNOFF FAIL on ``electrical`` alone: 66 and 45 clock gate SE pins of
+       the scan enable tree over 320 ps at SS; the square's placement had
+       first stopped in the spare search
+   * - Release 1.8, routed repair of the scan enable tree
+     - ``9ac1d74`` and ``ea26dfc``
+     - die 153.9 x 246.24 and 196.56 x 196.56
+     - sign-off and own checks, clean clone
+     - +25.4 and +6.7
+     - 0
+     - +6.9 and +9.6
+     - 0
+     - 0
+     - 8,257.6 and 8,333.5
+     - SIGNOFF PASS for both levels; ``power_mw`` 44.27 and 45.01
+
 The outline column gives the core up to the run "Clean rebuild of the release"
 and the die from then on (core 149.58 x 241.92 um). Each run has a record of its own title in this folder. ``signoff.csv`` holds
 the figures that the sign-off ``record`` check compares against, written by the
@@ -402,6 +427,13 @@ record that gives its figures.
        loads and drivers, release bars for ``tuloma_fft_eco2`` and
        ``tuloma_fft_square`` (run record "Release 1.7: hand-off for chip
        integration")
+   * - 1.8
+     - ``9ac1d74`` (``tuloma_fft``) and ``ea26dfc`` (``tuloma_fft_square``),
+       both outlines laid out anew from the mended RTL, in one clean clone
+       (``make signoff_level``)
+     - SIGNOFF PASS at 1.1 GHz for both levels, release bars, ``power_mw``
+       44.27 and 45.01 (run record "Release 1.8: the queue and the ring reset
+       mended")
 
 Pictures
 --------
@@ -413,7 +445,9 @@ Pictures
   and descriptor registers, the 42 spare clusters (yellow) and the revision
   ties (cyan).
 * ``runs/layout_routed.png`` (``make image``) is the routed layout of release
-  1.0.
+  1.0, and ``runs/layout_release_1_5.png`` that of release 1.5.1.
+* ``runs/layout_release_1_8.png`` (``make image``) is the routed layout of
+  ``tuloma_fft`` in release 1.8.
 * ``runs/layout_square.png`` (``make image DERIVATIVE=square``) is the routed
   release 1.6 layout of ``tuloma_fft_square``, with the tiers in the east
   corners, the 24 um band between them and the west region, where the control
@@ -458,7 +492,8 @@ whole.
   specification, Release 1.6, Function).
 * Releases 1.2 to 1.4: the enable logic of each SRAM clock gate drives only
   its macro, a black box for scan, so its stuck-at faults (about 14 a bank)
-  cannot be observed by scan. Release 1.5 observes seven of the eight banks.
+  cannot be observed by scan. Release 1.5 observes seven of the eight banks,
+  and releases 1.6 and 1.8 all eight.
   A gate stuck closed is found by any functional read. A clock gate that opens
   more often than needed changes no result, so no functional test catches it,
   and the testbench checks results rather than that each gated register holds

@@ -1,21 +1,21 @@
 name,figure,value
 tuloma_fft,bench_compute4096_cycles,6232
 tuloma_fft,bench_cycles,56284
-tuloma_fft,cell_area_um2,8256.19
+tuloma_fft,cell_area_um2,8257.57
 tuloma_fft,core_area_um2,36186.4
-tuloma_fft,core_utilization_pct,53.8656
+tuloma_fft,core_utilization_pct,53.8695
 tuloma_fft,die_area_um2,37896.3
 tuloma_fft,die_aspect,1.6
 tuloma_fft,excepted_endpoints,780
 tuloma_fft,exceptions,14
-tuloma_fft,hold_slack_ns,0.007967
+tuloma_fft,hold_slack_ns,0.006917
 tuloma_fft,max_delays_ns,0.909
 tuloma_fft,period_ns,0.909
-tuloma_fft,power_mw,44.2402
-tuloma_fft,setup_slack_ns,0.019999
-tuloma_fft,synth_cells,45284
-tuloma_fft,timed_endpoints,42800
-tuloma_fft,wire_length_um,553343
+tuloma_fft,power_mw,44.2684
+tuloma_fft,setup_slack_ns,0.025432
+tuloma_fft,synth_cells,45495
+tuloma_fft,timed_endpoints,42832
+tuloma_fft,wire_length_um,556736
 tuloma_fft_eco1,bench_compute4096_cycles,6232
 tuloma_fft_eco1,bench_cycles,116058
 tuloma_fft_eco1,cell_area_um2,8046.4
@@ -52,18 +52,18 @@ tuloma_fft_eco2,timed_endpoints,42820
 tuloma_fft_eco2,wire_length_um,553944
 tuloma_fft_square,bench_compute4096_cycles,6232
 tuloma_fft_square,bench_cycles,56284
-tuloma_fft_square,cell_area_um2,8260.18
+tuloma_fft_square,cell_area_um2,8333.51
 tuloma_fft_square,core_area_um2,36956.2
-tuloma_fft_square,core_utilization_pct,52.7544
+tuloma_fft_square,core_utilization_pct,52.9528
 tuloma_fft_square,die_area_um2,38635.8
 tuloma_fft_square,die_aspect,1
 tuloma_fft_square,excepted_endpoints,780
 tuloma_fft_square,exceptions,14
-tuloma_fft_square,hold_slack_ns,0.00466
+tuloma_fft_square,hold_slack_ns,0.009595
 tuloma_fft_square,max_delays_ns,0.909
 tuloma_fft_square,period_ns,0.909
-tuloma_fft_square,power_mw,44.2923
-tuloma_fft_square,setup_slack_ns,0.005535
-tuloma_fft_square,synth_cells,46177
+tuloma_fft_square,power_mw,45.0116
+tuloma_fft_square,setup_slack_ns,0.006672
+tuloma_fft_square,synth_cells,45460
 tuloma_fft_square,timed_endpoints,42832
-tuloma_fft_square,wire_length_um,539516
+tuloma_fft_square,wire_length_um,528707
